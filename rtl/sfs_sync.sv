@@ -1,0 +1,28 @@
+// Two-stage synchronizer
+module sfs_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  // Capture on the destination clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_stage1 <= RESET_VALUE;
+      sync_stage2 <= RESET_VALUE;
+    end else begin
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign q = sync_stage2;
+
+endmodule
