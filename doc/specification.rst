@@ -112,7 +112,11 @@ A beat starts a pass when any of these holds:
 * the previous pass has already had 16,384 beats.
 
 The top and each slice apply the same rule, each to the beats that it
-receives, and count beats from zero at each pass start. A pass start before the
+receives, and count beats from zero at each pass start. After a reset there is
+no previous beat: the top's first beat starts a pass only by the idle rule,
+and its pass index becomes the one that later beats are compared with. A slice
+receives nothing before a pass start, so the first beat that a slice receives
+after its reset always starts a pass. A pass start before the
 previous pass had 16,384 beats sets ``STATUS.PROTO_ERR``. A pass start after
 fewer than 128 idle cycles sets ``STATUS.GAP_ERR``; the following pass is then
 processed, but its gain and scale may still change while it is in the
@@ -154,7 +158,7 @@ Target plus error and square root
 Gain multiply
   ``g`` is ``INIT_GAIN`` for passes 0 and 1 of a first subframe and the
   computed ``GAIN`` otherwise (16 bits, 8 fraction bits).
-  ``A = min((r x g) >> 12, 65535)``. Clamping marks the beat saturated.
+  ``A = min((r x g) >> 8, 65535)``. Clamping marks the beat saturated.
 
 Amplitude select
   In revision A, and in revision B with ``CTRL.NW_ENABLE`` clear or color 3,
@@ -182,7 +186,7 @@ Output
   ``Q = sat16((y + 1) >>> 1)``. Clamping marks the beat saturated.
 
 New error (measure pass)
-  ``Inorm = min((int x SCALE) >> 20, 4095)`` and
+  ``Inorm = min((int x SCALE) >> 12, 4095)`` and
   ``err_new = sat10(err + t - Inorm)``. Clamping marks the beat saturated.
   The pixel's store entry is ``{err_new, phase_m[15:10]}``.
 
@@ -196,7 +200,7 @@ Gain and scale
   (0 when none). If either is 0, ``GAIN`` and ``SCALE`` are kept and
   ``STATUS.GAIN_HOLD`` is set. Otherwise
   ``GAIN = floor(sqrt(min(floor(Isum x 2^16 / Tsum), 2^32 - 1)))`` and
-  ``SCALE = min(floor(Tsum x 2^20 / Isum), 65535)``. After a seed pass nothing
+  ``SCALE = min(floor(Tsum x 2^12 / Isum), 65535)``. After a seed pass nothing
   is computed, so iteration 1 runs with the gain that the seed pass used.
   ``GAIN`` and ``SCALE`` are 0 after a core reset.
 
