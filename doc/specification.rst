@@ -313,7 +313,9 @@ stand when that beat enters the west input register:
 #. Otherwise target 0 is used for the whole field and ``STATUS.NO_TARGET`` is
    set.
 
-A complete back image whose color differs from C counts a mismatch. At the
+Color 3 never matches, so a field of color 3 runs on target 0 and an image
+loaded with color 3 is never shown. A complete back image whose color differs
+from C counts a mismatch. At the
 third field start in a row that does not take it, the image is discarded,
 ``STATUS.IMAGE_DROPPED`` is set and ``tgt_tready`` rises. A late image in the
 normal red, green, blue order therefore waits through two mismatches and is
@@ -397,3 +399,73 @@ memory interface) and the top's loader and register file have a clock gate.
 A gate is enabled while a valid beat enters or is held in its section, a write
 is pending, or its domain's reset is asserted. Valid flags are never gated.
 Each gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The top is a rectangle of about 543 x 388 um, 1.4:1 east-west. A spine of the
+16 target macros runs north-south through the middle, with two slices west of
+it and two east, stacked in pairs with a 12 um channel between the two slices
+of a pair. The stream registers stand in edge strips on the west and east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Slice
+     - 116 x 176 (north R0, south MX)
+     - 8 store macros and the slice logic
+   * - Inter-slice channel
+     - 116 x 12
+     - lanes to the east slices or from the west slices, the pair's target,
+       parameter and scan wires, its clock branch
+   * - Spine
+     - 215 x 342
+     - 4 columns x 4 rows of target macros, columns MY, R0, MY, R0
+   * - Spine pin channels
+     - 40 x 342 each
+     - readers, loader, sequencer, gain unit, transport registers
+   * - Edge strips
+     - about 40 wide
+     - west input and east output registers
+   * - North and south bands
+     - 12 tall
+     - APB, AXI front end, interrupt; scan and clock entry
+
+Each quadrant of the spine belongs to the slice beside it (north-west to
+``u_slice0``, south-west to ``u_slice1``, north-east to ``u_slice2``,
+south-east to ``u_slice3``), and its reader sits in the pin channel next to
+it. Top wires cross a slice only north-south on M7, because the slices use M1
+to M6. East-west they cross the spine on M6 over the macros, which block M1 to
+M4, and the slice pairs through their 12 um channels.
+
+The slice is portrait. Its eight macros (16.72 x 84 um, pins on the west edge
+on M4) form 2 rows of 4 columns, placed MY, R0, MY, R0, so that the pins of
+each pair face a 10 um pin channel that holds the memory interface. A logic
+strip about 25 um wide runs along the west edge, where the lane enters. Every
+macro has a 2 um halo. The output crosses the cluster on M5 and M6 to the east
+edge, and the south edge carries the target, parameter, sum, clock, reset and
+scan pins near its middle, so that the south slices, placed MX, present them
+to the channel too. Utilization is standard-cell area over the core area left
+after macros and their halos. The outline is set so that revision B starts at
+54%, and revision A keeps that outline, its pins and its macro placement.
+
+Clock tree and power grid
+-------------------------
+
+``clk`` enters at the middle of the south edge and a trunk runs up the spine.
+Each inter-slice channel carries one branch to the two slice clock pins that
+face each other across it. A slice clock pin is a sink whose delay is the
+slice's own insertion delay, so that the slice's registers line up with the
+top's. Macro clock pins hang on the register tree, on a branch that may arrive
+early by the macros' input hold (about 50 ps). Clock nets use M5 and M6, with
+double width and spacing at the trunk.
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
+are the M6 straps. Macros are joined by M5 straps over their M4 rails. The top
+adds M5 and M6 in its own areas and M7 straps over the whole die, which are its
+supply pins. The static drop limit of 3% per rail is shared as 1.0% for a
+slice and 2.0% for the top, because the two add, with 1.5 mW for each
+256x128 macro and 3.0 mW for each 256x256 macro.

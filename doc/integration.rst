@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+The subframe sequencer is delivered as one hardened block, ``sfs_top``, which
+contains four placed copies of the hardened slice ``sfs_slice`` and 48 SRAM
+macros. You integrate ``sfs_top`` as a macro with the views that ``make
+handoff`` writes for each revision: GDS, LEF, Liberty for each corner, the
+netlist, SPEF and the SDC of each mode.
+
+Connections
+-----------
+
+The west stream comes from the forward propagation engine and the east stream
+goes to the inverse engine. Both are valid-only: there is no back-pressure, so
+the inverse engine must accept a beat in every cycle in which ``east_valid``
+is high. The target image source is an AXI4-Stream master with the usual
+``tvalid``/``tready`` handshake. The register file is an APB slave with one
+wait state on every access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Clock
+     - Budget at the block's ports
+   * - ``west_*``
+     - west, south half
+     - ``clk``
+     - input delay 370 ps
+   * - ``east_*``
+     - east, south half
+     - ``clk``
+     - output delay 417 ps
+   * - ``tgt_*``
+     - north
+     - ``clk``
+     - 463 ps each way
+   * - ``apb_*``, ``irq``, ``pclk``, ``presetn``
+     - north
+     - ``pclk``
+     - 4 ns each way
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - south
+     - ``clk``, shift clock
+     - scan ports 4 ns each way in ``shift``
+
+Port budgets count from the mean clock arrival at the block's own port
+registers, so drive ``clk`` with a balanced tree to the block's clock pin and
+time the block with its Liberty view.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.08 GHz) and ``pclk`` (100 MHz) are asynchronous. Every crossing
+inside the block goes through its own synchronizers. ``rst_n`` and
+``presetn`` may be asserted and released asynchronously. Hold ``rst_n`` low for
+at least 8 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. After
+``rst_n`` is released, wait at least 128 cycles before the first west beat of
+a pass, because the sequencer takes a pass after a reset only at a pass start.
+
+In scan shift mode, hold ``scan_mode`` and ``scan_en`` high and clock ``clk``
+and ``pclk`` at up to 100 MHz. The 16 chains are listed in the interface
+description.
+
+Software sequence
+-----------------
+
+#. Program ``INIT_GAIN``, ``OUT_EXP``, ``RNG_SEED`` (and in revision B the
+   noise-window registers), then poll ``STATE`` until bit 1 (configuration
+   pending) is low.
+#. Load the first field's target image over AXI4-Stream.
+#. Start the fields. Load each next image while the current field runs.
+   Change the configuration between fields only.
+#. Watch ``STATUS`` (or enable ``irq``) for protocol errors, missing targets
+   and discarded images.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on M7 straps over the whole die.
+The static drop inside the block is held to 2.0% in the top and 1.0% in each
+slice, so the chip's grid must keep its own drop at the M7 straps within the
+remaining budget of the 3% that the requirements allow.
