@@ -157,6 +157,11 @@ Every APB access takes one wait state: ``apb_pready`` is low in the first
 cycle of the access phase and high in the second, in which the read data and
 ``apb_pslverr`` are valid and a write takes effect.
 
+The register file leaves an APB reset two ``pclk`` edges after the first edge
+that samples ``presetn`` high (edge *r0*). An access whose setup phase is
+sampled at *r0* + 1 or later has one wait state. One whose setup phase is
+sampled at *r0* completes with two.
+
 Slice ports
 -----------
 
