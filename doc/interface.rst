@@ -262,7 +262,8 @@ ready in the same cycle, the gain words go first.
      - blue window
      - B
 
-A configuration transfer sends addresses 0 and 3 to 11 in that order.
+A configuration transfer sends address 0 in revision A, and addresses 0 and 3
+to 11 in that order in revision B.
 
 Registers
 ---------

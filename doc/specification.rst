@@ -329,7 +329,9 @@ The store-valid flag is cleared by a core reset and set when a measure pass
 receives its 16,384th beat. While it is clear, the top sets bit 5 of
 ``in_tag`` on every beat it sends to the slices, so every pass runs as a first
 subframe (error 0, random phase in the seed pass, ``INIT_GAIN`` in passes 0
-and 1), and ``STATUS.STORE_INVALID`` is set.
+and 1). ``STATUS.STORE_INVALID`` is set at the start of every pass whose bit 5
+had to be forced, that is, a pass with ``west_tag[5]`` clear while the flag is
+clear.
 
 Core reset (``rst_n``)
   Asserted asynchronously in the outside world, sampled by a two-stage
@@ -361,8 +363,9 @@ Configuration transfer
   A write to a configuration register makes the APB side send all
   configuration registers to the core by a four-phase request and acknowledge.
   The core takes them when the west stream has been idle for 48 cycles, and
-  sends them to the slices over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``
-  in 12 cycles. Every beat that enters the west port from the first word on
+  sends them to the slices over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``,
+  one word a cycle (address 0 in revision A, addresses 0 and 3 to 11 in
+  revision B), starting three cycles after it takes them. Every beat that enters the west port from the first word on
   uses the new values. ``STATE.CFG_PENDING`` is high until the core has taken
   them. Change the configuration between fields.
 

@@ -495,7 +495,7 @@ class SubframeSequencerModel:
 
         # Force a first subframe while the store is not valid
         first = received_first or not self.store_valid
-        if not self.store_valid:
+        if not self.store_valid and not received_first:
             events.add("STORE_INVALID")
 
         # Locate every sample
