@@ -42,6 +42,7 @@ module sfs_gain_unit (
   logic        gain_bit;
   logic [1:0]  quotient_pair;
   logic [31:0] scale_remainder;
+  logic [15:0] scale_dividend;
   logic [32:0] scale_shifted;
   logic [33:0] scale_difference;
   logic [15:0] scale_quotient;
@@ -103,7 +104,7 @@ module sfs_gain_unit (
   assign gain_bit = gain_saturated || !gain_difference[25];
 
   // Divider step for the scale
-  assign scale_shifted = {scale_remainder, 1'b0};
+  assign scale_shifted = {scale_remainder, scale_dividend[15]};
   assign scale_difference = {1'b0, scale_shifted} - {2'b00, isum};
 
   // Square root step on two quotient bits
@@ -175,10 +176,11 @@ module sfs_gain_unit (
       end
       CHECK: begin
         gain_saturated <= ({8'd0, isum[31:16]} >= tsum_q);
-        scale_saturated <= ({4'd0, tsum_q, 4'd0} >= isum);
+        scale_saturated <= ({12'd0, tsum_q[23:4]} >= isum);
         gain_remainder <= {8'd0, isum[31:16]};
         gain_dividend <= {isum[15:0], 16'd0};
-        scale_remainder <= {4'd0, tsum_q, 4'd0};
+        scale_remainder <= {12'd0, tsum_q[23:4]};
+        scale_dividend <= {tsum_q[3:0], 12'd0};
         root_remainder <= '0;
         root <= '0;
       end
@@ -199,6 +201,7 @@ module sfs_gain_unit (
             scale_remainder <= scale_shifted[31:0];
           end
           scale_quotient <= {scale_quotient[14:0], !scale_difference[33]};
+          scale_dividend <= {scale_dividend[14:0], 1'b0};
         end
         if (count != 6'd0 && !count[0]) begin
           if (!root_difference[20]) begin
