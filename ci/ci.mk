@@ -1,0 +1,42 @@
+# Continuous integration
+
+CI_THREADS ?= 2
+CI_REV ?= a
+CI_OUT := build/signoff-ci
+SIGNOFF ?= signoff
+SLICE_PLACED := build/sfs_slice-$(CI_REV)/3_place.odb
+TOP_SYNTH := build/sfs_top-$(CI_REV)/1_synth.v
+
+.PHONY: ci ci-function ci-slice-place ci-early ci-targets
+
+ci: ci-function ci-early ci-targets
+	@echo "ci: all steps passed"
+
+# Design files and bench at both levels
+ci-function:
+	@echo "ci: design and bench, sfs_slice-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_slice.toml -D rev=$(CI_REV) --only lock,design,bench --out $(CI_OUT)/sfs_slice-function -j $(CI_THREADS)
+	@echo "ci: design and bench, sfs_top-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --only lock,design,bench --out $(CI_OUT)/sfs_top-function -j $(CI_THREADS)
+
+# Slice flow through placement
+ci-slice-place:
+	@echo "ci: slice flow through placement"
+	$(MAKE) place LEVEL=sfs_slice REV=$(CI_REV) THREADS=$(CI_THREADS)
+
+# Constraints and taps of every level
+# The early run fails on an unconstrained endpoint or a constraint that
+# matches nothing. The top is judged on its synthesized netlist.
+ci-early: ci-slice-place
+	@echo "ci: early sign-off, sfs_slice-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_slice.toml -D rev=$(CI_REV) --early $(SLICE_PLACED) --out $(CI_OUT)/sfs_slice-early -j $(CI_THREADS)
+	@echo "ci: top synthesis"
+	$(MAKE) synth LEVEL=sfs_top REV=$(CI_REV) THREADS=$(CI_THREADS)
+	@echo "ci: early sign-off, sfs_top-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --early $(TOP_SYNTH) --out $(CI_OUT)/sfs_top-early -j $(CI_THREADS)
+
+# Floorplan and scan targets of the placed slice
+# This also fails on an illegal macro or cell and on an unconnected supply pin.
+ci-targets: ci-slice-place
+	@echo "ci: floorplan and scan targets, sfs_slice-$(CI_REV)"
+	LEVEL=sfs_slice REV=$(CI_REV) DB=$(SLICE_PLACED) openroad -no_init -no_splash -exit scripts/check_targets.tcl
