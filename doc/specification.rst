@@ -130,7 +130,7 @@ Arithmetic
 Every step below is exact integer arithmetic. ``>>>`` is an arithmetic shift
 right (rounding toward minus infinity), ``sat_n`` clamps to the signed *n*-bit
 range, ``min`` and ``max`` clamp unsigned values. N is
-``CORDIC_ITERATIONS`` (14). ``T[i] = round(65536 x atan(2^-i) / 2pi)`` is the
+``CORDIC_ITERATIONS`` (16). ``T[i] = round(65536 x atan(2^-i) / 2pi)`` is the
 arctangent table in sixteenths of a turn's 16-bit fraction (8192, 4836, 2555,
 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0).
 
@@ -236,22 +236,22 @@ holds 45 register stages from its input to its output.
    * - Alignment and quadrant fold (S1)
      - slice
      - 1
-   * - Vectoring CORDIC (S2 to S15)
+   * - Vectoring CORDIC (S2 to S17)
      - slice
      - N
-   * - Target plus error, clamp, square root (S16, S17)
+   * - Target plus error, clamp, square root (S18, S19)
      - slice
      - 2
-   * - Fixed delay (S18 to S24)
+   * - Fixed delay (S20 to S22)
      - slice
      - 35 - 2N
-   * - Gain multiply (S25, S26)
+   * - Gain multiply (S23, S24)
      - slice
      - 2
-   * - Amplitude select, the revision B blend (S27 to S29)
+   * - Amplitude select, the revision B blend (S25 to S27)
      - slice
      - 3
-   * - Rotating CORDIC (S30 to S43)
+   * - Rotating CORDIC (S28 to S43)
      - slice
      - N
    * - Quadrant unfold, round, saturate, output register (S44)
@@ -264,7 +264,9 @@ holds 45 register stages from its input to its output.
      -
      - 48
 
-The stage numbers are those of N = 14. The fixed delay sits after the square
+The stage numbers are those of N = 16, the value in use. The first synthesis
+gave a revision A slice of 17,651 cells at N = 14 and 18,335 at N = 16 (generic
+cells), so N = 16 is the accepted value nearest the planned 22,000. The fixed delay sits after the square
 root, where the word (root, phase and flags) is narrowest.
 
 Memories
@@ -276,7 +278,7 @@ Error and phase store
   (slice column ``8m+p``) is bits ``16p+15:16p``: error in the upper ten bits,
   phase in the lower six. The slice reads macro *m* when the beat of slice
   column ``8m`` is in S0, unless the pass runs as a first subframe. A measure
-  pass writes the whole word once its eighth pixel is known, about 22 cycles
+  pass writes the whole word once its eighth pixel is known, about 24 cycles
   later. The next read of the same macro is at least 56 beats later, so a read
   and a write never meet on one macro.
 
@@ -349,8 +351,10 @@ Core reset (``rst_n``)
   target buffers become empty, ``GAIN`` and ``SCALE`` return to 0 and the
   store-valid flag clears. The APB registers keep their values. After the
   reset the core asks for the configuration again, and the APB side resends
-  it, so the core applies the programmed values before the first accepted
-  pass.
+  it. The core takes it in the first window of 48 idle cycles, which comes
+  before the first accepted pass when that pass follows the 128 idle cycles
+  that a pass start after a reset normally needs. A pass accepted earlier (by
+  a pass index change) runs on the reset values.
 
 APB reset (``presetn``)
   Resets the register file to its reset values and sends that configuration to

@@ -118,7 +118,7 @@ def fold(value_i, value_q):
 
 # Vectoring CORDIC
 
-def vectoring(x, y, z, iterations=14):
+def vectoring(x, y, z, iterations=16):
     x = np.asarray(x, dtype=np.int64)
     y = np.asarray(y, dtype=np.int64)
     z = np.asarray(z, dtype=np.int64)
@@ -200,7 +200,7 @@ def rotation_phase(pass_index, first_subframe, random_phase, stored_phase, measu
 
 # Rotating CORDIC
 
-def rotating(amplitude, phase, iterations=14):
+def rotating(amplitude, phase, iterations=16):
     phase = np.asarray(phase, dtype=np.int64) & PHASE_MASK
     quadrant = phase >> 14
     flip = (quadrant == 1) | (quadrant == 2)
@@ -319,7 +319,7 @@ def image_beats(pixels):
 
 
 class SubframeSequencerModel:
-    def __init__(self, revision="a", iterations=14):
+    def __init__(self, revision="a", iterations=16):
         if revision not in ("a", "b"):
             raise ValueError(f"unknown revision {revision!r}")
         if not 1 <= iterations <= len(ATAN_TABLE):

@@ -85,7 +85,7 @@ def test_vectoring_axis_points(sample_i, sample_q, angle):
 def test_vectoring_zero_sample_takes_every_positive_step():
     magnitude, phase = model.vectoring(np.array([0]), np.array([0]), np.array([0]))
     assert int(magnitude[0]) == 0
-    assert int(phase[0]) == sum(model.ATAN_TABLE[:14]) == 18181
+    assert int(phase[0]) == sum(model.ATAN_TABLE[:16]) == 18182
 
 
 # Intensity and root

@@ -2,7 +2,7 @@
 package sfs_pkg;
 
   // Sizing parameter, accepted from 12 to 16
-  localparam int CORDIC_ITERATIONS = 14;
+  localparam int CORDIC_ITERATIONS = 16;
 
   // Revision switch
 `ifdef SFS_REV_B

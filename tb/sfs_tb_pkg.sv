@@ -6,7 +6,7 @@ package sfs_tb_pkg;
   timeprecision 1ps;
 
   // Pipeline and stream sizes
-  localparam int ITERATIONS = 14;
+  localparam int ITERATIONS = 16;
   localparam int PASS_BEATS = 16384;
   localparam int LATENCY = 48;
   localparam int MIN_GAP = 128;
