@@ -1,0 +1,18 @@
+# Block views
+source flow/scripts/load.tcl
+
+# Write the views without the ports' driving cell, which write_timing_model
+# would fold into every arc of the block.
+set ::block_views 1
+read_db $build/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing model of this corner
+write_timing_model -library_name ${top_module}_$corner $build/${top_module}_$corner.lib.tmp
+
+# Write the abstract once, from the slow session
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top_module.lef.tmp
+}

@@ -1,0 +1,14 @@
+# Global placement
+source flow/scripts/load.tcl
+source flow/scripts/scan.tcl
+read_db $build/2_pdn.odb
+source flow/scripts/timing_setup.tcl
+
+# Place for timing
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Stitch chains by location
+stitch_scan_chains
+global_connect
+
+write_db $build/3_1_global_place.odb.tmp

@@ -1,0 +1,51 @@
+# Slice settings
+
+set top_module sfs_slice
+set clock_port clk
+set clock_period 925.9
+
+# Synthesis
+set flop_vt RVT
+set logic_vts {RVT LVT SLVT}
+set abc_delay_target 700
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
+  DFFHQx4_* DFFLQ* DFFASRHQNx1_* FAx1_*
+}
+
+# Floorplan
+set core_margin 0.54
+set macro_masters {fakeram_256x128}
+set blocks {}
+set macro_halo 2.0
+# Size the west strip so that revision B's scan netlist (its measured cell
+# area) starts at 54%, and keep that outline for revision A.
+set sizing_cell_area 3293
+set sizing_utilization 0.54
+set pin_channel 10.0
+set back_to_back_gap 4.0
+set column_orients {MY R0 MY R0}
+set channel_density 100
+set max_route_layer M6
+
+# Pins, as edge and the span along it in um
+set pin_groups {
+  left   {40 136} {in_valid in_data* in_exp* in_tag* in_phase*}
+  right  {40 136} {out_valid out_data*}
+  bottom {30 92}  {tgt_valid tgt_pixel* cfg_valid cfg_addr* cfg_data* sum_valid sum_data* stat_sat
+                   clk rst_n slice_index* scan_en scan_mode scan_in* scan_out*}
+}
+
+# Power grid
+set pdn_pin_layer M6
+set strap_pitch 5.4
+
+# Scan
+set scan_chains {
+  clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
+}
+set scan_exclude {*sync_stage1* *sync_stage2*}
+
+# Placement
+set place_density 0.62
+set setup_margin 0

@@ -1,0 +1,53 @@
+# Top settings
+
+set top_module sfs_top
+set clock_port clk
+set clock_period 925.9
+
+# Synthesis
+set flop_vt RVT
+set logic_vts {RVT LVT SLVT}
+set abc_delay_target 700
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
+  DFFHQx4_* DFFLQ* DFFASRHQNx1_* FAx1_*
+}
+
+# Floorplan
+set core_margin 0.54
+set macro_masters {fakeram7_256x256}
+set blocks {sfs_slice}
+set macro_halo 2.0
+set edge_strip 40.0
+set slice_gap 8.0
+set slice_channel 12.0
+set edge_band 12.0
+set pin_channel 40.0
+set back_to_back_gap 4.0
+set column_orients {MY R0 MY R0}
+set channel_density 100
+set max_route_layer M7
+
+# Pins, as edge and the span along it in um
+set pin_groups {
+  left   {20 180}  {west_*}
+  right  {20 180}  {east_*}
+  top    {20 530}  {tgt_* apb_* pclk presetn irq}
+  bottom {180 360} {scan_* rst_n clk}
+}
+
+# Power grid
+set pdn_pin_layer M7
+set strap_pitch 5.4
+set strap_pitch_m7 10.8
+
+# Scan
+set scan_chains {
+  clk  {{scan_in[12] scan_out[12]} {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}
+  pclk {{scan_in[15] scan_out[15]}}
+}
+set scan_exclude {*sync_stage1* *sync_stage2*}
+
+# Placement
+set place_density 0.62
+set setup_margin 0

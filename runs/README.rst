@@ -1,0 +1,171 @@
+Runs
+====
+
+Every run below is placed at the slow corner (SS, 0.63 V, 100 C) with the
+project's slice constraints in ``func`` mode, ideal clocks and placement
+parasitics. Hold is therefore the ideal-clock figure, no route has run, so
+there is no DRC count, and the overflow is global placement's final density
+overflow. Area is the standard-cell area without tap and end cells. Runs are
+labelled by level, revision and order, since nothing has been committed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - slice-a-1
+     - first drop
+     - detailed placement
+     - +1.0
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 2,668.7
+   * - slice-b-1
+     - first drop
+     - detailed placement
+     - -7.5
+     - -16.0
+     - -6.8
+     - 0.10
+     - not run
+     - 3,319.1
+   * - slice-a-2
+     - second drop
+     - detailed placement
+     - -0.2
+     - -0.2
+     - -6.8
+     - 0.10
+     - not run
+     - 2,715.7
+   * - slice-b-2
+     - second drop
+     - detailed placement
+     - +0.6
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 3,322.7
+   * - slice-a-3
+     - second drop, outline sized
+     - detailed placement
+     - +2.2
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 2,715.2
+   * - slice-b-3
+     - second drop, outline sized
+     - detailed placement
+     - +1.0
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 3,321.0
+   * - slice-b-4
+     - second drop, channel cap 60%
+     - stopped in detailed placement
+     - -82.4 before repair
+     - -1,206.0
+     - -6.8
+     - 0.10
+     - not run
+     - 3,321.7
+   * - slice-a-5
+     - third drop
+     - detailed placement
+     - +0.9
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 2,841.3
+   * - slice-b-5
+     - third drop
+     - detailed placement
+     - +1.8
+     - 0
+     - -6.7
+     - 0.10
+     - not run
+     - 3,355.5
+
+   * - slice-a-6
+     - third drop, outline at 3,293 um2
+     - detailed placement
+     - +1.6
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 2,846.5
+   * - slice-b-6
+     - third drop, outline at 3,293 um2
+     - detailed placement
+     - +0.4
+     - 0
+     - -9.6
+     - 0.10
+     - not run
+     - 3,368.4
+   * - top-a-1
+     - third drop, slices as abstracts
+     - synthesis (floorplan stopped at pin placement)
+     - not timed
+     - not timed
+     - not timed
+     -
+     - not run
+     - 2,679.8 (own cells)
+   * - slice-a-7
+     - fourth drop
+     - detailed placement
+     - +0.7
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 2,992.4
+   * - slice-b-7
+     - fourth drop
+     - detailed placement
+     - +0.5
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 3,471.4
+   * - top-a-2
+     - fourth drop, slice-a-7 as abstract
+     - detailed placement
+     - -112.8
+     - -6,531.9
+     - -6.2
+     - 0.10
+     - not run
+     - 3,493.5 (own cells)
+
+Runs 7 are the current state. The slice outline is 118.692 x 177.120 um, sized
+for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
+now starts at 56.1% and ends placement at 57.1%. ``sizing_cell_area`` must
+follow at RTL freeze (about 0.7 um more west strip). The SLVT share is 8.9%
+(A) and 10.1% (B). Before repair, global placement read -54.6 ps (A) and
+-35.5 ps (B). The top's worst paths start at ``west_tag[2]`` (370 ps input
+delay) and run through 15 levels of logic into ``u_random.stepped``, because
+``rtl/sfs_random_phase.sv`` decodes the tag straight from the port.
+
+The records that decided something are ``slice-outline.rst`` (runs 1 to 3),
+``slice-channel-cap.rst`` (run 4) and ``slice-size.rst`` (the cell counts for
+``CORDIC_ITERATIONS``) and ``top-first-floorplan.rst`` (top-a-1).
