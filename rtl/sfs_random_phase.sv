@@ -11,7 +11,9 @@ module sfs_random_phase (
 );
 
   logic [31:0] seed_first;
+  logic [31:0] seed_second;
   logic [31:0] stepped;
+  logic [31:0] stepped_next;
   logic [31:0] state_used;
   logic        phase_pass;
 
@@ -27,17 +29,21 @@ module sfs_random_phase (
   // A zero seed would lock the generator at zero, so it is replaced by 1.
   always_ff @(posedge clk) begin
     seed_first <= xorshift((seed == 32'd0) ? 32'd1 : seed);
+    seed_second <= xorshift(seed_first);
   end
 
   // Select seed or running state
   assign phase_pass = (west_tag[4:0] == 5'd0) && (west_tag[5] || !store_valid);
   assign state_used = start ? seed_first : stepped;
 
+  // Step both candidates from registers, so that the west port only selects
+  assign stepped_next = xorshift(stepped);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stepped <= '0;
     end else if (accept && phase_pass) begin
-      stepped <= xorshift(state_used);
+      stepped <= start ? seed_second : stepped_next;
     end
   end
 

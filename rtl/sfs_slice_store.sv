@@ -32,8 +32,10 @@ module sfs_slice_store (
 
   // Assemble the eight new entries of a macro word
   always_ff @(posedge clk_memory) begin
-    if (write_valid) begin
-      write_word[16*write_position[2:0] +: 16] <= write_entry;
+    for (int p = 0; p < 8; p++) begin
+      if (write_valid && (write_position[2:0] == 3'(p))) begin
+        write_word[16*p +: 16] <= write_entry;
+      end
     end
   end
 

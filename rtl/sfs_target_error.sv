@@ -17,6 +17,7 @@ module sfs_target_error
 
   logic               first_s3;
   logic [2:0]         pixel_s3;
+  logic [15:0]        store_entry [8];
   logic [5:0]         random_phase_s3;
   logic [15:0]        entry_s4;
   logic               target_valid_s4;
@@ -35,13 +36,18 @@ module sfs_target_error
     .q({first_s3, pixel_s3, random_phase_s3})
   );
 
+  // Split the word into its eight entries
+  for (genvar p = 0; p < 8; p++) begin : g_entry
+    assign store_entry[p] = store_word[16*p +: 16];
+  end
+
   // Pick the pixel's entry, or zero error and the random phase in a first
   // subframe. The target pixel port is registered in the same stage.
   always_ff @(posedge clk) begin
     if (first_s3) begin
       entry_s4 <= {10'd0, random_phase_s3};
     end else begin
-      entry_s4 <= store_word[16*pixel_s3 +: 16];
+      entry_s4 <= store_entry[pixel_s3];
     end
     target_valid_s4 <= tgt_valid;
     target_pixel_s4 <= tgt_pixel;
