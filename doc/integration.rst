@@ -3,9 +3,10 @@ Integration notes
 
 The subframe sequencer is delivered as one hardened block, ``sfs_top``, which
 contains four placed copies of the hardened slice ``sfs_slice`` and 48 SRAM
-macros. You integrate ``sfs_top`` as a macro with the views that ``make
-handoff`` writes for each revision: GDS, LEF, Liberty for each corner, the
-netlist, SPEF and the SDC of each mode.
+macros. You integrate ``sfs_top`` as a macro with its hand-off views for each
+revision: GDS, LEF, Liberty for each corner, the netlist, SPEF and the SDC of
+each mode. The flow does not write them yet, because the clock tree, routing
+and GDS stages are still to come.
 
 Connections
 -----------

@@ -20,7 +20,7 @@ set blocks {}
 set macro_halo 2.0
 # Size the west strip so that revision B's scan netlist (its measured cell
 # area) starts at 54%, and keep that outline for revision A.
-set sizing_cell_area 3293
+set sizing_cell_area 3410
 set sizing_utilization 0.54
 set pin_channel 10.0
 set back_to_back_gap 4.0

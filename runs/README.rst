@@ -157,7 +157,35 @@ labelled by level, revision and order, since nothing has been committed yet.
      - not run
      - 3,493.5 (own cells)
 
-Runs 7 are the current state. The slice outline is 118.692 x 177.120 um, sized
+   * - slice-a-8
+     - CORDIC_ITERATIONS 16, commit 457c84d
+     - detailed placement
+     - +2.0
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 2,983.8
+   * - slice-b-8
+     - CORDIC_ITERATIONS 16, commit 457c84d
+     - detailed placement
+     - +2.2
+     - 0
+     - -6.8
+     - 0.10
+     - not run
+     - 3,470.7
+   * - top-a-3
+     - commit 457c84d, slice-a-8 as abstract
+     - detailed placement
+     - -91.0
+     - -6,732.2
+     - -6.1
+     - 0.10
+     - not run
+     - 3,505.1 (own cells)
+
+Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
 now starts at 56.1% and ends placement at 57.1%. ``sizing_cell_area`` must
 follow at RTL freeze (about 0.7 um more west strip). The SLVT share is 8.9%
@@ -169,3 +197,8 @@ delay) and run through 15 levels of logic into ``u_random.stepped``, because
 The records that decided something are ``slice-outline.rst`` (runs 1 to 3),
 ``slice-channel-cap.rst`` (run 4) and ``slice-size.rst`` (the cell counts for
 ``CORDIC_ITERATIONS``) and ``top-first-floorplan.rst`` (top-a-1).
+
+Runs 8 and top-a-3 are the current state. The slice outline is now
+119.934 x 177.120 um, sized for revision B's 3,410 um2 at 16 iterations, which
+starts at 54.2%. The top is 554.0 x 391.8 um. ``top-random-phase.rst`` records
+the random-phase change between top-a-2 and top-a-3.

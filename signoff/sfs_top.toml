@@ -91,7 +91,7 @@ name = "fakeram_256x128"
 name = "sfs_slice"
 lef = "build/sfs_slice-$rev/sfs_slice.lef"
 gds = "build/sfs_slice-$rev/6_final.gds"
-lib = { slow = "build/sfs_slice-$rev/sfs_slice_slow.lib", typical = "build/sfs_slice-$rev/sfs_slice_typical.lib", fast = "build/sfs_slice-$rev/sfs_slice_fast.lib" }
+lib = { slow = "build/sfs_slice-$rev/sfs_slice_SS.lib", typical = "build/sfs_slice-$rev/sfs_slice_TT.lib", fast = "build/sfs_slice-$rev/sfs_slice_FF.lib" }
 
 # Scan
 [[inserted]]
