@@ -33,7 +33,7 @@ ABSTRACT_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/abstract.tcl $(LOAD_SCR
 # The top reads each slice revision as its placed abstract
 ifeq ($(LEVEL),sfs_top)
 BLOCK_DIR := build/sfs_slice-$(REV)
-BLOCK_VIEWS := $(BLOCK_DIR)/sfs_slice.lef $(BLOCK_DIR)/sfs_slice_SS.lib $(BLOCK_DIR)/sfs_slice_FF.lib
+BLOCK_VIEWS := $(BLOCK_DIR)/sfs_slice.lef $(BLOCK_DIR)/sfs_slice_SS.lib $(BLOCK_DIR)/sfs_slice_TT.lib $(BLOCK_DIR)/sfs_slice_FF.lib
 SYNTH_INPUTS += $(BLOCK_VIEWS)
 FLOORPLAN_INPUTS += $(BLOCK_VIEWS)
 PDN_INPUTS += $(BLOCK_VIEWS)
@@ -50,7 +50,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 global_place: $(BUILD_DIR)/3_1_global_place.odb
 place: $(BUILD_DIR)/3_place.odb
-abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
+abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
 
 # Rewrite a stage's stamp only when the hash of its inputs changes, so that
 # stages rerun on content rather than on dates.
@@ -110,6 +110,10 @@ $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib &: $(BUILD_DIR)/abstract.
 
 $(BUILD_DIR)/$(LEVEL)_FF.lib: $(BUILD_DIR)/abstract.stamp
 	CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_abstract_FF.log
+	mv $@.tmp $@
+
+$(BUILD_DIR)/$(LEVEL)_TT.lib: $(BUILD_DIR)/abstract.stamp
+	CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_abstract_TT.log
 	mv $@.tmp $@
 
 # Continuous integration

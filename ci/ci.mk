@@ -1,15 +1,15 @@
 # Continuous integration
 
-CI_THREADS ?= 2
+CI_THREADS ?= 4
 CI_REV ?= a
 CI_OUT := build/signoff-ci
 SIGNOFF ?= signoff
 SLICE_PLACED := build/sfs_slice-$(CI_REV)/3_place.odb
 TOP_SYNTH := build/sfs_top-$(CI_REV)/1_synth.v
 
-.PHONY: ci ci-function ci-slice-place ci-early ci-targets
+.PHONY: ci ci-function ci-mutants ci-slice-place ci-early ci-targets
 
-ci: ci-function ci-early ci-targets
+ci: ci-function ci-mutants ci-early ci-targets
 	@echo "ci: all steps passed"
 
 # Design files and bench at both levels
@@ -18,6 +18,13 @@ ci-function:
 	$(SIGNOFF) run signoff/sfs_slice.toml -D rev=$(CI_REV) --only lock,design,bench --out $(CI_OUT)/sfs_slice-function -j $(CI_THREADS)
 	@echo "ci: design and bench, sfs_top-$(CI_REV)"
 	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --only lock,design,bench --out $(CI_OUT)/sfs_top-function -j $(CI_THREADS)
+
+# Mutants at both levels
+ci-mutants: ci-function
+	@echo "ci: mutants, sfs_slice-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_slice.toml -D rev=$(CI_REV) --only mutants --out $(CI_OUT)/sfs_slice-mutants -j $(CI_THREADS)
+	@echo "ci: mutants, sfs_top-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --only mutants --out $(CI_OUT)/sfs_top-mutants -j $(CI_THREADS)
 
 # Slice flow through placement
 ci-slice-place:
