@@ -2066,6 +2066,15 @@ module sfs_top_tb;
     send_pass(1, 1'b1, 1, 1024);
     west_idle(MIN_GAP);
     send_pass(2, 1'b1, 1, 1024);
+    west_idle(MIN_GAP);
+
+    // Run past row 127 so that the front buffer's second half is read, then
+    // repeat the index after exactly the minimum gap, so that only the idle
+    // rule restarts the slices on row 0 of the store.
+    note("green pass repeated after 128 idle cycles, reading the store");
+    send_pass(3, 1'b0, 1, 8448);
+    west_idle(MIN_GAP);
+    send_pass(3, 1'b0, 1, 256);
     drain();
     expect_status((1 << ST_SUBFRAME_DONE) | (1 << ST_SEQ_ERR) | (1 << ST_PROTO_ERR));
     check_registers();
