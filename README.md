@@ -29,15 +29,18 @@ and by which run.
 |---|---|---|---|
 | Subframe of 22 passes | at most 375,000 cycles | 363,184 | bench `workload`, both revisions |
 | West-to-east latency | 48 cycles for every sample | 48 to 48 | bench `workload`, both revisions |
+| Testbench, ten runs | every run passes | pass, both revisions, both levels | `signoff run --only lock,design,bench` |
+| Coverage of lines and branches | at least 90% | pass at both levels (revision A and slice B) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 26 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS, 0.63 V, 100 C, after placement | WNS within 46 ps of 0 | +2.0 ps (A), +2.2 ps (B), ideal clocks | slice-a-8, slice-b-8 |
-| Top setup at SS after placement | WNS within 46 ps of 0 | see `runs/README.rst` | top-a runs |
+| Top setup at SS after placement | WNS within 46 ps of 0 | -91.0 ps, missed (`runs/top-random-phase.rst`) | top-a-3 |
 | Hold at FF, 8 ps uncertainty | no violation | not run (no clock tree yet) | |
 | SLVT share | at most 28% of cells | 8.9% (A slice), 9.5% (B slice) | slice-a-8, slice-b-8 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b-8 |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.9 x 177.1 um, 1.48 | slice-b-8 |
-| Top outline | rectangle, 1.4:1 east-west | 554.0 x 391.8 um, 1.41 | top-a runs |
+| Top outline | rectangle, 1.4:1 east-west | 554.0 x 391.8 um, 1.41 | top-a-3 |
 | Slice cells | about 22,000 (A), 24,000 (B) | 19,170 (A), 22,537 (B) after synthesis | slice-a-8, slice-b-8 |
-| Top's own cells | about 14,000 | 19,854 after synthesis | top-a runs |
+| Top's own cells | about 14,000 | 19,854 after synthesis | top-a-3 |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | not run | |
 | Routing layers | M1 to M6 slice, M7 top | set in the flow, not routed yet | |
 
