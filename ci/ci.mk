@@ -7,10 +7,15 @@ SIGNOFF ?= signoff
 SLICE_PLACED := build/sfs_slice-$(CI_REV)/3_place.odb
 TOP_SYNTH := build/sfs_top-$(CI_REV)/1_synth.v
 
-.PHONY: ci ci-function ci-mutants ci-slice-place ci-early ci-targets
+.PHONY: ci ci-model ci-function ci-mutants ci-slice-place ci-early ci-targets
 
-ci: ci-function ci-mutants ci-early ci-targets
+ci: ci-model ci-function ci-mutants ci-early ci-targets
 	@echo "ci: all steps passed"
+
+# Reference model self-tests
+ci-model:
+	@echo "ci: reference model"
+	OMP_NUM_THREADS=1 python3 -m pytest -q model
 
 # Design files and bench at both levels
 ci-function:
