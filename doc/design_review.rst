@@ -30,8 +30,8 @@ Bench runs are those of the top-level testbench (``tb/README.rst``).
      - serious
      - A gate is also enabled while its domain's reset is asserted. Its test
        enable is ``scan_en``.
-     - four-state reset simulation with idle interfaces; gate simulation from
-       random starts
+     - bench runs from random start states; the four-state reset simulation
+       and gate simulation are not run yet
    * - DR-3
      - The buffer swap ignored color, a second image overwrote a waiting one,
        and never-written macros were read.
@@ -46,8 +46,7 @@ Bench runs are those of the top-level testbench (``tb/README.rst``).
      - serious
      - Beats are dropped after a core reset until a pass start. A store-valid
        flag makes every pass a first subframe until a measure pass completes.
-     - bench ``reset_core_measure``, ``reset_core_iteration``; gate simulation
-       from random starts
+     - bench ``reset_core_measure``, ``reset_core_iteration``
    * - DR-5
      - A core reset alone lost the configuration, and a dropped-beat counter
        in the core reset could not count.
@@ -123,4 +122,5 @@ Bench runs are those of the top-level testbench (``tb/README.rst``).
      - Both edges of each reset pass a two-stage synchronizer without
        asynchronous clear. All synchronous resets and gate enables come from
        the last stage, and the minimum reset lengths include those cycles.
-     - sign-off crossings check; bench ``reset_both``
+     - bench ``reset_both``; the sign-off crossings check on the final
+       netlist (not run yet, since the design is not routed)
