@@ -3,8 +3,10 @@ module sfs_pass_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic        accept,
+  input  logic        seed_start,
+  input  logic        continue_pass,
   input  logic [7:0]  west_tag,
+  input  logic [4:0]  pass_index,
   input  logic        idle_long,
   input  logic        pass_running,
   output logic        pass_full,
@@ -12,7 +14,6 @@ module sfs_pass_sequencer (
   output logic [13:0] beat_number,
   output logic        field_start,
   output logic        pass_done,
-  output logic [4:0]  pass_done_index,
   output logic        proto_err,
   output logic        gap_err,
   output logic        seq_err,
@@ -23,28 +24,57 @@ module sfs_pass_sequencer (
   localparam logic [4:0] MEASURE_INDEX = 5'(sfs_pkg::MEASURE_PASS);
   localparam logic [13:0] SECOND_LAST_BEAT = 14'(sfs_pkg::PASS_BEATS - 2);
 
-  logic [4:0] expected_index;
-  logic       last_beat;
-  logic       measure_beat;
-  logic       out_of_order;
+  logic [13:0] beat_count;
+  logic        start_q;
+  logic        continue_q;
+  logic [4:0]  expected_index;
+  logic        measure_pass;
+  logic        last_beat;
+  logic        out_of_order;
 
-  assign last_beat = accept && !start && (beat_number == SECOND_LAST_BEAT);
-  assign measure_beat = (west_tag[4:0] == MEASURE_INDEX);
-  assign field_start = start && (west_tag[4:0] == 5'd0) && west_tag[5];
-  assign out_of_order = (west_tag[4:0] > MEASURE_INDEX) || (pass_running && (west_tag[4:0] != expected_index));
+  // Keep the beat-number compare as its own net
+  // Synthesis would otherwise fold the port's index compare into its deep
+  // cone, and the port's late arrival would then pass every level of it.
+  (* keep *) logic near_end;
 
   // Count beats of the pass
+  // The counter takes each beat one cycle late, so the port drives two flags
+  // instead of the counter's 14 bits. beat_number is the number of the beat in
+  // the west input register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_number <= '0;
+      beat_count <= '0;
+      start_q <= 1'b0;
+      continue_q <= 1'b0;
+    end else begin
+      beat_count <= beat_number;
+      start_q <= start;
+      continue_q <= continue_pass;
+    end
+  end
+
+  assign beat_number = start_q ? 14'd0 : (continue_q ? beat_count + 14'd1 : beat_count);
+
+  // Derive pass flags from the running pass
+  // A beat that continues a pass carries the index of the last beat received,
+  // so the flags of the pass's last beat need no compare on the port.
+  assign near_end = (beat_number == SECOND_LAST_BEAT);
+  assign measure_pass = (pass_index == MEASURE_INDEX);
+  assign expected_index = measure_pass ? 5'd0 : pass_index + 5'd1;
+  assign last_beat = continue_pass && near_end;
+
+  // Flags of a pass start
+  assign field_start = seed_start && west_tag[5];
+  assign out_of_order = (west_tag[4:0] > MEASURE_INDEX) || (pass_running && (west_tag[4:0] != expected_index));
+
+  // Note a full pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pass_full <= 1'b0;
-      expected_index <= '0;
-    end else if (accept) begin
-      beat_number <= start ? 14'd0 : beat_number + 14'd1;
-      pass_full <= last_beat;
-      if (start) begin
-        expected_index <= measure_beat ? 5'd0 : west_tag[4:0] + 5'd1;
-      end
+    end else if (start) begin
+      pass_full <= 1'b0;
+    end else if (continue_pass) begin
+      pass_full <= near_end;
     end
   end
 
@@ -52,7 +82,7 @@ module sfs_pass_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
-    end else if (last_beat && measure_beat) begin
+    end else if (last_beat && measure_pass) begin
       store_valid <= 1'b1;
     end
   end
@@ -61,12 +91,8 @@ module sfs_pass_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_done <= 1'b0;
-      pass_done_index <= '0;
     end else begin
       pass_done <= last_beat;
-      if (last_beat) begin
-        pass_done_index <= west_tag[4:0];
-      end
     end
   end
 
@@ -83,7 +109,7 @@ module sfs_pass_sequencer (
       gap_err <= start && !idle_long;
       seq_err <= start && out_of_order;
       store_invalid <= start && !store_valid && !west_tag[5];
-      subframe_done <= last_beat && measure_beat;
+      subframe_done <= last_beat && measure_pass;
     end
   end
 

@@ -8,9 +8,11 @@ module sfs_stream_input (
   input  logic [7:0]   west_tag,
   input  logic         store_valid,
   input  logic         pass_full,
-  input  logic [23:0]  phase_next,
+  input  logic [23:0]  beat_phase,
   output logic         start,
-  output logic         accept,
+  output logic         seed_start,
+  output logic         continue_pass,
+  output logic [4:0]   pass_index,
   output logic         pass_running,
   output logic         idle_long,
   output logic         idle_48,
@@ -27,24 +29,43 @@ module sfs_stream_input (
   logic [7:0]  idle_count;
   logic [4:0]  previous_index;
   logic        have_previous;
-  logic        index_changed;
+  logic        accept;
+  logic        index_match;
+  logic        seed_index;
+  logic        forced_start;
+  logic        index_start;
+  logic        running_on;
   logic [7:0]  effective_tag;
   logic [31:0] west_lane_data [2];
   logic [5:0]  west_exp_q;
   logic [7:0]  west_tag_q;
-  logic [11:0] west_phase_q;
   logic [63:0] east_data_q;
-  logic [11:0] east_phase_q;
   logic        transport_valid;
   logic [63:0] transport_data;
   logic [5:0]  transport_exp;
   logic [7:0]  transport_tag;
   logic [11:0] transport_phase;
 
+  // Combine the registered terms of the decision
+  // The port then passes only the index compare and two gates. A running pass
+  // always has a previous beat, so a beat that continues it carries its index.
+  assign forced_start = rst_n && (idle_long || pass_full);
+  assign index_start = rst_n && have_previous;
+  assign running_on = rst_n && pass_running && !idle_long && !pass_full;
+
   // Decide start and acceptance
-  assign index_changed = have_previous && (west_tag[4:0] != previous_index);
-  assign start = west_valid && rst_n && (idle_long || index_changed || pass_full);
-  assign accept = west_valid && rst_n && (pass_running || start);
+  assign index_match = (west_tag[4:0] == previous_index);
+  assign start = west_valid && (forced_start || (index_start && !index_match));
+  assign continue_pass = west_valid && running_on && index_match;
+  assign accept = start || continue_pass;
+  assign pass_index = previous_index;
+
+  // Decide the start of a seed pass without the index compare
+  // For index 0 the index changes exactly when the previous index is not 0.
+  assign seed_index = (west_tag[4:0] == 5'd0);
+  assign seed_start = west_valid && seed_index && (forced_start || (index_start && (previous_index != 5'd0)));
+
+  // Idle flags
   assign idle_long = idle_count[7];
   assign idle_48 = (idle_count >= 8'd48);
 
@@ -86,10 +107,8 @@ module sfs_stream_input (
     west_lane_data[1] <= west_data[63:32];
     west_exp_q <= west_exp;
     west_tag_q <= effective_tag;
-    west_phase_q <= phase_next[11:0];
     beat_tag <= west_tag;
     east_data_q <= west_data[127:64];
-    east_phase_q <= phase_next[23:12];
   end
 
   // Count every beat that is not accepted, reset or not
@@ -110,7 +129,7 @@ module sfs_stream_input (
     transport_data <= east_data_q;
     transport_exp <= west_exp_q;
     transport_tag <= west_tag_q;
-    transport_phase <= east_phase_q;
+    transport_phase <= beat_phase[23:12];
   end
 
   // Lanes as the slices see them
@@ -118,6 +137,6 @@ module sfs_stream_input (
   assign lane_data = {transport_data, west_lane_data[1], west_lane_data[0]};
   assign lane_exp = {transport_exp, transport_exp, west_exp_q, west_exp_q};
   assign lane_tag = {transport_tag, transport_tag, west_tag_q, west_tag_q};
-  assign lane_phase = {transport_phase, west_phase_q};
+  assign lane_phase = {transport_phase, beat_phase[11:0]};
 
 endmodule

@@ -59,11 +59,13 @@ module sfs_top (
 
   // West stream and pass sequencer
   logic         start;
-  logic         accept;
+  logic         seed_start;
+  logic         continue_pass;
+  logic [4:0]   pass_index;
   logic         pass_running;
   logic         idle_long;
   logic         idle_48;
-  logic [23:0]  phase_next;
+  logic [23:0]  beat_phase;
   logic [3:0]   lane_valid;
   logic [127:0] lane_data;
   logic [23:0]  lane_exp;
@@ -77,7 +79,6 @@ module sfs_top (
   logic [13:0]  beat_number;
   logic         field_start;
   logic         pass_done;
-  logic [4:0]   pass_done_index;
 
   // Target image
   logic          front;
@@ -143,9 +144,11 @@ module sfs_top (
     .west_tag(west_tag),
     .store_valid(store_valid),
     .pass_full(pass_full),
-    .phase_next(phase_next),
+    .beat_phase(beat_phase),
     .start(start),
-    .accept(accept),
+    .seed_start(seed_start),
+    .continue_pass(continue_pass),
+    .pass_index(pass_index),
     .pass_running(pass_running),
     .idle_long(idle_long),
     .idle_48(idle_48),
@@ -165,17 +168,20 @@ module sfs_top (
     .seed(rng_seed),
     .west_tag(west_tag),
     .store_valid(store_valid),
-    .start(start),
-    .accept(accept),
-    .phase_next(phase_next)
+    .seed_start(seed_start),
+    .continue_pass(continue_pass),
+    .pass_index(pass_index),
+    .beat_phase(beat_phase)
   );
 
   sfs_pass_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_core_n),
     .start(start),
-    .accept(accept),
+    .seed_start(seed_start),
+    .continue_pass(continue_pass),
     .west_tag(west_tag),
+    .pass_index(pass_index),
     .idle_long(idle_long),
     .pass_running(pass_running),
     .pass_full(pass_full),
@@ -183,7 +189,6 @@ module sfs_top (
     .beat_number(beat_number),
     .field_start(field_start),
     .pass_done(pass_done),
-    .pass_done_index(pass_done_index),
     .proto_err(proto_err),
     .gap_err(gap_err),
     .seq_err(seq_err),
@@ -253,13 +258,15 @@ module sfs_top (
     .tgt_pixel(tgt_pixel)
   );
 
+  // The gain unit reads the index with pass_done, when it is still the index
+  // of the finished pass
   sfs_gain_unit u_gain (
     .clk(clk),
     .rst_n(rst_core_n),
     .sum_valid(sum_valid),
     .sum_data(sum_data),
     .pass_done(pass_done),
-    .pass_done_index(pass_done_index),
+    .pass_done_index(pass_index),
     .tsum(tsum_in_use),
     .gain(gain),
     .scale(scale),

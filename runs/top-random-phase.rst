@@ -39,3 +39,81 @@ pass-start decision (index compare, idle and full flags), the enable of the
 next change is to register the decision's inputs that do not depend on the
 port and to split the pass-start decision from its fan-out, so that the port
 drives a few flip-flops only. It has not been made yet.
+
+Pass-start decision split from its fan-out
+------------------------------------------
+
+Run top-a-4 placed the top with the pass-start decision reduced to a few
+gates behind the port. Setup at SS after placement is -17.2 ps, inside the
+46 ps limit, and no path from ``west_tag`` into the random-phase state or the
+sequencer's registers fails any more.
+
+The placed paths of top-a-3 showed about 250 ps of wire between the west edge
+and the first gate, so little time was left for logic behind the port. A
+first change that deferred only the 32-bit state moved the worst path to the
+beat counter at -127.8 ps. Synthesis maps for a delay target with every input
+arriving at time zero, and it had folded the port's index compare into the
+counter's carry chain:
+
+::
+
+    -127.8   12     west_tag[1]      beat_number[13]_reg/D
+
+The decision now combines its registered terms first (the idle, full and
+running flags and the previous index), so the port passes the 5-bit index
+compare and two gates. A beat that continues a running pass always carries the
+index of the previous beat, so the last beat's flags (measure pass, store
+valid, index of the finished pass) and the expected next index are taken from
+the registered index. A seed pass starts without the compare, because for
+index 0 the index changes exactly when the previous index is not 0.
+
+The port now drives flags only: start and continue for the beat counter, load
+and step for the random-phase state. The counter and the state take each update
+one cycle later. The beat number and the lane phases are formed from these
+flags and registers while the beat is in the west input register, in the same
+cycle as before. The seed is held for that cycle, so a seed change next to a
+pass start gives the same phases as before. The beat-number compare is a kept
+net, so synthesis cannot fold the port compare into it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - top-a-3
+     - -91.0
+     - -6,732.2
+     - ``u_random.stepped``, ``pass_done_index``
+   * - top-a-4
+     - -17.2
+     - -30.9
+     - ``u_buffers.complete[1]``
+
+Three endpoints still fail, all in the target buffers. They start at the
+color bits and the index bits of ``west_tag``, and cross the color compare and
+the swap decision in ``sfs_target_buffers``, which reads the field color
+straight from the port:
+
+::
+
+    -17.2    12     west_tag[6]      u_buffers.complete[1]_reg/D
+     -7.2    11     west_tag[6]      u_buffers.mismatch_count[1]_reg/D
+     -6.5    10     west_tag[4]      u_buffers.mismatch_count[0]_reg/D
+     -0.0    10     west_tag[3]      seq_err_reg/D
+
+The divider paths of the gain unit (29 to 30 levels, register to register)
+move between -21.3 ps and +3.4 ps from one placement to the next and sit close
+to the limit as well. The slice 1 ``in_phase`` input keeps 121 ps of slack
+with the lane select after the flops.
+
+The testbench passes all ten runs in both revisions (363,184 cycles, latency
+48 to 48). The three changed modules were also simulated against the
+previous RTL outside the repository, cycle by cycle, on 18 million cycles of
+random west traffic with resets, seed changes, full passes and index errors,
+and every signal that they drive matched. Mutants of the top (revision A)
+killed 26 of 30, and 18 of 20 in control. One survivor is in the sequencer
+(``pass_running`` stuck at 1 in the out-of-order test), so no test notices a
+``STATUS.SEQ_ERR`` raised by the first pass after a reset. The top was placed
+in revision A only. Clock tree, routing and hold have not been run.
