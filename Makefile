@@ -9,7 +9,9 @@ SIGNOFF_MODE ?= func
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR := build/$(LEVEL)-$(REV)
-RTL_FILES ?= rtl/sfs_pkg.sv $(filter-out rtl/sfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each level reads the RTL files that its design description lists, so that
+# a change to the top's RTL leaves the slice's stages alone
+RTL_FILES ?= $(shell jq -r '.files | join(" ")' designs/$(LEVEL)-$(REV).json)
 SDC_FILE ?= constraints/$(LEVEL).sdc
 SETTINGS := flow/$(LEVEL).tcl
 YOSYS ?= yosys
@@ -28,28 +30,55 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scrip
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(LOAD_SCRIPTS)
 GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 PLACE_INPUTS := $(BUILD_DIR)/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-ABSTRACT_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/abstract.tcl $(LOAD_SCRIPTS) $(SDC_FILE)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+FINISH_INPUTS := $(BUILD_DIR)/5_3_eco.odb flow/scripts/finish.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/gds.py
+ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/scripts/abstract.tcl $(LOAD_SCRIPTS) $(SDC_FILE)
 
-# The top reads each slice revision as its placed abstract
+# The top reads each slice revision as the abstract of its final layout
 ifeq ($(LEVEL),sfs_top)
 BLOCK_DIR := build/sfs_slice-$(REV)
+BLOCK_LEF := $(BLOCK_DIR)/sfs_slice.lef
 BLOCK_VIEWS := $(BLOCK_DIR)/sfs_slice.lef $(BLOCK_DIR)/sfs_slice_SS.lib $(BLOCK_DIR)/sfs_slice_TT.lib $(BLOCK_DIR)/sfs_slice_FF.lib
 SYNTH_INPUTS += $(BLOCK_VIEWS)
 FLOORPLAN_INPUTS += $(BLOCK_VIEWS)
 PDN_INPUTS += $(BLOCK_VIEWS)
 GLOBAL_PLACE_INPUTS += $(BLOCK_VIEWS)
 PLACE_INPUTS += $(BLOCK_VIEWS)
+CTS_INPUTS += $(BLOCK_VIEWS)
+GLOBAL_ROUTE_INPUTS += $(BLOCK_VIEWS)
+DETAIL_ROUTE_INPUTS += $(BLOCK_VIEWS)
+ECO_INPUTS += $(BLOCK_VIEWS)
+FINISH_INPUTS += $(BLOCK_VIEWS)
+GDS_INPUTS += $(BLOCK_DIR)/6_final.gds
+BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
+
+# Set BLOCK_VIEWS_FIXED=1 to use the slice views as they stand
+BLOCK_MAKE := $(MAKE) LEVEL=sfs_slice REV=$(REV) SDC_FILE=constraints/sfs_slice.sdc BUILD_DIR=$(BLOCK_DIR) \
+  RTL_FILES="$(shell jq -r '.files | join(" ")' designs/sfs_slice-$(REV).json)"
 
 $(BLOCK_VIEWS): FORCE
-	$(MAKE) abstract LEVEL=sfs_slice REV=$(REV) SDC_FILE=constraints/sfs_slice.sdc
+	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) abstract)
+
+$(BLOCK_GDS): FORCE
+	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) gds)
 endif
 
-.PHONY: synth floorplan pdn global_place place abstract FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco finish gds abstract FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 global_place: $(BUILD_DIR)/3_1_global_place.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+global_route: $(BUILD_DIR)/5_1_global_route.odb
+detail_route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
 
 # Rewrite a stage's stamp only when the hash of its inputs changes, so that
@@ -78,6 +107,24 @@ $(BUILD_DIR)/place.stamp: $(PLACE_INPUTS) FORCE
 $(BUILD_DIR)/abstract.stamp: $(ABSTRACT_INPUTS) FORCE
 	$(call update_stamp,$(ABSTRACT_INPUTS))
 
+$(BUILD_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(call update_stamp,$(CTS_INPUTS))
+
+$(BUILD_DIR)/global_route.stamp: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call update_stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(BUILD_DIR)/detail_route.stamp: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(call update_stamp,$(DETAIL_ROUTE_INPUTS))
+
+$(BUILD_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
+	$(call update_stamp,$(ECO_INPUTS))
+
+$(BUILD_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
+	$(call update_stamp,$(FINISH_INPUTS))
+
+$(BUILD_DIR)/gds.stamp: $(GDS_INPUTS) FORCE
+	$(call update_stamp,$(GDS_INPUTS))
+
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	$(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null
 	mv $@.tmp $@
@@ -101,6 +148,39 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	  -rd "layout_lefs=$(IMAGE_LEFS)" -r flow/scripts/layout_image.py
 	mv $@.tmp $@
 
+# Clock tree to final views, repaired for setup at SS and hold at FF
+ROUTE_CORNERS := SS FF
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_cts.log
+	mv $@.tmp $@
+
+$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/global_route.stamp
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_global_route.log
+	mv $@.tmp $@
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
+	mv $@.tmp $@
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
+	mv $@.tmp $@
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
+	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=5_3_eco.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log
+	$(KLAYOUT) -rd layout_def=$(BUILD_DIR)/6_final.def -rd layout_png=$(BUILD_DIR)/reports/final.png \
+	  -rd "layout_lefs=$(IMAGE_LEFS) $(BLOCK_LEF)" -r flow/scripts/layout_image.py
+	mv $(BUILD_DIR)/6_final.odb.tmp $(BUILD_DIR)/6_final.odb
+
+GDS_LEFS := $(IMAGE_LEFS) $(BLOCK_LEF)
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/gds.stamp
+	$(KLAYOUT) -rd design=$(LEVEL) -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file_out=$@.tmp \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(GDS_LEFS)" \
+	  -rd "gds_inputs=$(CELL_GDS) $(BLOCK_GDS)" -r flow/scripts/gds.py 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
+	mv $@.tmp $@
+
 # Write each corner's timing view in its own session, since a session with
 # several corners gives the fast view the slow clock-to-output.
 $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib &: $(BUILD_DIR)/abstract.stamp
@@ -116,5 +196,34 @@ $(BUILD_DIR)/$(LEVEL)_TT.lib: $(BUILD_DIR)/abstract.stamp
 	CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_abstract_TT.log
 	mv $@.tmp $@
 
-# Continuous integration
+# Own checks and continuous integration
+include scripts/checks.mk
 include ci/ci.mk
+
+# Hand-off views of one level
+HANDOFF_DIR := build/handoff/$(LEVEL)-$(REV)
+.PHONY: handoff
+handoff: $(BUILD_DIR)/6_final.gds abstract
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
+	for corner in SS TT FF; do cp $(BUILD_DIR)/$(LEVEL)_$$corner.lib $(HANDOFF_DIR)/; done
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(SDC_FILE) $(HANDOFF_DIR)/$(LEVEL).sdc
+	@echo "handoff: views of $(LEVEL)-$(REV) in $(HANDOFF_DIR)"
+
+# Full sign-off of revision A, from a clean checkout
+SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS ?= 8
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+	@echo "signoff: both levels run"
+
+signoff-slice:
+	$(MAKE) handoff LEVEL=sfs_slice REV=a THREADS=$(THREADS)
+	signoff run signoff/sfs_slice.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_slice-a -j $(SIGNOFF_THREADS)
+
+signoff-top: signoff-slice
+	$(MAKE) handoff LEVEL=sfs_top REV=a THREADS=$(THREADS)
+	signoff run signoff/sfs_top.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_top-a -j $(SIGNOFF_THREADS)

@@ -2,12 +2,16 @@
 
 # Run from the project root:
 #   LEVEL=sfs_slice REV=a [DB=...] openroad -no_init -exit scripts/check_targets.tcl
+# A database whose name holds "final" is judged as routed unless STAGE says
+# otherwise. The top also reads the slice database of the same stage
+# (SLICE_DB) for the SLVT share of the whole block.
 
 set failures 0
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "sfs_slice"}]
 set rev [expr {[info exists ::env(REV)] ? $::env(REV) : "a"}]
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/$level-$rev/3_place.odb"}]
 set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level.tcl"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ([string match *final* [file tail $database]] ? "final" : "placed")}]
 
 proc report {item figure passed} {
   global failures
@@ -25,6 +29,10 @@ proc section {item body} {
   }
 }
 
+proc note {item figure} {
+  puts [format "check_targets: %-4s %-28s %s" INFO $item $figure]
+}
+
 proc finish {} {
   global failures
   if {$failures > 0} {
@@ -39,6 +47,7 @@ proc finish {} {
 switch -- $level {
   sfs_slice {
     set target_layer M6
+    set outline {119.934 177.120}
     set aspect_range {1.0 2.0}
     set macro_master fakeram_256x128
     set macro_columns {MY R0 MY R0}
@@ -53,6 +62,7 @@ switch -- $level {
   }
   sfs_top {
     set target_layer M7
+    set outline {554.040 391.770}
     set aspect_range {1.38 1.42}
     set macro_master fakeram7_256x256
     set macro_columns {MY R0 MY R0}
@@ -71,7 +81,11 @@ switch -- $level {
     exit 1
   }
 }
-puts "check_targets: $level revision $rev, database $database, settings $settings_file"
+if {$stage ni {placed final}} {
+  puts "check_targets: unknown stage '$stage', expected placed or final"
+  exit 1
+}
+puts "check_targets: $level revision $rev, $stage database $database, settings $settings_file"
 
 # Read the flow settings in an interpreter of their own
 set settings [interp create]
@@ -167,6 +181,13 @@ section supply {
   }
 }
 
+# Outline, frozen at both levels
+section outline {
+  lassign $outline width height
+  set matches [expr {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}]
+  report outline "[format %.3f $die_width] x [format %.3f $die_height] um, frozen $width x $height" $matches
+}
+
 # Aspect ratio
 section aspect {
   lassign $aspect_range low high
@@ -212,6 +233,40 @@ section layers {
   }
   set high [lsort -unique $high]
   report layers/shapes "[llength $high] pins or supply nets above $target_layer [lrange $high 0 4]" [expr {[llength $high] == 0}]
+
+  # Decode the routed wires of every signal and clock net
+  set routed 0
+  set high_nets {}
+  set decoder [odb::dbWireDecoder]
+  set end_code $::odb::dbWireDecoder_END_DECODE
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    $decoder begin $wire
+    for {set code [$decoder next]} {$code != $end_code} {set code [$decoder next]} {
+      if {$code == $::odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      } elseif {$code == $::odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } else {
+        set layer [$decoder getLayer]
+      }
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend high_nets [$net getName]
+        break
+      }
+    }
+  }
+  if {$stage eq "final"} {
+    report layers/wires "$routed routed nets, [llength $high_nets] with wires above $target_layer [lrange $high_nets 0 4]" \
+      [expr {$routed > 0 && [llength $high_nets] == 0}]
+  } else {
+    report layers/wires "$routed routed nets at placement, [llength $high_nets] with wires above $target_layer" \
+      [expr {[llength $high_nets] == 0}]
+  }
 }
 
 # Macro halos and channels
@@ -298,23 +353,27 @@ section macros {
     [expr {[llength $columns] == [llength $macro_columns] && [llength $wrong] == 0}]
 }
 
-# Utilization of the area left after macros and halos
-if {$level eq "sfs_slice"} {
-  section utilization {
-    set halo [setting macro_halo]
-    set cell_area 0.0
-    foreach inst $cells {
-      set box [$inst getBBox]
-      set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
-    }
-    set free [expr {double([$core dx]) * [$core dy]}]
-    foreach macro $macros {
-      set box [$macro getBBox]
-      set margin [expr {$halo * $dbu}]
-      set free [expr {$free - ([$box getDX] + 2 * $margin) * ([$box getDY] + 2 * $margin)}]
-    }
-    set utilization [expr {100.0 * $cell_area / $free}]
-    # Revision B sets the outline at 54%, and revision A keeps that outline with fewer cells
+# Utilization of the area left after macros, slices and their halos
+section utilization {
+  set halo [setting macro_halo]
+  set cell_area 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  }
+  set free [expr {double([$core dx]) * [$core dy]}]
+  foreach macro [concat $macros $blocks] {
+    set box [$macro getBBox]
+    set margin [expr {$halo * $dbu}]
+    set free [expr {$free - ([$box getDX] + 2 * $margin) * ([$box getDY] + 2 * $margin)}]
+  }
+  set utilization [expr {100.0 * $cell_area / $free}]
+  set figure "[format %.1f $utilization]% of [format %.0f [expr {$free / $dbu / $dbu}]] um2"
+
+  # Revision B sets the slice outline at 54%, and revision A keeps that
+  # outline with fewer cells. The target is a starting figure, so the clock
+  # tree and repair cells of a final database are only reported.
+  if {$level eq "sfs_slice" && $stage eq "placed"} {
     if {$rev eq "b"} {
       set passed [expr {$utilization >= 51.0 && $utilization <= 57.0}]
       set target "51 to 57%"
@@ -322,7 +381,54 @@ if {$level eq "sfs_slice"} {
       set passed [expr {$utilization <= 57.0}]
       set target "at most 57%"
     }
-    report utilization "[format %.1f $utilization]% of [format %.0f [expr {$free / $dbu / $dbu}]] um2, target $target" $passed
+    report utilization "$figure, target $target" $passed
+  } else {
+    note utilization "$figure, no target at this level and stage"
+  }
+}
+
+# Count logic cells and SLVT cells, leaving out taps, fill and decaps
+proc vt_counts {block} {
+  set total 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} {
+      continue
+    }
+    incr total
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $total $slvt]
+}
+
+# SLVT share of cells, per level and over the whole block
+section slvt {
+  lassign [vt_counts $block] total slvt
+  set share [expr {$total > 0 ? 100.0 * $slvt / $total : 100.0}]
+  report slvt/$level "[format %.1f $share]% ($slvt of $total cells), at most 28%" [expr {$total > 0 && $share <= 28.0}]
+  if {$level eq "sfs_top"} {
+    set slice_database [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/sfs_slice-$rev/[file tail $database]"}]
+    if {![file exists $slice_database]} {
+      error "the slice database $slice_database is missing"
+    }
+    set slice_db [odb::dbDatabase_create]
+    odb::read_db $slice_db $slice_database
+    lassign [vt_counts [[$slice_db getChip] getBlock]] slice_total slice_slvt
+    odb::dbDatabase_destroy $slice_db
+    set copies 0
+    foreach inst $blocks {
+      if {[[$inst getMaster] getName] eq "sfs_slice"} {
+        incr copies
+      }
+    }
+    set all_total [expr {$total + $copies * $slice_total}]
+    set all_slvt [expr {$slvt + $copies * $slice_slvt}]
+    set share [expr {$all_total > 0 ? 100.0 * $all_slvt / $all_total : 100.0}]
+    report slvt/block "[format %.1f $share]% ($all_slvt of $all_total cells, $copies slices from $slice_database), at most 28%" \
+      [expr {$copies == 4 && $share <= 28.0}]
   }
 }
 
@@ -340,7 +446,7 @@ if {$level eq "sfs_top"} {
       set north_box [[dict get $slices $north] getBBox]
       set south_box [[dict get $slices $south] getBBox]
       set width [expr {double([$north_box yMin] - [$south_box yMax]) / $dbu}]
-      report channels/$north-$south "[format %.2f $width] um, at most 12" [expr {$width > 0 && $width <= 12.0}]
+      report channels/$north-$south "[format %.2f $width] um, target 12 within one row" [expr {abs($width - 12.0) < 0.27}]
     }
     set wrong {}
     foreach {name orient} {u_slice0 R0 u_slice1 MX u_slice2 R0 u_slice3 MX} {
@@ -399,6 +505,63 @@ section pins {
     report $label "[llength $wrong] of $count pins ([lindex $patterns 0] ...) off the edge [lrange $wrong 0 3]" \
       [expr {$count > 0 && [llength $wrong] == 0}]
   }
+}
+
+# Pin spans that the flow settings give each group
+section pins/spans {
+  set tolerance 1.0
+  set grouped {}
+  foreach {edge span patterns} [setting pin_groups] {
+    lassign $span low high
+    set count 0
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || [dict exists $grouped $name]} {
+        continue
+      }
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      dict set grouped $name $edge
+      incr count
+      set pins [$bterm getBPins]
+      if {[llength $pins] == 0} {
+        lappend wrong "$name:unplaced"
+        continue
+      }
+      set box [[lindex $pins 0] getBBox]
+      set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+      switch -- $edge {
+        left { lassign [list [expr {$x <= $tolerance}] $y] on_edge position }
+        right { lassign [list [expr {$die_width - $x <= $tolerance}] $y] on_edge position }
+        bottom { lassign [list [expr {$y <= $tolerance}] $x] on_edge position }
+        top { lassign [list [expr {$die_height - $y <= $tolerance}] $x] on_edge position }
+        default { error "pin_groups names an unknown edge '$edge'" }
+      }
+      if {!$on_edge || $position < $low - $tolerance || $position > $high + $tolerance} {
+        lappend wrong "$name:[format %.1f $position]"
+      }
+    }
+    report pins/$edge:$low-$high "[llength $wrong] of $count pins ([lindex $patterns 0] ...) outside the span [lrange $wrong 0 3]" \
+      [expr {$count > 0 && [llength $wrong] == 0}]
+  }
+
+  # Every signal pin must belong to a group
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $grouped [$bterm getName]]} {
+      lappend stray [$bterm getName]
+    }
+  }
+  report pins/grouped "[dict size $grouped] pins in a group, [llength $stray] in none [lrange $stray 0 3]" [expr {[llength $stray] == 0}]
 }
 
 # Follow a net back to the port or instance pin that drives it
