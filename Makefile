@@ -199,6 +199,7 @@ $(BUILD_DIR)/$(LEVEL)_TT.lib: $(BUILD_DIR)/abstract.stamp
 # Own checks and continuous integration
 include scripts/checks.mk
 include ci/ci.mk
+include tb/gate/gate.mk
 
 # Hand-off views of one level
 HANDOFF_DIR := build/handoff/$(LEVEL)-$(REV)
