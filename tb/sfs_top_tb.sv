@@ -482,7 +482,7 @@ module sfs_top_tb;
   // ---------------------------------------------------------------
   // Passes and beats
 
-  function automatic void begin_pass(int index, bit first_rx, int color, bit idle_rule);
+  function automatic void begin_pass(int index, bit first_rx, int color, bit idle_rule, int previous);
     bit had_pass;
     int next_index;
 
@@ -501,7 +501,8 @@ module sfs_top_tb;
       next_index = (pass_index == MEASURE_PASS) ? 0 : pass_index + 1;
       if (index != next_index)
         event_now(ST_SEQ_ERR);
-    end else
+    end else if (previous >= 0 && index != ((previous == MEASURE_PASS) ? 0 : previous + 1))
+      // Only a dropped beat before the first pass after a reset can make it out of order
       status_maybe(ST_SEQ_ERR, $realtime + 4 * period_ns);
 
     pass_unspecified = !idle_rule && gain_changed_pending;
@@ -669,10 +670,12 @@ module sfs_top_tb;
 
   function automatic void sequencer_beat(logic [127:0] data, logic [5:0] exponent, logic [7:0] tag);
     int index;
+    int previous;
     bit idle_rule;
     bit start;
 
     index = tag[4:0];
+    previous = have_prev ? prev_index : -1;
     if (idle_after_reset) begin
       idle_rule = idle_count >= MIN_GAP;
       if (!idle_rule && idle_count + 5 >= MIN_GAP)
@@ -690,7 +693,7 @@ module sfs_top_tb;
       return;
     end
     if (start)
-      begin_pass(index, tag[5], tag[7:6], idle_rule);
+      begin_pass(index, tag[5], tag[7:6], idle_rule, previous);
     process_beat(data, exponent, tag);
   endfunction
 
@@ -1621,6 +1624,7 @@ module sfs_top_tb;
   endtask
 
   task automatic test_reset_core_measure();
+    apb_write(REG_IRQ_ENABLE, 1 << ST_SEQ_ERR);
     apb_write(REG_INIT_GAIN, 32'h0180);
     apb_write(REG_OUT_EXP, 5);
     apb_write(REG_RNG_SEED, 32'h9E37_79B9);
@@ -1654,6 +1658,7 @@ module sfs_top_tb;
     note("field start after the reset, then a forced first-subframe measure pass");
     send_pass(0, 1'b1, 0, PASS_BEATS);
     west_idle(MIN_GAP);
+    expect_status((1 << ST_CORE_RESET), 32'h0);
     send_pass(21, 1'b0, 0, PASS_BEATS);
     west_idle(MIN_GAP);
     note("seed pass from the new store");
@@ -1666,6 +1671,8 @@ module sfs_top_tb;
   endtask
 
   task automatic test_reset_core_iteration();
+    apb_write(REG_IRQ_ENABLE, 1 << ST_SEQ_ERR);
+    sync_config();
     axi_image(21, 1);
     west_idle(200);
     send_pass(0, 1'b1, 1, 1024);
@@ -1694,11 +1701,12 @@ module sfs_top_tb;
     join
     if (first_edge_of[pass_ordinal] != release_edge + 6)
       fail("bench: pass after the reset did not start at k0+6 in the model");
+    expect_status((1 << ST_CORE_RESET) | (1 << ST_PROTO_ERR), 32'h0);
 
     note("field start with the image loaded after the reset");
     send_pass(0, 1'b1, 1, 512);
     west_idle(200);
-    expect_status((1 << ST_CORE_RESET) | (1 << ST_PROTO_ERR));
+    expect_status((1 << ST_CORE_RESET) | (1 << ST_PROTO_ERR) | (1 << ST_SEQ_ERR));
     check_registers();
 
     note("second core reset, then a pass start by the idle rule");
@@ -1790,6 +1798,23 @@ module sfs_top_tb;
     drain();
     check_registers();
     apb_check(REG_STATUS);
+
+    // A reset of 16 cycles is longer than the 12 cycles a snapshot may lag, so
+    // the first read after it must show the cleared counters.
+    note("presetn after saturated samples, counters read in the first access");
+    for (int setup = 0; setup < 3; setup++) begin
+      send_pass(0, 1'b1, 0, 256, MODE_HOT);
+      drain();
+      wait_quiet();
+      if (sat_low == 0)
+        fail("bench: hot beats gave no saturated sample");
+      apb_check(REG_SAT_COUNT);
+      apb_reset_pulse(16);
+      pclk_wait(setup);
+      apb_read(REG_SAT_COUNT, data, 1'b1, 5);
+      apb_check(REG_DROP_COUNT);
+      sync_config();
+    end
   endtask
 
   task automatic scramble(int cycles);
@@ -1876,6 +1901,7 @@ module sfs_top_tb;
     check_registers();
 
     note("core reset swept across a configuration transfer");
+    apb_write(REG_IRQ_ENABLE, 1 << ST_SEQ_ERR);
     for (int delay = 0; delay < 128; delay++) begin
       apb_write(REG_OUT_EXP, 1 + delay % 63);
       apb_write(REG_INIT_GAIN, 32'h0100 + delay);
@@ -1884,6 +1910,9 @@ module sfs_top_tb;
       sync_config();
       short_check_pass(delay % 3);
     end
+
+    // Check that no first pass after a core reset raised SEQ_ERR
+    expect_status((1 << ST_CORE_RESET));
 
     note("presetn swept across a configuration transfer");
     for (int delay = 0; delay < 12; delay++) begin
@@ -2109,9 +2138,10 @@ module sfs_top_tb;
     pclk_wait(3);
     apb_write(REG_IRQ_ENABLE, 32'h3FF);
 
-    note("index above 21 and out of order");
+    note("index above 21, then out of order");
     send_pass(25, 1'b1, 0, 300);
     west_idle(MIN_GAP);
+    expect_status((1 << ST_SEQ_ERR) | (1 << ST_PROTO_ERR));
     send_pass(7, 1'b1, 0, 300);
     west_idle(MIN_GAP);
     expect_status((1 << ST_SEQ_ERR) | (1 << ST_PROTO_ERR));
@@ -2129,6 +2159,13 @@ module sfs_top_tb;
     send_pass(9, 1'b0, 0, 100);
     west_idle(MIN_GAP);
     expect_status((1 << ST_STORE_INVALID) | (1 << ST_PROTO_ERR));
+
+    note("indices in order across the wrap from 21 to 0");
+    for (int index = 10; index < 24; index++) begin
+      send_pass(index % 22, 1'b1, 0, 40);
+      west_idle(MIN_GAP);
+    end
+    expect_status((1 << ST_PROTO_ERR));
 
     note("full pass with random gaps and no intensity");
     apb_write(REG_IRQ_ENABLE, 32'h0000_0020);

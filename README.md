@@ -31,7 +31,7 @@ and by which run.
 | West-to-east latency | 48 cycles for every sample | 48 to 48 | bench `workload`, both revisions |
 | Testbench, ten runs | every run passes | pass, both revisions, both levels | `signoff run --only lock,design,bench` |
 | Coverage of lines and branches | at least 90% | pass at both levels (revision A and slice B) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 26 and 18 | `signoff run --only mutants`, revision A |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS, 0.63 V, 100 C, after placement | WNS within 46 ps of 0 | +2.0 ps (A), +2.2 ps (B), ideal clocks | slice-a-8, slice-b-8 |
 | Top setup at SS after placement | WNS within 46 ps of 0 | -91.0 ps, missed (`runs/top-random-phase.rst`) | top-a-3 |
 | Hold at FF, 8 ps uncertainty | no violation | not run (no clock tree yet) | |
