@@ -29,26 +29,44 @@ module sfs_gain_unit (
   logic [3:0]  have_sum;
   logic [15:0] low_half [4];
   logic [29:0] slice_sum [4];
-  logic [31:0] pair_sum [2];
+  logic [31:0] slice_wide [4];
+  logic [31:0] first_sum;
+  logic [31:0] first_majority;
+  logic [31:0] partial_majority;
+  logic [31:0] first_carry;
+  logic [31:0] partial_sum;
+  logic [31:0] partial_carry;
+  logic [16:0] partial_low;
+  logic [15:0] sum_high [2];
+  logic [15:0] sum_low;
+  logic        sum_low_carry;
   logic        want_update;
   logic [23:0] tsum_q;
   logic [5:0]  count;
   logic        gain_saturated;
   logic        scale_saturated;
-  logic [23:0] gain_remainder;
+  logic [24:0] gain_remainder;
   logic [31:0] gain_dividend;
-  logic [24:0] gain_shifted;
-  logic [25:0] gain_difference;
+  logic [25:0] gain_shifted;
+  logic [25:0] gain_operand;
+  logic [25:0] gain_next;
   logic        gain_bit;
   logic [1:0]  quotient_pair;
-  logic [31:0] scale_remainder;
+  logic [32:0] scale_remainder;
   logic [15:0] scale_dividend;
-  logic [32:0] scale_shifted;
-  logic [33:0] scale_difference;
+  logic [33:0] scale_shifted;
+  logic [33:0] scale_operand;
+  logic [17:0] scale_low_next;
+  logic [16:0] scale_high_next;
+  logic [16:0] scale_low;
+  logic        scale_carry;
   logic [15:0] scale_quotient;
   logic [17:0] root_remainder;
   logic [19:0] root_shifted;
-  logic [20:0] root_difference;
+  logic [18:0] root_upper;
+  logic [18:0] root_upper_borrow;
+  logic [18:0] root_upper_selected;
+  logic [1:0]  root_low;
   logic [15:0] root;
 
   // Capture the slice outputs
@@ -89,6 +107,10 @@ module sfs_gain_unit (
     end
   end
 
+  for (genvar k = 0; k < 4; k++) begin : g_widen
+    assign slice_wide[k] = 32'(slice_sum[k]);
+  end
+
   // Note which passes update the gain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,18 +120,43 @@ module sfs_gain_unit (
     end
   end
 
-  // Divider step for the gain
-  assign gain_shifted = {gain_remainder, gain_dividend[31]};
-  assign gain_difference = {1'b0, gain_shifted} - {2'b00, tsum_q};
-  assign gain_bit = gain_saturated || !gain_difference[25];
+  // Add the four slice sums in carry-save form
+  // The IDLE cycle compresses the four sums to two and adds their low halves,
+  // and ADD adds the high halves, so neither cycle carries a 32-bit chain.
+  assign first_sum = slice_wide[0] ^ slice_wide[1] ^ slice_wide[2];
+  assign first_majority = (slice_wide[0] & slice_wide[1]) | (slice_wide[0] & slice_wide[2]) |
+                          (slice_wide[1] & slice_wide[2]);
+  assign first_carry = {first_majority[30:0], 1'b0};
+  assign partial_sum = first_sum ^ first_carry ^ slice_wide[3];
+  assign partial_majority = (first_sum & first_carry) | (first_sum & slice_wide[3]) |
+                            (first_carry & slice_wide[3]);
+  assign partial_carry = {partial_majority[30:0], 1'b0};
+  assign partial_low = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
 
-  // Divider step for the scale
+  // Non-restoring divider step for the gain
+  // The remainder's sign from the previous step picks add or subtract, so the
+  // new remainder goes straight to its register with no select behind the
+  // carry chain. The quotient bit is the new sign, as in restoring division.
+  assign gain_shifted = {gain_remainder, gain_dividend[31]};
+  assign gain_operand = gain_remainder[24] ? {2'b00, tsum_q} : ~{2'b00, tsum_q};
+  assign gain_next = gain_shifted + gain_operand + 26'(!gain_remainder[24]);
+  assign gain_bit = gain_saturated || !gain_next[25];
+
+  // Non-restoring divider step for the scale, over two cycles
+  // The scale needs 16 steps in the 32 cycles of the run, so each step adds
+  // its low 17 bits in an even cycle and its high 17 bits in the odd one.
   assign scale_shifted = {scale_remainder, scale_dividend[15]};
-  assign scale_difference = {1'b0, scale_shifted} - {2'b00, isum};
+  assign scale_operand = scale_remainder[32] ? {2'b00, isum} : ~{2'b00, isum};
+  assign scale_low_next = {1'b0, scale_shifted[16:0]} + {1'b0, scale_operand[16:0]} +
+                          18'(!scale_remainder[32]);
+  assign scale_high_next = scale_shifted[33:17] + scale_operand[33:17] + 17'(scale_carry);
 
   // Square root step on two quotient bits
+  // The odd cycle before each step subtracts the root from the remainder for
+  // either borrow, and the step then picks one by the two new quotient bits.
   assign root_shifted = {root_remainder, quotient_pair};
-  assign root_difference = {1'b0, root_shifted} - {3'b000, root, 2'b01};
+  assign root_low = quotient_pair - 2'b01;
+  assign root_upper_selected = (quotient_pair == 2'b00) ? root_upper_borrow : root_upper;
 
   // Sequence the update
   // The root takes two quotient bits every second cycle while the divider
@@ -133,7 +180,7 @@ module sfs_gain_unit (
           end
         end
         ADD: begin
-          isum <= pair_sum[0] + pair_sum[1];
+          isum <= {sum_high[0] + sum_high[1] + 16'(sum_low_carry), sum_low};
           state <= CHECK;
         end
         CHECK: begin
@@ -170,42 +217,48 @@ module sfs_gain_unit (
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        pair_sum[0] <= 32'(slice_sum[0]) + 32'(slice_sum[1]);
-        pair_sum[1] <= 32'(slice_sum[2]) + 32'(slice_sum[3]);
+        sum_high[0] <= partial_sum[31:16];
+        sum_high[1] <= partial_carry[31:16];
+        sum_low <= partial_low[15:0];
+        sum_low_carry <= partial_low[16];
         tsum_q <= tsum;
       end
       CHECK: begin
         gain_saturated <= ({8'd0, isum[31:16]} >= tsum_q);
         scale_saturated <= ({12'd0, tsum_q[23:4]} >= isum);
-        gain_remainder <= {8'd0, isum[31:16]};
+        gain_remainder <= {9'd0, isum[31:16]};
         gain_dividend <= {isum[15:0], 16'd0};
-        scale_remainder <= {12'd0, tsum_q[23:4]};
+        scale_remainder <= {13'd0, tsum_q[23:4]};
         scale_dividend <= {tsum_q[3:0], 12'd0};
         root_remainder <= '0;
         root <= '0;
       end
       RUN: begin
         if (count < 6'd32) begin
-          if (!gain_difference[25]) begin
-            gain_remainder <= gain_difference[23:0];
-          end else begin
-            gain_remainder <= gain_shifted[23:0];
-          end
+          gain_remainder <= gain_next[24:0];
           gain_dividend <= {gain_dividend[30:0], 1'b0};
           quotient_pair <= {quotient_pair[0], gain_bit};
         end
-        if (count < 6'd16) begin
-          if (!scale_difference[33]) begin
-            scale_remainder <= scale_difference[31:0];
-          end else begin
-            scale_remainder <= scale_shifted[31:0];
-          end
-          scale_quotient <= {scale_quotient[14:0], !scale_difference[33]};
+
+        // Scale step, low half then high half
+        if (count < 6'd32 && !count[0]) begin
+          scale_low <= scale_low_next[16:0];
+          scale_carry <= scale_low_next[17];
+        end
+        if (count < 6'd32 && count[0]) begin
+          scale_remainder <= {scale_high_next[15:0], scale_low};
+          scale_quotient <= {scale_quotient[14:0], !scale_high_next[16]};
           scale_dividend <= {scale_dividend[14:0], 1'b0};
         end
+
+        // Root step, differences first
+        if (count < 6'd32 && count[0]) begin
+          root_upper <= {1'b0, root_remainder} - {3'b000, root};
+          root_upper_borrow <= {1'b0, root_remainder} + ~{3'b000, root};
+        end
         if (count != 6'd0 && !count[0]) begin
-          if (!root_difference[20]) begin
-            root_remainder <= root_difference[17:0];
+          if (!root_upper_selected[18]) begin
+            root_remainder <= {root_upper_selected[15:0], root_low};
             root <= {root[14:0], 1'b1};
           end else begin
             root_remainder <= root_shifted[17:0];

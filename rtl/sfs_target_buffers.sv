@@ -22,14 +22,24 @@ module sfs_target_buffers (
 
   logic [1:0]  complete;
   logic [1:0]  color [2];
-  logic        color_shown;
   logic [23:0] tsum [2];
   logic [1:0]  mismatch_count;
   logic        back;
   logic        take_back;
-  logic        keep_front;
-  logic        mismatch;
-  logic        discard;
+  logic        use_field;
+
+  // Keep the register-only terms as their own nets
+  // field_color arrives late from the west port. Synthesis would otherwise
+  // merge the color compare and the flag updates behind it, and the port
+  // would then pass every level of that cone.
+  (* keep *) logic [2:0] take_back_by_color;
+  (* keep *) logic [2:0] use_by_color;
+  (* keep *) logic [1:0] complete_held;
+  (* keep *) logic [1:0] complete_swapped;
+  (* keep *) logic [1:0] complete_missed;
+  (* keep *) logic [1:0] count_held;
+  (* keep *) logic [1:0] count_missed;
+  (* keep *) logic       drop_ready;
 
   assign back = !front;
   assign back_complete = complete[back];
@@ -37,13 +47,34 @@ module sfs_target_buffers (
   assign front_color = color[front];
   assign back_color = color[back];
 
-  // Decide the field's image from the flags before this edge
+  // Decide for each field color from the flags before this edge
+  for (genvar c = 0; c < 3; c++) begin : g_color
+    assign take_back_by_color[c] = back_complete && (color[back] == 2'(c));
+    assign use_by_color[c] = take_back_by_color[c] || (front_valid && (color[front] == 2'(c)));
+  end
+
+  // Form the next flags and count for each outcome
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    assign complete_held[i] = (image_done && back == 1'(i)) || complete[i];
+    assign complete_swapped[i] = (front != 1'(i)) && complete_held[i];
+    assign complete_missed[i] = !(back == 1'(i) && drop_ready) && complete_held[i];
+  end
+
+  assign drop_ready = back_complete && (mismatch_count == 2'd2);
+  assign count_held = image_done ? 2'd0 : mismatch_count;
+  assign count_missed = (image_done || drop_ready) ? 2'd0 :
+                        (back_complete ? mismatch_count + 2'd1 : mismatch_count);
+
+  // Select by the field color
   // Color 3 never matches, so it runs on target 0
-  assign color_shown = (field_color != 2'd3);
-  assign take_back = back_complete && color_shown && (color[back] == field_color);
-  assign keep_front = !take_back && front_valid && color_shown && (color[front] == field_color);
-  assign mismatch = field_start && back_complete && !take_back;
-  assign discard = mismatch && (mismatch_count == 2'd2);
+  always_comb begin
+    take_back = 1'b0;
+    use_field = 1'b0;
+    if (field_color != 2'd3) begin
+      take_back = take_back_by_color[field_color];
+      use_field = use_by_color[field_color];
+    end
+  end
 
   // Swap, keep or go without a target
   always_ff @(posedge clk) begin
@@ -54,7 +85,7 @@ module sfs_target_buffers (
       if (take_back) begin
         front <= back;
       end
-      use_target <= take_back || keep_front;
+      use_target <= use_field;
     end
   end
 
@@ -64,19 +95,21 @@ module sfs_target_buffers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete <= '0;
+    end else if (!field_start) begin
+      complete <= complete_held;
+    end else if (take_back) begin
+      complete <= complete_swapped;
+    end else begin
+      complete <= complete_missed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       color[0] <= '0;
       color[1] <= '0;
-    end else begin
-      if (image_done) begin
-        complete[back] <= 1'b1;
-        color[back] <= image_color;
-      end
-      if (field_start && take_back) begin
-        complete[front] <= 1'b0;
-      end
-      if (discard) begin
-        complete[back] <= 1'b0;
-      end
+    end else if (image_done) begin
+      color[back] <= image_color;
     end
   end
 
@@ -84,10 +117,12 @@ module sfs_target_buffers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch_count <= '0;
-    end else if (image_done || discard || (field_start && take_back)) begin
+    end else if (!field_start) begin
+      mismatch_count <= count_held;
+    end else if (take_back) begin
       mismatch_count <= '0;
-    end else if (mismatch) begin
-      mismatch_count <= mismatch_count + 2'd1;
+    end else begin
+      mismatch_count <= count_missed;
     end
   end
 
@@ -112,8 +147,8 @@ module sfs_target_buffers (
       no_target <= 1'b0;
       image_dropped <= 1'b0;
     end else begin
-      no_target <= field_start && !take_back && !keep_front;
-      image_dropped <= discard;
+      no_target <= field_start && !use_field;
+      image_dropped <= field_start && !take_back && drop_ready;
     end
   end
 

@@ -117,3 +117,79 @@ killed 26 of 30, and 18 of 20 in control. One survivor is in the sequencer
 (``pass_running`` stuck at 1 in the out-of-order test), so no test notices a
 ``STATUS.SEQ_ERR`` raised by the first pass after a reset. The top was placed
 in revision A only. Clock tree, routing and hold have not been run.
+
+Target buffers and gain unit restructured
+-----------------------------------------
+
+Run top-a-5 placed the top with the swap decision of the target buffers and
+the arithmetic of the gain unit restructured. No path into the target buffers
+or out of ``west_tag`` is among the 20 worst any more, and the gain unit's
+worst path keeps +5.9 ps. Setup at SS after placement is -19.9 ps on a single
+endpoint, an output register of the east port, which lies outside both
+changed modules:
+
+::
+
+    -19.9    3      east_data[36]_reg/QN     east_data[36]
+      2.0    4      east_data[43]_reg/QN     east_data[43]
+      5.9   26      u_gain.scale_remainder[32]_reg/QN   u_gain.scale_quotient[0]_reg/D
+      7.0   25      u_gain.tsum_q[0]_reg/QN             u_gain.quotient_pair[0]_reg/D
+
+In top-a-4 the target buffers compared both buffer colors with the field
+color from the port and then formed the swap, the complete flags and the
+mismatch count behind that compare, so the port passed 10 to 12 levels. The
+buffers now form, from registers only, a swap flag and a use flag for each of
+the three colors, and the next complete flags and mismatch count for each
+outcome (no field start, swap, no swap). These terms are kept nets. The field
+color selects one swap flag and one use flag, and the field start and the
+swap flag then select among the precomputed values.
+
+The gain unit had three long carry chains with a select behind each. The
+four slice sums are now compressed in carry-save form in the IDLE cycle,
+which also adds the low halves, and ADD adds the high halves. Both dividers
+are non-restoring, so the sign of the previous remainder picks add or
+subtract ahead of the chain and the new remainder goes straight to its
+register. The scale needs 16 steps in the 32 cycles of the run, so each step
+takes two cycles, the low 17 bits in the even cycle and the high 17 bits in
+the odd one. The root subtracts the root from its remainder for either borrow
+in the odd cycle before each step, and the step picks one by its two new
+quotient bits. ``GAIN``, ``SCALE`` and ``ISUM`` keep their values and the
+cycles in which they are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+     - WNS before repair (ps)
+   * - top-a-4
+     - -17.2
+     - -30.9
+     - ``u_buffers.complete[1]``
+     - -233.4
+   * - top-a-5
+     - -19.9
+     - -19.9
+     - ``east_data[36]``
+     - -204.7
+
+The WNS did not improve, because the east output registers took the worst
+slack in this placement (+0.7 ps in top-a-4). Their paths have three to five
+buffers between the register and the pin against the 417 ps output delay.
+The gain unit's chains still map to 25 and 26 levels. Synthesis maps every
+cone to the 700 ps delay target and placement repairs setup to a margin of 0,
+so a shorter cone is rippled out to the target again and most repaired paths
+end a few picoseconds above 0.
+
+The testbench passes all ten runs in both revisions (363,184 cycles, latency
+48 to 48). The two changed modules were also simulated against the previous
+RTL outside the repository, cycle by cycle, on 62 million cycles of random
+inputs with resets. Every output matched, except ``tsum_in_use`` in the first
+cycles after power-up of one run, while it read a pixel-sum register that had
+never been written and that has no reset in either version. Mutants of the
+top (revision A) killed 27 of 30, and 18 of 20 in control, and no survivor
+lies in the two changed modules. The top was placed in revision A only, with
+the slice views as they stood. Clock tree, routing and hold have not been
+run.
