@@ -219,7 +219,31 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
-	@echo "signoff: both levels run"
+	$(MAKE) -k own-checks REV=a THREADS=$(THREADS)
+	@echo "signoff: both levels and the own checks run"
+
+# Own checks of what the sign-off command does not measure
+OWN_CHECKS := scan-slice reset-slice scan-top reset-top targets-slice targets-top flat clocks ir
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+own-scan-slice:
+	$(MAKE) scan-shift-sim LEVEL=sfs_slice REV=$(REV)
+own-reset-slice:
+	$(MAKE) four-state-sim LEVEL=sfs_slice REV=$(REV)
+own-scan-top:
+	$(MAKE) scan-shift-sim LEVEL=sfs_top REV=$(REV)
+own-reset-top:
+	$(MAKE) four-state-sim LEVEL=sfs_top REV=$(REV)
+own-targets-slice:
+	$(MAKE) targets LEVEL=sfs_slice REV=$(REV)
+own-targets-top:
+	$(MAKE) targets LEVEL=sfs_top REV=$(REV)
+own-flat:
+	$(MAKE) flat-timing REV=$(REV)
+own-clocks:
+	$(MAKE) clock-report REV=$(REV)
+own-ir:
+	$(MAKE) ir-split REV=$(REV)
 
 signoff-slice:
 	$(MAKE) handoff LEVEL=sfs_slice REV=a THREADS=$(THREADS)

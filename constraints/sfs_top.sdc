@@ -31,7 +31,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan controls
 # scan_en and scan_mode are 0 in functional operation and 1 while the chains
 # shift, so each mode is timed with the muxes and clock gates it really uses.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en scan_mode}]
+# The flow sets ::scan_controls_free so that the scan enable gets a buffer
+# tree and the shift paths get hold repair, which constant nets never get.
+if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en scan_mode}]
+} else {
+  # Setup from the free scan controls is not real in either mode: they are
+  # constant in func, and in shift their budget is set against the 10 ns
+  # shift clock. Sign-off never reads this branch.
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

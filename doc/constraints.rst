@@ -38,7 +38,10 @@ Clocks and modes
 Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cells and nets
 are derated by 5% early and late, and the SRAM macros by 10%, because they
 have a typical view only. ``scan_en`` and ``scan_mode`` are held at 0 in
-``func`` and at 1 in ``shift``. Every input is driven by ``BUFx4_ASAP7_75t_R``
+``func`` and at 1 in ``shift``. The flow leaves both free instead (it sets
+``::scan_controls_free`` before it reads the SDC), because the placer and the
+timing repair skip constant nets: ``scan_en`` would get no buffer tree, and
+the shift paths would get no hold repair. Every input is driven by ``BUFx4_ASAP7_75t_R``
 and every output carries 10 fF. Minimum port delays are 0.
 
 Top-level budgets

@@ -49,3 +49,30 @@ set scan_exclude {*sync_stage1* *sync_stage2*}
 # Placement
 set place_density 0.62
 set setup_margin 0
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_max_slew 60
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_clock_buffer_delay 25
+set sram_clock_advance 40
+set hold_margin 10
+set hold_buffer_percent 50
+
+# Routing
+set route_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set antenna_margin 10
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Routed ECO
+set eco_setup_margin 5
+set eco_hold_margin 5

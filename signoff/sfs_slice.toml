@@ -111,6 +111,16 @@ what = "unread_input"
 names = ["slice_index"]
 reason = "the slice index is read only by the noise-window blend of revision B, and the pin stays in revision A so that both revisions share one outline and pin order"
 
+[[allow]]
+what = "unread_input"
+names = ["in_tag[6]", "in_tag[7]"]
+reason = "the colour bits of the tag select the noise window of revision B only, and the lane carries the whole tag in both revisions so that they share one outline and pin order"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer of its own, since its reset comes from the top's synchronizer, so scan_mode has nothing to bypass; the pin keeps the scan interface of every partition alike"
+
 # Activity for power, from the top-level bench
 [power]
 workload = "test=workload"

@@ -2,6 +2,9 @@
 source flow/scripts/load.tcl
 source flow/scripts/scan.tcl
 read_db $build/2_pdn.odb
+# Hold the scan controls constant here, since timing-driven placement
+# failed to buffer the free scan enable at the top (RSZ-2008)
+set ::scan_controls_free 0
 source flow/scripts/timing_setup.tcl
 
 # Place for timing

@@ -8,7 +8,8 @@ estimate_parasitics -placement
 # Report timing before repair
 report_summary "global placement"
 
-# Repair slew, capacitance and fanout
+# Buffer the ports, then repair slew, capacitance and fanout
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize, then size and buffer for setup

@@ -1,5 +1,8 @@
 # Timing setup
 
+if {![info exists ::scan_controls_free]} {
+  set ::scan_controls_free 1
+}
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
