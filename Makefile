@@ -36,7 +36,15 @@ DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_rou
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 FINISH_INPUTS := $(BUILD_DIR)/5_3_eco.odb flow/scripts/finish.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/gds.py
+# Block views come from the final layout, or from the placed database for
+# the early checks in CI (ABSTRACT_SOURCE=place)
+ABSTRACT_SOURCE ?= final
+ifeq ($(ABSTRACT_SOURCE),place)
+ABSTRACT_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/abstract.tcl $(LOAD_SCRIPTS) $(SDC_FILE)
+else
 ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/scripts/abstract.tcl $(LOAD_SCRIPTS) $(SDC_FILE)
+endif
+export ABSTRACT_SOURCE
 
 # The top reads each slice revision as the abstract of its final layout
 ifeq ($(LEVEL),sfs_top)

@@ -7,9 +7,9 @@ SIGNOFF ?= signoff
 SLICE_PLACED := build/sfs_slice-$(CI_REV)/3_place.odb
 TOP_SYNTH := build/sfs_top-$(CI_REV)/1_synth.v
 
-.PHONY: ci ci-model ci-function ci-mutants ci-slice-place ci-early ci-targets
+.PHONY: ci ci-model ci-function ci-coverage ci-mutants ci-slice-place ci-early ci-targets
 
-ci: ci-model ci-function ci-mutants ci-early ci-targets
+ci: ci-model ci-function ci-coverage ci-mutants ci-early ci-targets
 	@echo "ci: all steps passed"
 
 # Reference model self-tests
@@ -24,6 +24,13 @@ ci-function:
 	@echo "ci: design and bench, sfs_top-$(CI_REV)"
 	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --only lock,design,bench --out $(CI_OUT)/sfs_top-function -j $(CI_THREADS)
 
+# Line and branch coverage at both levels, from RTL freeze on
+ci-coverage: ci-function
+	@echo "ci: coverage, sfs_slice-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_slice.toml -D rev=$(CI_REV) --only coverage --out $(CI_OUT)/sfs_slice-coverage -j $(CI_THREADS)
+	@echo "ci: coverage, sfs_top-$(CI_REV)"
+	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --only coverage --out $(CI_OUT)/sfs_top-coverage -j $(CI_THREADS)
+
 # Mutants at both levels
 ci-mutants: ci-function
 	@echo "ci: mutants, sfs_slice-$(CI_REV)"
@@ -37,13 +44,15 @@ ci-slice-place:
 	$(MAKE) place LEVEL=sfs_slice REV=$(CI_REV) THREADS=$(CI_THREADS)
 
 # Constraints and taps of every level
+# The top's synthesis reads slice views written from the placed slice, so
+# that CI needs no routed slice.
 # The early run fails on an unconstrained endpoint or a constraint that
 # matches nothing. The top is judged on its synthesized netlist.
 ci-early: ci-slice-place
 	@echo "ci: early sign-off, sfs_slice-$(CI_REV)"
 	$(SIGNOFF) run signoff/sfs_slice.toml -D rev=$(CI_REV) --early $(SLICE_PLACED) --out $(CI_OUT)/sfs_slice-early -j $(CI_THREADS)
 	@echo "ci: top synthesis"
-	$(MAKE) synth LEVEL=sfs_top REV=$(CI_REV) THREADS=$(CI_THREADS)
+	$(MAKE) synth LEVEL=sfs_top REV=$(CI_REV) THREADS=$(CI_THREADS) ABSTRACT_SOURCE=place
 	@echo "ci: early sign-off, sfs_top-$(CI_REV)"
 	$(SIGNOFF) run signoff/sfs_top.toml -D rev=$(CI_REV) --early $(TOP_SYNTH) --out $(CI_OUT)/sfs_top-early -j $(CI_THREADS)
 

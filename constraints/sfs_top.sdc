@@ -89,7 +89,10 @@ set_output_delay {*}$pclk_reference -max 4000 $apb_outputs
 set_output_delay {*}$pclk_reference -min 0 $apb_outputs
 
 # Scan chains 0 to 14 on clk, 15 on pclk
-set clk_scan_budget [expr {0.4 * $clk_period}]
+# In func the chains carry no data that anyone samples, so the scan ports
+# keep a tenth of the period outside, which leaves the slices' chain ends
+# room to cross the die to the south edge.
+set clk_scan_budget [expr {($mode eq "func" ? 0.1 : 0.4) * $clk_period}]
 set pclk_scan_budget [expr {0.4 * $pclk_period}]
 set clk_scan_inputs {}
 set clk_scan_outputs {}

@@ -72,15 +72,18 @@ Top-level budgets
      - 4 ns
    * - ``scan_in``, ``scan_out`` 0 to 14, ``scan_en``, ``scan_mode``
      - ``clk``
-     - 40% of the period
-     - 40% of the period
+     - 40% of the period in ``shift``, 10% in ``func``
+     - 40% of the period in ``shift``, 10% in ``func``
    * - ``scan_in[15]``, ``scan_out[15]``, ``scan_en``, ``scan_mode``
      - ``pclk``
      - 40% of the period
      - 40% of the period
 
-The scan budget is 4 ns in ``shift``. In ``func`` the scan ports keep 40% of
-the period (370 ps on ``clk``), so that no endpoint is left unconstrained.
+The scan budget is 4 ns in ``shift``. In ``func`` the ``clk`` scan ports
+keep 10% of the period (93 ps), so that no endpoint is left unconstrained.
+The chains carry nothing that is sampled in ``func``, and the 370 ps of the
+first clock-tree run left the slices' chain ends no room to cross the die to
+the south edge (run top-a-cts-2). The slice keeps 40% in both modes.
 The functional ports keep their budgets in ``shift`` too.
 
 Slice budgets

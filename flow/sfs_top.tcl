@@ -62,6 +62,7 @@ set cts_max_slew 60
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_buffer_delay 25
 set sram_clock_advance 40
+set cts_alignment_step 15
 set hold_margin 10
 set hold_buffer_percent 50
 

@@ -29,8 +29,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.093]
+output_ns = [0.0, 0.093]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -4,12 +4,19 @@ source flow/scripts/load.tcl
 # Write the views without the ports' driving cell, which write_timing_model
 # would fold into every arc of the block.
 set ::block_views 1
-set ::clock_tree_built 1
-read_db $build/6_final.odb
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+if {$::env(ABSTRACT_SOURCE) eq "place"} {
+  read_db $build/3_place.odb
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_db $build/6_final.odb
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $build/6_final.spef
+}
 
 # Write the timing model of this corner, with the tree's insertion delay
 report_clock_latency -digits 1 > $build/reports/abstract_latency_$corner.txt

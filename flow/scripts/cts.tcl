@@ -1,5 +1,6 @@
 # Clock tree
 source flow/scripts/load.tcl
+source flow/scripts/scan.tcl
 read_db $build/3_place.odb
 source flow/scripts/timing_setup.tcl
 source flow/scripts/reports.tcl
@@ -44,6 +45,9 @@ proc drives_flops {net} {
 
 proc branch_leaves {net} {
   set leaves {}
+  if {$net eq "NULL"} {
+    return $leaves
+  }
   if {[drives_flops $net]} {
     lappend leaves $net
   }
@@ -128,7 +132,11 @@ foreach {iterm branch_net} $sram_clocks {
   # macro's input hold
   set sram [$iterm getInst]
   set target [expr {[input_register_arrival $sram] - $sram_clock_advance - $sram_clock_buffer_delay}]
-  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set feed $best
+  set leaf_driver [$best getFirstOutput]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  }
   while {1} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -162,6 +170,86 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Align the top's registers with the registers inside the slices
+# The tree builder pads the register branch with a chain of delay buffers to
+# meet each slice pin's insertion delay, but it estimates the register tree
+# short, so the top's registers end up late. Each buffer of the chain is
+# taken out while the registers stay later than the slices' own registers,
+# whose insertion delay is the middle of the slice view's clock tree path.
+proc block_insertion {file_name} {
+  set handle [open $file_name]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set index [lsearch -glob $lines "*timing_type : $type;*"]
+    if {$index < 0 || ![regexp {values\("([0-9.]+)"} [join [lrange $lines $index [expr {$index + 3}]]] -> value]} {
+      error "cts: no $type in $file_name"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc remove_clock_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+if {[llength $blocks] > 0} {
+  set insertion [block_insertion build/[lindex $blocks 0]-$rev/[lindex $blocks 0]_SS.lib]
+  set register_pins {}
+  set block_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] in $blocks} {
+      lappend block_pins [get_pins "[$inst getName]/$clock_port"]
+    } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net ne "NULL" && [clock_root $clock_net] eq $clock_port} {
+        lappend register_pins [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+  set chain {}
+  set register_root [$block findInst clkbuf_regs_0_$clock_port]
+  if {$register_root ne "NULL"} {
+    set driver [[[$register_root findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      lappend chain [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+  }
+  while {1} {
+    set register_latency [mean_arrival $register_pins]
+    set block_latency [expr {[mean_arrival $block_pins] + $insertion}]
+    puts [format "cts: registers at %.1f ps, slice registers at %.1f ps, %d delay buffers left" \
+      $register_latency $block_latency [llength $chain]]
+    if {[llength $chain] == 0 || $register_latency - $block_latency < $cts_alignment_step} {
+      break
+    }
+    remove_clock_buffer [lindex $chain 0]
+    set chain [lrange $chain 1 end]
+    estimate_parasitics -placement
+  }
+}
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt
 report_clock_latency -digits 1 > $build/reports/cts_latency.txt
 report_summary "clock tree"

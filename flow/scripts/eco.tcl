@@ -8,8 +8,14 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Time the routed wires
+# The extraction annotates one corner only, so its SPEF is read back into
+# each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_route.spef
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build/5_2_route.spef
+}
 report_summary "routed"
 report_worst_paths $build/reports/routed_paths.txt 20
 
@@ -55,4 +61,8 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbo
 # patches, then time the new wires
 write_db $build/5_3_eco.odb.tmp
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build/5_3_eco.spef
+}
 report_summary "routed after ECO"

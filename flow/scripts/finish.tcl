@@ -34,6 +34,9 @@ write_db $build/6_final.odb.tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build/6_final.spef
+}
 report_summary "final"
 report_worst_paths $build/reports/final_paths.txt 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt

@@ -51,5 +51,7 @@ for cell in final.each_cell():
 if errors:
     sys.exit(1)
 
-final.write(gds_file_out)
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+final.write(gds_file_out, save_options)
 print(f"gds: wrote {gds_file_out}")

@@ -1,0 +1,58 @@
+Top: registers aligned with the slices' registers
+=================================================
+
+The first clock tree of the top (run top-a-cts-1, built on slice views
+written from a routed slice) left setup at -229.5 ps and TNS at
+-21,245.5 ps after repair. Every worst path ran from a top register to a
+slice input:
+
+::
+
+   -229.5   3   u_input.transport_exp[3]_reg/QN   u_slice3/in_exp[3]
+   -193.2   7   u_random.load_q_reg/QN            u_slice1/in_phase[4]
+
+The launching register was clocked at 1,075.8 ps and the slice clock pin at
+386.9 ps. With the slice's own insertion delay (256 to 407 ps at SS in its
+view), the slice registers sat near 770 ps, so the top's registers were about
+300 ps late. The tree builder had padded the register branch with a chain of
+13 delay buffers (``delaybuf_41_clk`` to ``delaybuf_53_clk``, about 26 ps
+each) to meet the slice pins' insertion delay, but its estimate of the
+register tree itself was short.
+
+The clock-tree stage now takes buffers out of that chain, one at a time,
+while the mean clock arrival of the top's ``clk`` registers stays more than
+``cts_alignment_step`` (15 ps) later than the mean arrival of the slice
+registers (slice clock pin plus the middle of the view's clock tree path).
+In run top-a-cts-2 it removed 12 of the 13 buffers:
+
+::
+
+   cts: registers at 900.6 ps, slice registers at 772.9 ps, 12 delay buffers left
+   cts: registers at 767.6 ps, slice registers at 772.9 ps, 1 delay buffers left
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Register branch
+     - WNS after tree repair (ps)
+     - TNS after tree repair (ps)
+     - Worst endpoint
+   * - top-a-cts-1
+     - as built
+     - -229.5
+     - -21,245.5
+     - ``u_slice3/in_exp[3]``
+   * - top-a-cts-2
+     - chain trimmed to the slices
+     - -196.2
+     - -5,724.2
+     - ``scan_out[8]``
+
+The worst paths of run top-a-cts-2 ran from the slices' chain ends to the
+top's ``scan_out`` pins on the south edge, which kept 40% of the period in
+``func``. The chains carry nothing that is sampled in ``func``, so that
+budget is now 10% (see the constraints guide). The next paths were the
+target loader's beat sum (-53.2 ps, 19 to 20 levels from
+``u_loader.capture_data``) and the east outputs (-48.5 ps at
+``east_data[45]``). Neither has been changed yet.
