@@ -171,9 +171,19 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
 	mv $@.tmp $@
 
+# ECO=0 passes the routed database through unrepaired, and GR_REPAIR=0
+# leaves out the timing repair after global routing
+ECO ?= 1
+GR_REPAIR ?= 1
+export GR_REPAIR
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
+ifeq ($(ECO),0)
+	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_3_eco.log
+	cp $(BUILD_DIR)/5_2_route.odb $@
+else
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
 	mv $@.tmp $@
+endif
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
 	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=5_3_eco.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log

@@ -38,4 +38,20 @@ detailed router then reported ``checkConnectivity break`` on nets that were
 not touched and stopped with a segmentation fault (exit 139). The stage now
 drops every signal wire and routes again from a fresh global route, as the
 closing notes of the sign-off command advise, and it copies the routed
-database unchanged when setup and hold are met.
+database unchanged when the repairs change no cell.
+
+The ECO stage also times the routed wires wrongly at first: one
+``extract_parasitics`` annotates only one of the two corners that the
+session loads, and the fast corner then read -20.6 ps of hold where the
+sign-off command found none. Writing the SPEF and reading it back into each
+corner gave +0.3 ps of hold and +0.2 ps of setup, as sign-off reports.
+
+A second trial (run slice-a-route-2, ``build/so/slice-a-try2``) passed every
+group but two: eight pins over the 320 ps slew limit at SS by up to 37 ps,
+and 29 clock pins over the 60 ps clock-slew limit at TT (125.4 ps at
+``u_vector_flags.g_registers.stage[0][4]_reg/CLK``), whose leaf net
+``clknet_leaf_45_clk_vector`` spans 97 um from the south edge. The ECO stage
+now runs ``repair_design`` on the extracted wires, which inserted 13 buffers
+on 9 nets. ``repair_clock_nets`` after the global route stopped with a
+floating-point exception (exit 136) at both levels, so it was taken out
+again, and the stretched leaf is still open.

@@ -19,21 +19,37 @@ foreach timing_corner $timing_corners {
 report_summary "routed"
 report_worst_paths $build/reports/routed_paths.txt 20
 
-# Leave a clean database as it is
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: setup and hold met on the routed wires, nothing to repair"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb.tmp
-  exit
+# Record every cell's master and place, to see what the repairs change
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup and hold on the extracted parasitics
+# Repair slew and capacitance, then setup and hold, on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Leave the routed database as it is when the repairs changed nothing
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+incr changed [expr {[dict size $cells_before] - [llength [$block getInsts]] > 0 ? 1 : 0}]
+puts "eco: $changed cells new, resized or moved"
+if {$changed == 0} {
+  puts "eco: nothing to repair, the routed database stands"
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb.tmp
+  exit
+}
 
 # Route the repaired netlist again from fresh guides
 # Rerouting only the touched nets of a database read from disk broke

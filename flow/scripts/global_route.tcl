@@ -17,24 +17,22 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 estimate_parasitics -global_routing
 report_summary "global route"
 
-# Repair long clock wires and slew on the routed estimates
-# Legalization after the tree can stretch a leaf net, whose slew the
-# placement estimate then misses.
-repair_clock_nets
-repair_design -slew_margin 10 -cap_margin 10
-
 # Repair antennas, then timing on the routed estimates
 repair_antennas -ratio_margin $antenna_margin
 check_antennas
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
-# Legalize, and reroute the nets that legalization moved
-global_route -start_incremental
+# GR_REPAIR=0 skips the timing repair, where a level misses by far more than
+# repair can recover and the repair would run for hours
+if {$::env(GR_REPAIR)} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 check_placement -verbose
 global_connect
+
+# Reroute what the repairs moved
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_summary "global route repaired"
 report_worst_paths $build/reports/global_route_paths.txt 20

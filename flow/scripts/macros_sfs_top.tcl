@@ -24,6 +24,14 @@ set south_slice_y [snap [expr {$core_margin + $edge_band}] 0.27]
 set north_slice_y [snap [expr {$south_slice_y + $slice_height + $slice_channel}] 0.27]
 set die_height [snap [expr {$north_slice_y + $slice_height + $edge_band + $core_margin}] 0.27]
 
+# Put every slice pin on the top's tracks: x on the M5 pitch, and y on the
+# M4 pitch for the R0 slices and half a pitch off it for the MX slices, whose
+# mirrored pins otherwise fall between tracks (DRT-0073 at detailed routing)
+set west_slice_x [snap $west_slice_x 0.048]
+set east_slice_x [snap $east_slice_x 0.048]
+set south_slice_y [expr {[snap [expr {$south_slice_y - 0.024}] 0.048] + 0.024}]
+set north_slice_y [snap $north_slice_y 0.048]
+
 # Place the slices at the corners, the south ones mirrored so that their
 # south pins face the channel too
 set macro_places {}
