@@ -171,11 +171,13 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
 	mv $@.tmp $@
 
-# ECO=0 passes the routed database through unrepaired, and GR_REPAIR=0
-# leaves out the timing repair after global routing
+# ECO=0 passes the routed database through unrepaired, and CTS_REPAIR=0 and
+# GR_REPAIR=0 leave out the timing repair after the clock tree and after
+# global routing
 ECO ?= 1
 GR_REPAIR ?= 1
-export GR_REPAIR
+CTS_REPAIR ?= 1
+export GR_REPAIR CTS_REPAIR
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
 ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_3_eco.log

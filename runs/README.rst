@@ -1,12 +1,15 @@
 Runs
 ====
 
-Every run below is placed at the slow corner (SS, 0.63 V, 100 C) with the
-project's slice constraints in ``func`` mode, ideal clocks and placement
-parasitics. Hold is therefore the ideal-clock figure, no route has run, so
-there is no DRC count, and the overflow is global placement's final density
-overflow. Area is the standard-cell area without tap and end cells. Runs are
-labelled by level, revision and order, since nothing has been committed yet.
+The placed runs are timed at the slow corner (SS, 0.63 V, 100 C) with the
+project's constraints in ``func`` mode, ideal clocks and placement
+parasitics, so their hold is the ideal-clock figure and their overflow is
+global placement's final density overflow. The routed runs (``route`` in the
+name) give setup at SS and hold at FF on extracted parasitics, the overflow
+of global routing and the detailed router's violation count. Area is the
+standard-cell area without tap, end and fill cells. Runs are labelled by
+level, revision and order, and name the commit they ran on where there was
+one.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +187,69 @@ labelled by level, revision and order, since nothing has been committed yet.
      - 0.10
      - not run
      - 3,505.1 (own cells)
+   * - top-a-4
+     - commit f5db960, slice-a-8 as abstract
+     - detailed placement
+     - -17.2
+     - -30.9
+     - not read
+     - not read
+     - not run
+     - not read
+   * - top-a-5
+     - commit e7234f1, slice-a-8 as abstract
+     - detailed placement
+     - -19.9
+     - -19.9
+     - not read
+     - not read
+     - not run
+     - not read
+   * - slice-a-route-1
+     - commit e7234f1, first routed slice
+     - detailed route (trial sign-off)
+     - +60.7 (one corner annotated)
+     - 0
+     - -20.6 (one corner annotated)
+     - 0
+     - 0 in the router, 8,398 in sign-off (patches lost)
+     - 3,261.6
+   * - slice-a-route-2
+     - commit 1dba5b2, scan enable buffered, patches kept
+     - detailed route (trial sign-off)
+     - +0.2
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 3,254.9
+   * - slice-a-route-3
+     - commit fa07e9e, ECO on slice-a-route-2
+     - GDS, full sign-off
+     - +8.6
+     - 0
+     - -6.1
+     - 0
+     - 0
+     - see ``signoff.csv``
+   * - top-a-cts-2
+     - commit 1dba5b2, slice views from slice-a-route-1
+     - clock tree
+     - -196.2 after repair
+     - -5,724.2
+     - -46.2
+     - not read
+     - not run
+     - not read
+   * - top-a-7
+     - commit fa07e9e, slice views from slice-a-route-3
+     - placement -0.4, clock tree -286.4 before repair
+     - -0.4 (placed)
+     - -0.4 (placed)
+     - +30.4 (placed, ideal clocks)
+     - 0 at global route
+     - not reached
+     - not read
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -202,3 +268,10 @@ Runs 8 and top-a-3 are the current state. The slice outline is now
 119.934 x 177.120 um, sized for revision B's 3,410 um2 at 16 iterations, which
 starts at 54.2%. The top is 554.0 x 391.8 um. ``top-random-phase.rst`` records
 the random-phase change between top-a-2 and top-a-3.
+
+From the routed runs on, the records are ``slice-clock-tree.rst`` (how the
+SRAM clock pins hang on the register tree), ``slice-first-signoff.rst`` (what
+the first sign-off runs of the routed slice found, and the fixes) and
+``top-clock-alignment.rst`` (the top's register branch against the slices'
+insertion delay). ``signoff.csv`` holds the figures of each full sign-off run,
+written by ``signoff run --record``.

@@ -254,9 +254,11 @@ report_clock_skew -digits 1 > $build/reports/cts_skew.txt
 report_clock_latency -digits 1 > $build/reports/cts_latency.txt
 report_summary "clock tree"
 
-# Repair setup, then hold at the fast corner
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Repair setup, then hold at the fast corner, unless CTS_REPAIR=0
+if {$::env(CTS_REPAIR)} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_connect

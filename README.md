@@ -12,16 +12,24 @@ is built in ASAP7 for 1.08 GHz as four hardened slices (`sfs_slice`, eight
 double-buffered target image), in revision A and in revision B, which adds the
 noise-window mode.
 
-<img src="doc/images/sfs_slice_b_place.png" alt="placed slice, revision B" width="240">
+<img src="doc/images/sfs_slice_a_final.png" alt="routed slice, revision A" width="240">
 
-*The placed revision B slice (119.9 x 177.1 um): eight store macros in two rows
-of four with two pin channels, and the logic strip on the west edge (run
-slice-b-8 in `runs/`).*
+*The routed and filled revision A slice (119.9 x 177.1 um): eight store
+macros in two rows of four with two pin channels, and the logic strip on the
+west edge (run slice-a-route-3 in `runs/`).*
 
-**The design is not signed off.** It has been carried through synthesis, scan
-stitching and placement at both levels. Clock trees, routing, GDS and the full
-sign-off run have not been run yet; the figures below say what was measured
-and by which run.
+**The design is not signed off.** Revision A of the slice has been carried to
+GDS and through a full `signoff run` (run slice-a-route-3), which ends in
+SIGNOFF FAIL on two items listed in `signoff/pending`: one SRAM write-enable
+hold path at FF (-6.1 ps) and the clock slew of one stretched leaf net at TT
+(123.9 ps against 60 ps). The top has been carried through synthesis,
+placement and its clock tree; its timing after the clock tree misses by far,
+so its routing ran without timing repair, and its full sign-off run has not
+completed yet (see `runs/top-clock-alignment.rst`). Figures below name the
+run that gave them.
+
+The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,19 +38,21 @@ and by which run.
 | Subframe of 22 passes | at most 375,000 cycles | 363,184 | bench `workload`, both revisions |
 | West-to-east latency | 48 cycles for every sample | 48 to 48 | bench `workload`, both revisions |
 | Testbench, ten runs | every run passes | pass, both revisions, both levels | `signoff run --only lock,design,bench` |
-| Coverage of lines and branches | at least 90% | pass at both levels (revision A and slice B) | `signoff run --only coverage` |
+| Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
-| Slice setup at SS, 0.63 V, 100 C, after placement | WNS within 46 ps of 0 | +2.0 ps (A), +2.2 ps (B), ideal clocks | slice-a-8, slice-b-8 |
-| Top setup at SS after placement | WNS within 46 ps of 0 | -91.0 ps, missed (`runs/top-random-phase.rst`) | top-a-3 |
-| Hold at FF, 8 ps uncertainty | no violation | not run (no clock tree yet) | |
-| SLVT share | at most 28% of cells | 8.9% (A slice), 9.5% (B slice) | slice-a-8, slice-b-8 |
-| Slice starting utilization, revision B | 54% | 54.2% | slice-b-8 |
-| Slice outline | rectangle, aspect 1:1 to 2:1 | 119.9 x 177.1 um, 1.48 | slice-b-8 |
-| Top outline | rectangle, 1.4:1 east-west | 554.0 x 391.8 um, 1.41 | top-a-3 |
-| Slice cells | about 22,000 (A), 24,000 (B) | 19,170 (A), 22,537 (B) after synthesis | slice-a-8, slice-b-8 |
-| Top's own cells | about 14,000 | 19,854 after synthesis | top-a-3 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | not run | |
-| Routing layers | M1 to M6 slice, M7 top | set in the flow, not routed yet | |
+| Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-3, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | -0.4 ps | top-a-7, placement stage |
+| Slice setup and hold, routed, every mode and corner | no violation | setup met; hold -6.1 ps at FF on one SRAM input | slice-a-route-3, `build/signoff/sfs_slice-a` |
+| Slice clock slew at TT | at most 60 ps | 123.9 ps on 29 pins of one leaf | slice-a-route-3 |
+| Slice DRC, LVS, routing, grid, IR | pass | see `runs/signoff.csv` | slice-a-route-3 |
+| Top setup after the clock tree | no violation | -286 ps before repair | top-a-7 |
+| SLVT share | at most 28% of cells | 9.0% (A slice, final) | slice-a-route-3 |
+| Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
+| Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
+| Top outline | rectangle, 1.4:1 east-west | 554.040 x 391.770 um, 1.41 | floorplan |
+| Slice cells | about 22,000 (A), 24,000 (B) | 22,617 (A, final, without fill) | slice-a-route-3 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | see `runs/signoff.csv` | slice-a-route-3 |
+| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6 | slice-a-route-3 |
 
 `CORDIC_ITERATIONS` is 16: the first synthesis gave 17,651 cells for a
 revision A slice at 14 iterations and about 18,300 at 16, so 16 is the accepted
@@ -62,14 +72,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the slice flow
-through placement, `signoff run --early` on the placed slice and on the top's
-netlist, and the project's floorplan and scan target check.
+It runs the reference model's tests, `signoff run --only lock,design,bench`,
+coverage and mutants at both levels, the slice flow through placement,
+`signoff run --early` on the placed slice and on the top's netlist, and the
+project's floorplan and scan target check.
 
-The flow, one stage at a time, with a checkpoint database per stage:
+The flow, one stage at a time, with a checkpoint database per stage, and the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
 
     make place LEVEL=sfs_slice REV=b THREADS=4
-    make place LEVEL=sfs_top REV=a THREADS=8
+    make gds LEVEL=sfs_slice REV=a THREADS=4
+    make handoff LEVEL=sfs_slice REV=a
+
+The full sign-off of revision A, from a clean checkout to GDS at both levels,
+then `signoff run` on each level and the project's own checks (scan shift
+through every chain, the four-state reset simulation, floorplan targets of
+both levels, flat timing across the hierarchy at SS and FF, clock insertion
+and skew across the hierarchy, and the IR-drop split). It takes hours and
+runs outside CI:
+
+    make signoff THREADS=8
 
 The reference model and its tests:
 
