@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR := build/$(LEVEL)-$(REV)
 # Each level reads the RTL files that its design description lists, so that
 # a change to the top's RTL leaves the slice's stages alone
-RTL_FILES ?= $(shell jq -r '.files | join(" ")' designs/$(LEVEL)-$(REV).json)
+RTL_FILES := $(shell jq -r '.files | join(" ")' designs/$(LEVEL)-$(REV).json)
 SDC_FILE ?= constraints/$(LEVEL).sdc
 SETTINGS := flow/$(LEVEL).tcl
 YOSYS ?= yosys
