@@ -56,3 +56,19 @@ budget is now 10% (see the constraints guide). The next paths were the
 target loader's beat sum (-53.2 ps, 19 to 20 levels from
 ``u_loader.capture_data``) and the east outputs (-48.5 ps at
 ``east_data[45]``). Neither has been changed yet.
+
+Run top-a-7 (slice views from slice-a-route-3) met setup after placement
+(-0.4 ps) but missed by -286.4 ps and hold by -351.8 ps after the clock
+tree, with the registers aligned to the slices as above (776.6 ps against
+777.5 ps). The worst setup paths start at ``west_tag`` and end in the target
+buffers and the stream input, and the worst hold path ends at
+``u_loader.capture_data``, which points at skew across the top's own
+registers rather than at the slices. Hold repair at that size did not end in
+reasonable time, so the run went on with ``CTS_REPAIR=0 GR_REPAIR=0 ECO=0``
+to reach the layout. Global routing had no overflow (9.2% of the capacity).
+Detailed routing first stopped on four slice pins that no track reached
+(DRT-0073, ``u_slice0/cfg_addr[0]`` among them), because the mirrored slices'
+pins fell between the top's tracks; with every slice placed on the M4 and
+M5 pitch it passed pin access and was still routing (9,639 violations after
+the first pass) when the session ended. The top's clock tree, its register
+skew and its timing repair are the next work.
