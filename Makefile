@@ -153,7 +153,7 @@ $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/global_place.stamp
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place.log
 	$(KLAYOUT) -rd layout_def=$(BUILD_DIR)/3_place.def -rd layout_png=$(BUILD_DIR)/reports/place.png \
-	  -rd "layout_lefs=$(IMAGE_LEFS)" -r flow/scripts/layout_image.py
+	  -rd "layout_lefs=$(IMAGE_LEFS) $(BLOCK_LEF)" -r flow/scripts/layout_image.py
 	mv $@.tmp $@
 
 # Clock tree to final views, repaired for setup at SS and hold at FF

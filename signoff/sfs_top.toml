@@ -100,6 +100,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops and stitches the four top chains after synthesis"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address and the registers are 32-bit words, so the two byte-select bits are ignored, as the interface description states"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -116,33 +122,33 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives the r
 # Configuration handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_config_crossing.request"]
+from = ["u_control.u_config_crossing.request_reg"]
 reason = "four-phase request from pclk, synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_config_crossing.acknowledge", "u_control.u_config_crossing.config_lost"]
+from = ["u_control.u_config_crossing.acknowledge_reg", "u_control.u_config_crossing.config_lost_reg"]
 reason = "acknowledge and lost-configuration flag from clk, synchronized into pclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_config_crossing.cfg_*"]
-reason = "configuration words are loaded when a transfer starts and held while the request is high, and the core copies them only while the synchronized request offers them"
+from = ["cfg_*"]
+reason = "the configuration crossing's output words (flattened to the names of the nets they drive, cfg_*) are loaded when a transfer starts and held while the request is high, and the core copies them only while the synchronized request offers them"
 
 # Status snapshot handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_status_crossing.request"]
+from = ["u_control.u_status_crossing.request_reg"]
 reason = "snapshot request from pclk, synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_status_crossing.acknowledge"]
+from = ["u_control.u_status_crossing.acknowledge_reg"]
 reason = "snapshot acknowledge from clk, synchronized into pclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_status_crossing.*_hold"]
+from = ["u_control.u_status_crossing.*_hold*"]
 reason = "the snapshot is captured before the acknowledge rises and held until the next request, and the APB side copies it only on the synchronized acknowledge"
 
 # Activity for power

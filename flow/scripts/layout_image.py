@@ -1,7 +1,11 @@
 # Layout picture
+import os
+
 import pya
 
-lef_files = layout_lefs.split()
+# Absolute paths, since KLayout resolves a relative LEF path from the DEF's
+# folder
+lef_files = [os.path.abspath(name) for name in layout_lefs.split()]
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = lef_files
