@@ -8,6 +8,8 @@ set clock_period 925.9
 set flop_vt RVT
 set logic_vts {RVT LVT SLVT}
 set abc_delay_target 700
+# Keep registers of identical function in the four target readers apart
+set synth_keep_registers 1
 set synth_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
   DFFHQx4_* DFFLQ* DFFASRHQNx1_* FAx1_*
@@ -63,6 +65,24 @@ set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_buffer_delay 25
 set sram_clock_advance 40
 set cts_alignment_step 15
+# Hang the SRAMs through repeaters at most cts_rehang_spacing (um) apart,
+# within cts_rehang_tolerance (ps) of their target, lengthening a string by
+# cts_rehang_step (ps) a buffer where it lands early
+set cts_rehang 1
+set cts_rehang_buffer BUFx12f_ASAP7_75t_R
+set cts_rehang_spacing 60
+set cts_rehang_tolerance 15
+set cts_rehang_step 25
+# Split each clock gate over more than cts_gate_max_sinks registers into
+# clones of cts_gate_cell, each driving a group of nearby registers directly;
+# a gate whose registers land later than the free registers by more than
+# cts_rehang_gate_tolerance (ps) moves up a level, at the cost of as much of
+# its enable path
+set cts_gate_max_sinks 20
+set cts_gate_cell ICGx4_ASAP7_75t_R
+set cts_rehang_gate_tolerance 50
+# Ports left out when registers on port paths are counted
+set cts_port_skip {^(clk|pclk|rst_n|presetn|scan_en|scan_mode|scan_in.*|scan_out.*)$}
 set hold_margin 10
 set hold_buffer_percent 50
 

@@ -23,13 +23,120 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree"
 
+# Split each clock gate that drives more registers than a leaf holds into
+# clones of a stronger gate, one for each group of nearby registers. A single
+# gate over a thousand registers sits behind a tree of several hundred ps,
+# and a gate early enough in the tree to balance that leaves its enable path
+# that much less of the cycle. The clones share the gate's clock, enable and
+# test enable, so that each register still sees the same gated clock.
+proc split_sinks {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  set points {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend points [list $sink $x $y]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set first_parts [expr {$parts / 2}]
+  set first_count [expr {int(round(double([llength $sinks]) * $first_parts / $parts))}]
+  set first [lmap point [lrange $points 0 [expr {$first_count - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $first_count end] {lindex $point 0}]
+  return [concat [split_sinks $first $first_parts] [split_sinks $second [expr {$parts - $first_parts}]]]
+}
+
+proc split_clock_gates {max_sinks gate_master} {
+  global block
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  set master [[ord::get_db] findMaster $gate_master]
+  set clones 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set parts [expr {int(ceil(double([llength $sinks]) / $max_sinks))}]
+    set groups [split_sinks $sinks $parts]
+    set index 0
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        lassign [$sink getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set x [expr {round($x / [llength $group])}]
+      set y [expr {round($y / [llength $group])}]
+      if {$index == 0} {
+        set clone $gate
+        $gate swapMaster $master
+      } else {
+        set clone [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+        incr clones
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr index
+    }
+    puts "cts: [$gate getName] split into [llength $groups] gates over [llength $sinks] registers"
+  }
+  return $clones
+}
+
+# The tree is then built from the clock ports only, so that each gate drives
+# its registers directly, with no tree of its own behind it
+set clock_net_args {}
+if {[info exists cts_gate_max_sinks]} {
+  split_clock_gates $cts_gate_max_sinks $cts_gate_cell
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  set root_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend root_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    }
+  }
+  set clock_net_args [list -clk_nets $root_nets]
+  puts "cts: trees from $root_nets"
+}
+
 # Build the tree, holding clock slew well inside the sign-off limit of 60 ps
 # at the typical corner
 set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets {*}$clock_net_args
 
 # Hang each SRAM beside the nearest flip-flop leaf of the branch it came
 # from, so that a gated SRAM clock stays behind its gate
@@ -69,7 +176,6 @@ proc net_center {net} {
   return {0 0}
 }
 
-set sram_buffers {}
 # Find the clock arrival of the flip-flops that drive an SRAM's inputs,
 # through at most three gates
 proc input_register_arrival {sram} {
@@ -107,61 +213,71 @@ proc input_register_arrival {sram} {
   return [tcl::mathfunc::min {*}$arrivals]
 }
 
+# Hang each SRAM on the tree: called once the register tree stands as it
+# will be timed
+proc hang_srams {} {
+  global sram_clocks sram_clock_advance sram_clock_buffer_delay sram_clock_buffer block
+  set sram_buffers {}
+  foreach {iterm branch_net} $sram_clocks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf [branch_leaves $branch_net] {
+      lassign [net_center $leaf] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no flip-flop leaf for [[$iterm getInst] getName] on [$branch_net getName]"
+    }
+
+    # Feed the SRAM's own buffer from the deepest net of its branch that
+    # clocks it ahead of its input registers by the advance, which covers the
+    # macro's input hold
+    set sram [$iterm getInst]
+    set target [expr {[input_register_arrival $sram] - $sram_clock_advance - $sram_clock_buffer_delay}]
+    set feed $best
+    set leaf_driver [$best getFirstOutput]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      set feed [[[$leaf_driver getInst] findITerm A] getNet]
+    }
+    while {1} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set feed_arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
+      if {$feed_arrival <= $target} {
+        break
+      }
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+
+    # Drive the SRAM from a buffer of its own, so that its large clock pin
+    # does not slow a leaf that also clocks flip-flops
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "clkbuf_sram_[llength $sram_buffers]"]
+    set sram_net [odb::dbNet_create $block "clknet_sram_[llength $sram_buffers]"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers $buffer
+    puts [format "cts: %s on %s from %s, input registers at %.1f ps, target %.1f ps" [$sram getName] \
+      [$buffer getName] [$feed getName] [expr {$target + $sram_clock_advance + $sram_clock_buffer_delay}] $target]
+  }
+}
+
 # Time the tree as built, before the SRAMs join it
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-foreach {iterm branch_net} $sram_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach leaf [branch_leaves $branch_net] {
-    lassign [net_center $leaf] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no flip-flop leaf for [[$iterm getInst] getName] on [$branch_net getName]"
-  }
-
-  # Feed the SRAM's own buffer from the deepest net of its branch that
-  # clocks it ahead of its input registers by the advance, which covers the
-  # macro's input hold
-  set sram [$iterm getInst]
-  set target [expr {[input_register_arrival $sram] - $sram_clock_advance - $sram_clock_buffer_delay}]
-  set feed $best
-  set leaf_driver [$best getFirstOutput]
-  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-    set feed [[[$leaf_driver getInst] findITerm A] getNet]
-  }
-  while {1} {
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set feed_arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
-    if {$feed_arrival <= $target} {
-      break
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-  }
-
-  # Drive the SRAM from a buffer of its own, so that its large clock pin
-  # does not slow a leaf that also clocks flip-flops
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "clkbuf_sram_[llength $sram_buffers]"]
-  set sram_net [odb::dbNet_create $block "clknet_sram_[llength $sram_buffers]"]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers $buffer
-  puts [format "cts: %s on %s from %s, input registers at %.1f ps, target %.1f ps" [$sram getName] \
-    [$buffer getName] [$feed getName] [expr {$target + $sram_clock_advance + $sram_clock_buffer_delay}] $target]
+if {[llength $blocks] == 0} {
+  hang_srams
 }
 detailed_placement
 
@@ -192,13 +308,6 @@ proc block_insertion {file_name} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
 proc remove_clock_buffer {inst} {
   set input_net [[$inst findITerm A] getNet]
@@ -213,21 +322,316 @@ proc remove_clock_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
-if {[llength $blocks] > 0} {
-  set insertion [block_insertion build/[lindex $blocks 0]-$rev/[lindex $blocks 0]_SS.lib]
-  set register_pins {}
-  set block_pins {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] in $blocks} {
-      lappend block_pins [get_pins "[$inst getName]/$clock_port"]
-    } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
-      set clock_net [[$inst findITerm CLK] getNet]
-      if {$clock_net ne "NULL" && [clock_root $clock_net] eq $clock_port} {
-        lappend register_pins [get_pins "[$inst getName]/CLK"]
+# Registers clocked from the clock port, and those of them behind no clock
+# gate
+proc clock_sinks_below {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || [string match ICG* $name]} {
+      set output [$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]]
+      lappend sinks {*}[clock_sinks_below [$output getNet]]
+    } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc median_arrival {iterms} {
+  set values {}
+  foreach iterm $iterms {
+    lappend values [arrival $iterm]
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc mean_of {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# The nets from the clock root down to a pin's net, each with the arrival at
+# its driver's output
+proc clock_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set path [linsert $path 0 [list $net 0.0]]
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set path [linsert $path 0 [list $net [arrival $driver]]]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
+# Registers on port paths: reached from a data input port, or reaching a
+# data output port, through combinational cells only
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match SDF* $name] || [string match DFF* $name]}]
+}
+proc port_registers {block skip_pattern} {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp $skip_pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend queue [list f [$bterm getNet]]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend queue [list b [$bterm getNet]]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set item [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    lassign $item direction net
+    set key "$direction[$net getId]"
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {$direction eq "f" && [$iterm isInputSignal]} {
+        if {[is_register $inst]} {
+          if {[[$iterm getMTerm] getName] ne "CLK"} {
+            dict set found [$inst getName] $inst
+          }
+        } elseif {![$master isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [list f [$output getNet]]
+            }
+          }
+        }
+      } elseif {$direction eq "b" && [$iterm isOutputSignal]} {
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+        } elseif {![$master isSequential]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+              lappend queue [list b [$input getNet]]
+            }
+          }
+        }
       }
     }
   }
+  return [dict values $found]
+}
+
+# Take out clock buffers that nothing loads any more
+proc prune_repeaters {net} {
+  while {$net ne "NULL" && [string match clknet_* [$net getName]] && [$net getFirstOutput] ne "NULL"
+         && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Target arrival of a pin to be fed: an SRAM's clock ahead of its input
+# registers by the advance
+proc rehang_target {item} {
+  global sram_clock_advance
+  return [expr {[input_register_arrival [[dict get $item iterm] getInst]] - $sram_clock_advance}]
+}
+
+# Feed SRAM clock pins on their own path: each pin is taken off its net and
+# driven through a string of repeaters from the deepest net of its path that
+# lets it arrive at its target, so that the long wire to the macro does not
+# load a trunk net. The pins go together, so that each round needs one
+# parasitics estimate, and each pin's feed point and string are moved until
+# it lands within the tolerance of its target.
+proc rehang_subtrees {requests} {
+  global block cts_rehang_buffer cts_rehang_spacing cts_rehang_tolerance cts_rehang_step rehang_count
+  set master [[ord::get_db] findMaster $cts_rehang_buffer]
+  set items {}
+  foreach iterm $requests {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lappend items [dict create iterm $iterm path [clock_path [$iterm getNet]] \
+      old_net [$iterm getNet] x $pin_x y $pin_y allowance 0.0 extra 0 buffers {} done 0 \
+      id [incr rehang_count]]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set active 0
+    set updated {}
+    foreach item $items {
+      if {[dict get $item done]} {
+        lappend updated $item
+        continue
+      }
+      incr active
+      set iterm [dict get $item iterm]
+      set target [rehang_target $item]
+      dict set item target $target
+      set path [dict get $item path]
+      set feed [lindex $path 0 0]
+      set feed_arrival [lindex $path 0 1]
+      foreach step $path {
+        if {[lindex $step 1] <= $target - [dict get $item allowance]} {
+          lassign $step feed feed_arrival
+        }
+      }
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL"} {
+        set origin [lrange [[lindex [$feed getBTerms] 0] getFirstPinLocation] 1 2]
+      } else {
+        set origin [lrange [$driver getAvgXY] 1 2]
+      }
+      lassign $origin x0 y0
+      set pin_x [dict get $item x]
+      set pin_y [dict get $item y]
+      set distance [expr {abs($pin_x - $x0) + abs($pin_y - $y0)}]
+      set count [expr {max(1, int(ceil($distance / ($cts_rehang_spacing * 1000.0))), [dict get $item extra])}]
+
+      # Rebuild the string from the feed to the pin
+      foreach buffer [dict get $item buffers] {
+        remove_clock_buffer $buffer
+      }
+      set buffers {}
+      $iterm disconnect
+      set net $feed
+      for {set index 0} {$index < $count} {incr index} {
+        set name "clkbuf_rehang_[dict get $item id]_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block "clknet_rehang_[dict get $item id]_$index"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set fraction [expr {double($index) / $count}]
+        $buffer setLocation [expr {round($x0 + ($pin_x - $x0) * $fraction)}] [expr {round($y0 + ($pin_y - $y0) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set net $output
+      }
+      $iterm connect $net
+      dict set item buffers $buffers
+      dict set item count $count
+      dict set item feed $feed
+      dict set item feed_arrival $feed_arrival
+      lappend updated $item
+    }
+    set items $updated
+    if {$active == 0} {
+      break
+    }
+    estimate_parasitics -placement
+
+    # Measure where each pin landed
+    set updated {}
+    foreach item $items {
+      if {![dict get $item done]} {
+        set landed [arrival [dict get $item iterm]]
+        set target [rehang_target $item]
+        dict set item target $target
+        set error [expr {$landed - $target}]
+        dict set item landed $landed
+        if {abs($error) <= $cts_rehang_tolerance} {
+          dict set item done 1
+        } else {
+          dict set item allowance [expr {$landed - [dict get $item feed_arrival]}]
+          # Lengthen the string where even the deepest feed lands too early
+          if {$error < 0 && [dict get $item feed] eq [lindex [dict get $item path] end 0]} {
+            dict set item extra [expr {[dict get $item count] + int(ceil(-$error / $cts_rehang_step))}]
+          }
+        }
+      }
+      lappend updated $item
+    }
+    set items $updated
+  }
+  foreach item $items {
+    prune_repeaters [dict get $item old_net]
+    puts [format "cts: %s fed from %s through %d repeaters, %.1f ps against %.1f ps" \
+      [pin_name [dict get $item iterm]] [[dict get $item feed] getName] [llength [dict get $item buffers]] \
+      [dict get $item landed] [dict get $item target]]
+  }
+}
+
+if {[llength $blocks] > 0} {
+  # The registers behind each gate of the clock port
+  set gates {}
+  set gated {}
+  set block_pins {}
+  set free_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] in $blocks} {
+      lappend block_pins [$inst findITerm $clock_port]
+    } elseif {[string match ICG* [$master getName]]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net ne "NULL" && [clock_root $clock_net] eq $clock_port} {
+        set sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]
+        lappend gates [$inst findITerm CLK] $sinks
+        foreach sink $sinks {
+          dict set gated $sink 1
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match SDF* $name] || [string match DFF* $name]} {
+      set clock [$inst findITerm CLK]
+      if {![dict exists $gated $clock] && [$clock getNet] ne "NULL" && [clock_root [$clock getNet]] eq $clock_port} {
+        lappend free_pins $clock
+      }
+    }
+  }
+
+  # Align the top's free registers with the registers inside the slices
+  # The tree builder pads the register branch with a chain of delay buffers
+  # to meet each slice pin's insertion delay, but it estimates the register
+  # tree short, so the top's registers end up late. Each buffer of the chain
+  # is taken out while the free registers stay later than the slices' own
+  # registers, whose insertion delay is the middle of the slice view's clock
+  # tree path.
+  set insertion [block_insertion build/[lindex $blocks 0]-$rev/[lindex $blocks 0]_SS.lib]
   set chain {}
   set register_root [$block findInst clkbuf_regs_0_$clock_port]
   if {$register_root ne "NULL"} {
@@ -238,9 +642,9 @@ if {[llength $blocks] > 0} {
     }
   }
   while {1} {
-    set register_latency [mean_arrival $register_pins]
-    set block_latency [expr {[mean_arrival $block_pins] + $insertion}]
-    puts [format "cts: registers at %.1f ps, slice registers at %.1f ps, %d delay buffers left" \
+    set register_latency [median_arrival $free_pins]
+    set block_latency [expr {[mean_of $block_pins] + $insertion}]
+    puts [format "cts: free registers at %.1f ps (median), slice registers at %.1f ps, %d delay buffers left" \
       $register_latency $block_latency [llength $chain]]
     if {[llength $chain] == 0 || $register_latency - $block_latency < $cts_alignment_step} {
       break
@@ -249,6 +653,171 @@ if {[llength $blocks] > 0} {
     set chain [lrange $chain 1 end]
     estimate_parasitics -placement
   }
+
+  # Pad the register branch where the free registers stay earlier than the
+  # slices' registers, since the tree builder pads nothing when it builds
+  # from the clock ports only. The branch starts at the first net on a free
+  # register's path that no slice pin shares.
+  set block_nets {}
+  foreach pin $block_pins {
+    foreach step [clock_path [$pin getNet]] {
+      dict set block_nets [[lindex $step 0] getId] 1
+    }
+  }
+  set register_root "NULL"
+  foreach step [clock_path [[lindex $free_pins 0] getNet]] {
+    set net [lindex $step 0]
+    if {![dict exists $block_nets [$net getId]] && [$net getFirstOutput] ne "NULL"} {
+      set register_root [[$net getFirstOutput] getInst]
+      break
+    }
+  }
+  if {$register_root ne "NULL"} {
+    puts "cts: register branch starts at [$register_root getName]"
+    set delay_master [[ord::get_db] findMaster $cts_root_buffer]
+    lassign [$register_root getLocation] root_x root_y
+    set padding 0
+    while {$block_latency - $register_latency > $cts_alignment_step / 2.0 && $padding < 40} {
+      set input [$register_root findITerm A]
+      set feed [$input getNet]
+      set buffer [odb::dbInst_create $block $delay_master "clkbuf_pad_$padding"]
+      set net [odb::dbNet_create $block "clknet_pad_$padding"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $root_x $root_y
+      $buffer setPlacementStatus PLACED
+      incr padding
+      estimate_parasitics -placement
+      set register_latency [median_arrival $free_pins]
+    }
+    puts [format "cts: %d delay buffers added, free registers at %.1f ps (median), slice registers at %.1f ps" \
+      $padding $register_latency $block_latency]
+  }
+
+  # Hang each gate on the free leaf nearest to it, so that its registers
+  # follow the register branch rather than the slices' branch
+  proc nearest_free_leaf {iterm leaves} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign [net_center $leaf] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  if {$cts_rehang && [info exists cts_gate_max_sinks]} {
+    set free_leaves [lsort -unique [lmap pin $free_pins {$pin getNet}]]
+    foreach {gate sinks} $gates {
+      set leaf [nearest_free_leaf $gate $free_leaves]
+      set old_net [$gate getNet]
+      $gate disconnect
+      $gate connect $leaf
+      prune_repeaters $old_net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d gates hung on the register branch" [expr {[llength $gates] / 2}]]
+  }
+
+  # The tree builder balances a gated branch against the free registers only
+  # coarsely, and leaves the leaves at the far ends late. Each gate whose
+  # registers land later than the free registers' median by more than the
+  # tolerance, and each such leaf buffer, is fed from earlier on its path.
+  if {$cts_rehang} {
+    if {![info exists rehang_count]} {
+      set rehang_count 0
+    }
+    # Move each late gate up to its leaf's parent net, which adds no buffer
+    # to the tree
+    set reference [median_arrival $free_pins]
+    set moved 0
+    foreach {gate sinks} $gates {
+      set driver [[$gate getNet] getFirstOutput]
+      if {[mean_of $sinks] - $reference > $cts_rehang_gate_tolerance && $driver ne "NULL"
+          && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        $gate disconnect
+        $gate connect [[[$driver getInst] findITerm A] getNet]
+        incr moved
+      }
+    }
+    estimate_parasitics -placement
+    set lateness [lsort -real [lmap {gate sinks} $gates {expr {[mean_of $sinks] - [median_arrival $free_pins]}}]]
+    puts [format "cts: %d gates moved up one level, gated registers from %.1f to %.1f ps after the free registers" \
+      $moved [lindex $lateness 0] [lindex $lateness end]]
+
+    # Registers on port paths, reported for the port skew check
+    set port_pins {}
+    foreach inst [port_registers $block $cts_port_skip] {
+      set clock [$inst findITerm CLK]
+      if {[$clock getNet] ne "NULL" && [clock_root [$clock getNet]] eq $clock_port} {
+        lappend port_pins $clock
+      }
+    }
+
+    set all_pins $free_pins
+    foreach {gate sinks} $gates {
+      lappend all_pins {*}$sinks
+    }
+    set values [lsort -real [lmap pin $all_pins {arrival $pin}]]
+    puts [format "cts: after feeding, registers from %.1f to %.1f ps, median %.1f ps" \
+      [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]]
+  }
+  if {$cts_rehang} {
+    # Hang each SRAM through repeaters from the feed point, so that the long
+    # wire to the macro does not load a trunk net of the register tree
+    foreach {iterm branch_net} $sram_clocks {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set best ""
+      set best_distance 1e18
+      foreach leaf [branch_leaves $branch_net] {
+        lassign [net_center $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "cts: no flip-flop leaf for [[$iterm getInst] getName] on [$branch_net getName]"
+      }
+      $iterm connect $best
+    }
+    estimate_parasitics -placement
+    set requests {}
+    foreach {iterm branch_net} $sram_clocks {
+      lappend requests $iterm
+    }
+    rehang_subtrees $requests
+
+    # Bring the register branch back to the slices, since the added loads
+    # slow the whole branch
+    while {$register_root ne "NULL"} {
+      set register_latency [median_arrival $free_pins]
+      set input_net [[$register_root findITerm A] getNet]
+      set pad_driver [$input_net getFirstOutput]
+      if {$register_latency - $block_latency > $cts_alignment_step / 2.0 && $pad_driver ne "NULL"
+          && [string match clkbuf_pad_* [[$pad_driver getInst] getName]]} {
+        remove_clock_buffer [$pad_driver getInst]
+        estimate_parasitics -placement
+      } else {
+        break
+      }
+    }
+    set values [lsort -real [lmap pin $port_pins {arrival $pin}]]
+    puts [format "cts: free registers at %.1f ps (median), slice registers at %.1f ps, port registers from %.1f to %.1f ps, mean %.1f ps" \
+      [median_arrival $free_pins] $block_latency [lindex $values 0] [lindex $values end] [mean_of $port_pins]]
+  } else {
+    hang_srams
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt
 report_clock_latency -digits 1 > $build/reports/cts_latency.txt

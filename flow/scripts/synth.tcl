@@ -45,11 +45,24 @@ if {$rev eq "b"} {
 read_slang --top $top_module {*}$defines {*}$rtl_files
 hierarchy -check -top $top_module
 
+# Keep every register apart where the level asks for it: flat synthesis
+# merges registers of identical function across repeated units (the four
+# target readers at the top), which leaves the RTL's registers without a
+# partner in the netlist
+set keep_registers [expr {[info exists synth_keep_registers] && $synth_keep_registers}]
+if {$keep_registers} {
+  yosys proc
+  setattr -set keep 1 t:\$*dff* t:\$*dlatch* t:\$ff
+}
+
 # Elaborate and flatten
 synth -top $top_module -flatten -run :fine -noabc
 opt -purge
 
 # Map generic logic
+if {$keep_registers} {
+  setattr -set keep 1 t:\$*dff* t:\$ff
+}
 synth -top $top_module -run fine:check -noabc
 
 # Name each flop after its register
