@@ -39,6 +39,10 @@ set pin_groups {
 # Power grid
 set pdn_pin_layer M6
 set strap_pitch 5.4
+# At the stock offset of 0.3 um a VSS strap grazes the west end of the east
+# pin channel's rows and loses every rail via there, so the rows hang from
+# the next strap 5.4 um away. 0.4 um puts both nets' straps inside the rows.
+set strap_offset_m5 0.4
 
 # Scan
 set scan_chains {
@@ -57,6 +61,8 @@ set cts_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_slew 60
+# Longest half perimeter of a leaf's loads (um) before it is split
+set cts_leaf_max_span 60
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_buffer_delay 25
 set sram_clock_advance 40
@@ -76,3 +82,8 @@ foreach vt {R L SL} {
 # Routed ECO
 set eco_setup_margin 5
 set eco_hold_margin 5
+# The platform's HB delay cells are on the dont-use list, so SRAM inputs
+# take the same buffer as hold repair
+set sram_hold_margin 20
+set sram_setup_guard 100
+set sram_hold_buffer BUFx2_ASAP7_75t_R

@@ -232,6 +232,15 @@ one.
      - 0
      - 0
      - see ``signoff.csv``
+   * - slice-a-route-4
+     - commit 4a1b9d4, M5 offset, split leaves, SRAM input hold margin
+     - GDS, full sign-off
+     - +12.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,320.4
    * - top-a-cts-2
      - commit 1dba5b2, slice views from slice-a-route-1
      - clock tree
@@ -273,5 +282,7 @@ From the routed runs on, the records are ``slice-clock-tree.rst`` (how the
 SRAM clock pins hang on the register tree), ``slice-first-signoff.rst`` (what
 the first sign-off runs of the routed slice found, and the fixes) and
 ``top-clock-alignment.rst`` (the top's register branch against the slices'
-insertion delay). ``signoff.csv`` holds the figures of each full sign-off run,
-written by ``signoff run --record``.
+insertion delay). ``slice-signoff-misses.rst`` records how run
+slice-a-route-4 met the three items that slice-a-route-3 missed.
+``signoff.csv`` holds the figures of each full sign-off run, written by
+``signoff run --record``.

@@ -59,6 +59,49 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco.rpt
+
+# Give the SRAM inputs a hold margin of their own
+# Hold at these pins moves by tens of ps between the extracted wires and the
+# full reroute, because a driver net that the repairs above split keeps its
+# old parasitics, and repair_timing can leave an endpoint (RSZ-0064). So
+# they are timed on the new global route, and each SRAM input under
+# sram_hold_margin (ps) gets up to four delay buffers in front of it while
+# its setup slack stays above sram_setup_guard (ps).
+if {[info exists sram_hold_margin]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set delay_cell [lindex [get_lib_cells */$sram_hold_buffer] 0]
+  set delays 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      for {set round 0} {$round < 4} {incr round} {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $hold] || $hold >= $sram_hold_margin || $setup < $sram_setup_guard} {
+          break
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name sram_hold -net_name sram_hold_net
+        puts [format "eco: delay buffer before %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] $hold $setup]
+        incr delays
+      }
+    }
+  }
+  puts "eco: $delays delay buffers at SRAM inputs"
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram.rpt
+}
+
 set dropped 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

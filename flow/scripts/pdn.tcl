@@ -9,10 +9,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and straps
+# A level may move its M5 straps off the ends of short rows, where pdngen
+# drops the rail vias of a strap that only grazes the row (PDN-0195).
+set m5_offset [expr {[info exists strap_offset_m5] ? $strap_offset_m5 : 0.3}]
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -19,10 +19,8 @@ macros in two rows of four with two pin channels, and the logic strip on the
 west edge (run slice-a-route-3 in `runs/`).*
 
 **The design is not signed off.** Revision A of the slice has been carried to
-GDS and through a full `signoff run` (run slice-a-route-3), which ends in
-SIGNOFF FAIL on two items listed in `signoff/pending`: one SRAM write-enable
-hold path at FF (-6.1 ps) and the clock slew of one stretched leaf net at TT
-(123.9 ps against 60 ps). The top has been carried through synthesis,
+GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
+`runs/slice-signoff-misses.rst`). The top has been carried through synthesis,
 placement and its clock tree; its timing after the clock tree misses by far,
 so its routing ran without timing repair, and its full sign-off run has not
 completed yet (see `runs/top-clock-alignment.rst`). Figures below name the
@@ -42,16 +40,16 @@ RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-3, placement stage |
 | Top setup at SS after placement | WNS within 46 ps of 0 | -0.4 ps | top-a-7, placement stage |
-| Slice setup and hold, routed, every mode and corner | no violation | setup met; hold -6.1 ps at FF on one SRAM input | slice-a-route-3, `build/signoff/sfs_slice-a` |
-| Slice clock slew at TT | at most 60 ps | 123.9 ps on 29 pins of one leaf | slice-a-route-3 |
-| Slice DRC, LVS, routing, grid, IR | pass | see `runs/signoff.csv` | slice-a-route-3 |
+| Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
+| Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
+| Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
 | Top setup after the clock tree | no violation | -286 ps before repair | top-a-7 |
-| SLVT share | at most 28% of cells | 9.0% (A slice, final) | slice-a-route-3 |
+| SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
 | Top outline | rectangle, 1.4:1 east-west | 554.040 x 391.770 um, 1.41 | floorplan |
-| Slice cells | about 22,000 (A), 24,000 (B) | 22,617 (A, final, without fill) | slice-a-route-3 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | see `runs/signoff.csv` | slice-a-route-3 |
+| Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A, final, without fill) | slice-a-route-4 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.72% VDD, 0.68% VSS | slice-a-route-4 |
 | Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6 | slice-a-route-3 |
 
 `CORDIC_ITERATIONS` is 16: the first synthesis gave 17,651 cells for a
