@@ -252,10 +252,37 @@ one.
      - not read
    * - top-a-7
      - commit fa07e9e, slice views from slice-a-route-3
-     - placement -0.4, clock tree -286.4 before repair
-     - -0.4 (placed)
-     - -0.4 (placed)
-     - +30.4 (placed, ideal clocks)
+     - GDS without timing repair, full sign-off (FAIL, 20 passed)
+     - -302.3
+     - -18,864.4
+     - -166.2
+     - 0 at global route
+     - 0 (router); the GDS placed both mirrored slices outside the die
+     - 3,774.4
+   * - top-a-8
+     - commit fa07e9e, slice views from slice-a-route-3
+     - clock tree, late gates and leaves fed from earlier
+     - -618.3 (clock tree)
+     - -144,029.8 (clock tree)
+     - -265.9 (clock tree)
+     - not reached
+     - not reached
+     - 3,792.3
+   * - top-a-9
+     - commit fa07e9e, registers kept apart, split clock gates, slice views from slice-a-route-3
+     - clock tree -290.8, global route repaired -400.8
+     - -400.8 (global route)
+     - -7,802.7 (global route)
+     - -238.5 (global route)
+     - 0 at global route
+     - see below
+     - 3,767.3
+   * - top-a-10
+     - as top-a-9, late leaves fed through strings
+     - clock tree -302.9, global route -482.2 before repair
+     - -410.8 (global route, after setup repair)
+     - -10,465.6 (global route, after setup repair)
+     - -233.7 (clock tree)
      - 0 at global route
      - not reached
      - not read
@@ -283,6 +310,8 @@ SRAM clock pins hang on the register tree), ``slice-first-signoff.rst`` (what
 the first sign-off runs of the routed slice found, and the fixes) and
 ``top-clock-alignment.rst`` (the top's register branch against the slices'
 insertion delay). ``slice-signoff-misses.rst`` records how run
-slice-a-route-4 met the three items that slice-a-route-3 missed.
+slice-a-route-4 met the three items that slice-a-route-3 missed, and
+``top-clock-gates.rst`` the top's clock gates, register branch and SRAM
+feeds (runs top-a-7 to top-a-10).
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.

@@ -16,7 +16,7 @@ noise-window mode.
 
 *The routed and filled revision A slice (119.9 x 177.1 um): eight store
 macros in two rows of four with two pin channels, and the logic strip on the
-west edge (run slice-a-route-3 in `runs/`).*
+west edge (run slice-a-route-4 in `runs/`).*
 
 **The design is not signed off.** Revision A of the slice has been carried to
 GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
