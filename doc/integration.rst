@@ -5,8 +5,11 @@ The subframe sequencer is delivered as one hardened block, ``sfs_top``, which
 contains four placed copies of the hardened slice ``sfs_slice`` and 48 SRAM
 macros. You integrate ``sfs_top`` as a macro with its hand-off views for each
 revision: GDS, LEF, Liberty for each corner, the netlist, SPEF and the SDC of
-each mode. The flow does not write them yet, because the clock tree, routing
-and GDS stages are still to come.
+each mode, which ``make handoff LEVEL=sfs_top REV=a`` writes to
+``build/handoff``. The top's views are not signed off yet (see the pending
+list in ``signoff/``). The GDS merge places each slice from its LEF outline,
+mirrored in the south row, and stops on a LEF file that it cannot read or on
+any instance that reaches outside the die.
 
 Connections
 -----------

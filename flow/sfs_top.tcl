@@ -87,6 +87,7 @@ set hold_margin 10
 set hold_buffer_percent 50
 
 # Routing
+set gr_hold_repair 0
 set route_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set antenna_margin 10
 set fill_cells {}

@@ -269,13 +269,13 @@ one.
      - not reached
      - 3,792.3
    * - top-a-9
-     - commit fa07e9e, registers kept apart, split clock gates, slice views from slice-a-route-3
-     - clock tree -290.8, global route repaired -400.8
-     - -400.8 (global route)
-     - -7,802.7 (global route)
-     - -238.5 (global route)
+     - commit fa07e9e, registers kept apart, split clock gates, built on the slice-a-route-3 views, signed off with slice-a-route-4
+     - GDS without the routed ECO, full sign-off (FAIL, 26 passed)
+     - -365.0
+     - -5,580
+     - -196.3
      - 0 at global route
-     - see below
+     - 0 (router), sign-off drc and lvs pass
      - 3,767.3
    * - top-a-10
      - as top-a-9, late leaves fed through strings

@@ -13,6 +13,11 @@ TOP_LIMIT_PCT = 2.0
 TOTAL_LIMIT_PCT = 3.0
 
 
+def figure_value(figure):
+    """Return a figure's value, whether given bare or as a record."""
+    return figure.get("value") if isinstance(figure, dict) else figure
+
+
 def read_drop(folder, level):
     """Return the worst static drop of one level's sign-off run, or raise ValueError."""
     path = pathlib.Path(folder) / "report.json"
@@ -38,6 +43,9 @@ def read_drop(folder, level):
     drops = {}
     for key, value in figures.items():
         if re.fullmatch(r"ir_drop_pct(_\w+)?", key):
+            # Newer reports give each figure as a record with its value
+            if isinstance(value, dict) and "value" in value:
+                value = value["value"]
             if not isinstance(value, (int, float)) or isinstance(value, bool) or not math.isfinite(value):
                 raise ValueError(f"{path}: figure {key} is not a number ({value!r})")
             drops[key] = float(value)
@@ -51,7 +59,7 @@ def read_drop(folder, level):
         "status": check.get("status", "unknown"),
         "drop": drops[worst_key],
         "key": worst_key,
-        "millivolts": figures.get("ir_drop_mv"),
+        "millivolts": figure_value(figures.get("ir_drop_mv")),
     }
 
 
@@ -84,7 +92,7 @@ def main():
             continue
         drops[level] = found["drop"]
         millivolts = found["millivolts"]
-        extra = f", {millivolts} mV" if isinstance(millivolts, (int, float)) else ""
+        extra = f", {millivolts:.2f} mV" if isinstance(millivolts, (int, float)) else ""
         say("INFO", level, f"run {found['name']}, verdict {found['verdict']}, check ir {found['status']}")
         say("PASS" if found["drop"] <= limit else "FAIL", level,
             f"{found['key']} {found['drop']:.3f}%{extra}, at most {limit:.1f}%")

@@ -24,7 +24,11 @@ check_antennas
 # repair can recover and the repair would run for hours
 if {$::env(GR_REPAIR)} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  # A level can leave hold to the routed ECO where hold repair on the global
+  # routes runs for hours (the top: 1,623 endpoints, no progress in 35 min)
+  if {![info exists gr_hold_repair] || $gr_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -51,9 +51,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Place target macros in four rows, each quadrant beside its slice
 set spine_height [expr {4 * $macro_height + 2 * 2 * $macro_halo + $slice_channel}]
 set spine_y [expr {($die_height - $spine_height) / 2}]
-set row_y [list $spine_y [expr {$spine_y + $macro_height + 2 * $macro_halo}]]
-lappend row_y [expr {[lindex $row_y 1] + $macro_height + $slice_channel}]
-lappend row_y [expr {[lindex $row_y 2] + $macro_height + 2 * $macro_halo}]
+# Snap each row from the snapped row below it, so that no gap rounds short
+set row_y [list [snap $spine_y 0.048]]
+lappend row_y [snap [expr {[lindex $row_y 0] + $macro_height + 2 * $macro_halo}] 0.048]
+lappend row_y [snap [expr {[lindex $row_y 1] + $macro_height + $slice_channel}] 0.048]
+lappend row_y [snap [expr {[lindex $row_y 2] + $macro_height + 2 * $macro_halo}] 0.048]
 set column_x {}
 set x $spine_x
 for {set column 0} {$column < 4} {incr column} {
@@ -72,7 +74,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set column [expr {($slice >= 2 ? 2 : 0) + $buffer}]
   set row [expr {($slice % 2 == 0 ? 2 : 0) + $half}]
   lappend macro_places $name [lindex $column_orients $column] \
-    [lindex $column_x $column] [snap [lindex $row_y $row] 0.048]
+    [lindex $column_x $column] [lindex $row_y $row]
 }
 
 # Mark the spine pin channels

@@ -1,0 +1,203 @@
+Top: clock gates, register branch and SRAM feeds
+================================================
+
+After the top's first routed run (top-a-7) the clock tree missed setup by
+-286.4 ps and hold by -351.8 ps before repair. The spread came from the
+clock gates rather than from the slices. The tree builder puts each gate's
+clock pin on the register tree like a flip-flop and builds a tree of its own
+behind the gate, so the gated registers landed 150 to 450 ps after the free
+registers. Measured on the clock-tree database of top-a-7 (SS, placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Gate clock (ps)
+     - Gated registers, mean (ps)
+   * - ``u_loader.u_assembly_gate``
+     - 1,030
+     - 616.9
+     - 1,067.2
+   * - ``u_output.u_line_gate``
+     - 370
+     - 790.2
+     - 1,096.9
+   * - ``u_loader.u_capture_gate``
+     - 64
+     - 965.7
+     - 1,113.0
+   * - ``u_target.g_slice[*].u_reader.u_word_gate``
+     - 256 each
+     - 821.0 to 919.9
+     - 972.7 to 1,095.7
+
+The free ``clk`` registers sat at 745 to 1,094 ps (1,904 registers, mean
+824.2 ps).
+
+Feeding the gates from earlier
+------------------------------
+
+Run top-a-8 fed each late gate, and each leaf more than 60 ps late, from an
+earlier net of its own path through a string of repeaters. The registers then
+spread from 603.8 to 849.2 ps, but setup fell to -618.3 ps. A gate fed early
+enough to balance a 450 ps tree leaves its enable path that much less of the
+cycle, and the assembly gate's enable runs 8 levels from the reset
+synchronizer:
+
+::
+
+   -618.3   8   u_reset.sync_rst_n_reg/QN   u_loader.u_assembly_gate.u_icg/ENA
+   -405.7   6   u_reset.sync_rst_n_reg/QN   u_output.u_line_gate.u_icg/ENA
+
+Seven SRAM buffers hung on one trunk net (``clknet_1_0_2_clk_regs``, 105.6 fF,
+142 ps slew) also moved every register below it about 100 ps later.
+
+Split gates and a padded register branch
+----------------------------------------
+
+The clock-tree stage of the top now works as follows (``cts.tcl`` with the
+``cts_*`` settings of ``flow/sfs_top.tcl``):
+
+1. Each clock gate is split into ``ICGx4`` clones of at most 20 registers,
+   grouped by location, so that each clone drives its registers directly.
+   The clones share the gate's clock, enable and test enable. Then
+   ``repair_design`` buffers the enable nets.
+2. The tree is built from the clock ports only, so that no tree is built
+   behind a gate.
+3. The register branch is padded with ``BUFx16f`` buffers until the free
+   registers' median meets the slices' registers (slice clock pin plus the
+   middle of the view's clock tree path).
+4. Each gate is hung on the free leaf nearest to it, and moves up to the
+   leaf's parent net where its registers land more than 50 ps late.
+5. Each SRAM clock pin is fed through repeaters from the deepest net of its
+   path that clocks it 40 ps ahead of its input registers, and the padding
+   is trimmed again for the load that this adds.
+
+Run top-a-9, clock-tree log:
+
+::
+
+   cts: 14 delay buffers added, free registers at 941.6 ps (median), slice registers at 934.3 ps
+   cts: 104 gates moved up one level, gated registers from -18.5 to 193.8 ps after the free registers
+   cts: free registers at 928.3 ps (median), slice registers at 934.3 ps, port registers from 882.7 to 1035.8 ps, mean 975.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree
+     - Setup WNS before repair (ps)
+     - Hold WNS before repair (ps)
+     - Worst endpoint
+   * - top-a-7
+     - as built, register branch trimmed to the slices
+     - -286.4
+     - -351.8
+     - ``u_target.g_slice[0].u_reader.word[*]``
+   * - top-a-8
+     - late gates and leaves fed from earlier
+     - -618.3
+     - -265.9
+     - ``u_loader.u_assembly_gate.u_icg/ENA``
+   * - top-a-9
+     - split gates, padded branch, SRAM strings
+     - -290.8
+     - -156.1
+     - ``u_loader.u_assembly_gate.u_icg_clone_11/ENA``
+   * - top-a-10
+     - as top-a-9, late leaves fed through strings
+     - -302.9
+     - -233.7
+     - ``u_loader.u_assembly_gate.u_icg_clone_*/ENA``
+
+Two variants did not serve and were taken out. Moving every port-register
+group up a level or delaying it, in rounds, did not converge, because each
+move loads the trunk and shifts the median (port registers 916.7 to
+1,098.9 ps after four rounds). Feeding the late leaves through strings
+(top-a-10) ended setup repair at global route no better than top-a-9
+(-410.8 ps against -400.8 ps).
+
+Routed run top-a-9
+------------------
+
+Hold repair on the global routes of top-a-9 made no progress in 35 minutes
+(1,623 endpoints), so the top now leaves hold to the routed ECO
+(``gr_hold_repair 0``) and repairs setup only at global route: -506.7 ps
+before, -400.8 ps after. Detailed routing ended with 0 violations in 31
+minutes on 11 threads. The run went to GDS without the routed ECO (``ECO=0``)
+for lack of time, so hold and slew are as routing left them.
+
+The top was built on the slice views of slice-a-route-3, whose LEF equals that
+of slice-a-route-4, and its GDS was then merged with the slice-a-route-4 GDS
+and signed off against the route-4 views (clock tree path 255 to 439 ps
+against 256 to 411 ps). A rebuild from the committed files builds the top on
+the route-4 views.
+
+The sign-off run of top-a-9 (``build/signoff/sfs_top-a``) against top-a-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-a-7
+     - top-a-9
+   * - Setup at SS
+     - -302.3 ps, 151 endpoints, -18.86 ns in all
+     - -365.0 ps, 77 endpoints, -5.58 ns in all
+   * - Hold at FF
+     - -166.2 ps, 906 endpoints
+     - -196.3 ps, 944 endpoints
+   * - Hold at SS
+     - -251.9 ps, 1,290 endpoints
+     - -250.0 ps, 421 endpoints
+   * - Port skew at SS
+     - 174.9 ps, 355 of 417 registers over
+     - 175.7 ps, 108 of 424 registers over
+   * - Clock slew at TT
+     - pass
+     - 216.2 ps, 251 of 4,904 pins over
+
+The run passes 26 checks, among them drc, lvs, routing, grid, ir (0.99%),
+equiv, rtl, crossings, gatesim, mutants and levels, and fails slack, clocks
+and electrical. On the same netlists the project's own checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, 16 chains (1,530 flops on each ``clk`` chain, 306 on ``pclk``)
+     - pass
+   * - Four-state reset simulation
+     - pass
+   * - IR split
+     - pass: slice 0.72%, top 0.99%, 1.70% together
+   * - Flat timing at SS
+     - setup -427.9 ps (``transport_exp[5]`` into ``u_slice3``), hold -262.6 ps
+   * - Flat timing at FF
+     - setup -59.8 ps, hold -181.9 ps
+   * - Clock report, slices against the top's registers
+     - -94.0 to +41.6 ps at SS, -34.3 to +67.8 ps at FF, against 30 ps
+   * - Floorplan targets
+     - one miss: 3.98 um between two spine macro rows, against 4.0 um
+
+The row gap came from snapping each spine row to the 0.048 um grid on its
+own; the floorplan script now snaps each row from the snapped row below it,
+which has not been built yet.
+
+The worst setup path runs from ``u_input.transport_exp[5]`` to
+``u_slice3/in_exp[5]``, and the worst hold path from ``west_data[11]`` into
+``u_input.west_lane_data[0][11]``, whose clock arrives 176 ps after the mean
+of the port registers.
+
+Open
+----
+
+- The routed ECO of the top (``repair_design``, then hold) has not run.
+- The registers on port paths spread over about 175 ps, against the 46 ps
+  (5% of the period) that the port skew check allows about their mean.
+- Split clock gates drive up to 20 registers with no tree behind them, and
+  251 clock pins exceed the 60 ps slew limit at TT. The slice's leaf split
+  (``cts_leaf_max_span``) is not yet set at the top.

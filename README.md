@@ -18,13 +18,20 @@ noise-window mode.
 macros in two rows of four with two pin channels, and the logic strip on the
 west edge (run slice-a-route-4 in `runs/`).*
 
+<img src="doc/images/sfs_top_a_final.png" alt="routed top, revision A" width="480">
+
+*The routed and filled revision A top (554.0 x 391.8 um): the four slices at
+the west and east edges, mirrored in the south row, and the sixteen target
+SRAMs in four spine columns between them (run top-a-9).*
+
 **The design is not signed off.** Revision A of the slice has been carried to
 GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
-`runs/slice-signoff-misses.rst`). The top has been carried through synthesis,
-placement and its clock tree; its timing after the clock tree misses by far,
-so its routing ran without timing repair, and its full sign-off run has not
-completed yet (see `runs/top-clock-alignment.rst`). Figures below name the
-run that gave them.
+`runs/slice-signoff-misses.rst`). Revision A of the top has been carried to
+GDS and through a full `signoff run` (run top-a-9, `build/signoff/sfs_top-a`),
+which ends in SIGNOFF FAIL on setup and hold, port skew, clock slew and
+signal slew. Its routing ran without the routed ECO, and each miss is listed
+with its figure and cause in `signoff/pending` (record
+`runs/top-clock-gates.rst`). Figures below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -43,14 +50,16 @@ RTL changes need a reason from a report, a review or a failing test.
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup after the clock tree | no violation | -286 ps before repair | top-a-7 |
+| Top setup and hold, routed, every mode and corner | no violation | -365.0 ps setup at SS, -196.3 ps hold at FF | top-a-9, without the routed ECO |
+| Top port skew, every corner | within 46 ps of the mean | 175.7 ps at SS | top-a-9 |
+| Top clock slew at TT | at most 60 ps | 216.2 ps on 251 pins | top-a-9 |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
 | Top outline | rectangle, 1.4:1 east-west | 554.040 x 391.770 um, 1.41 | floorplan |
 | Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A, final, without fill) | slice-a-route-4 |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.72% VDD, 0.68% VSS | slice-a-route-4 |
-| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6 | slice-a-route-3 |
+| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6, top on M2 to M7 | slice-a-route-4, top-a-9 |
 
 `CORDIC_ITERATIONS` is 16: the first synthesis gave 17,651 cells for a
 revision A slice at 14 iterations and about 18,300 at 16, so 16 is the accepted
