@@ -46,7 +46,7 @@ RTL changes need a reason from a report, a review or a failing test.
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-3, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | -0.4 ps | top-a-7, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | -7.5 ps | top-a-9, placement stage |
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
@@ -99,6 +99,12 @@ and skew across the hierarchy, and the IR-drop split). It takes hours and
 runs outside CI:
 
     make signoff THREADS=8
+
+This target has not yet been run end to end from a clean checkout. The
+figures above come from the stage-by-stage runs named in `runs/`; the top of
+run top-a-9 was built on the previous slice views (same LEF) and signed off
+with the current slice, so a clean rebuild redoes the top on the current
+views.
 
 The reference model and its tests:
 
