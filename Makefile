@@ -235,12 +235,29 @@ handoff: $(BUILD_DIR)/6_final.gds abstract
 	@echo "handoff: views of $(LEVEL)-$(REV) in $(HANDOFF_DIR)"
 
 # Full sign-off of revision A, from a clean checkout
+# The slice is built first; its sign-off then runs beside the top's build.
+# A level that fails sign-off does not stop the other level or the own
+# checks; the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 8
+TOP_THREADS ?= $(THREADS)
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
-	$(MAKE) -k own-checks REV=a THREADS=$(THREADS)
-	@echo "signoff: both levels and the own checks run"
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) handoff LEVEL=sfs_slice REV=a THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/sfs_slice.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_slice-a -j $(SIGNOFF_THREADS) \
+	  > $(SIGNOFF_OUT)/sfs_slice-a.log 2>&1 & slice=$$!; \
+	top=0; $(MAKE) handoff LEVEL=sfs_top REV=a THREADS=$(TOP_THREADS) || { top=1; status=1; }; \
+	wait $$slice || { status=1; echo "signoff: sfs_slice-a did not pass"; }; \
+	tail -n 5 $(SIGNOFF_OUT)/sfs_slice-a.log; \
+	if [ $$top -eq 0 ]; then \
+	  signoff run signoff/sfs_top.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_top-a -j $(SIGNOFF_THREADS) \
+	    || { status=1; echo "signoff: sfs_top-a did not pass"; }; \
+	fi; \
+	$(MAKE) -k own-checks REV=a THREADS=$(THREADS) || { status=1; echo "signoff: an own check failed"; }; \
+	echo "signoff: both levels and the own checks run, status $$status"; \
+	exit $$status
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := scan-slice reset-slice scan-top reset-top targets-slice targets-top flat clocks ir

@@ -98,7 +98,12 @@ both levels, flat timing across the hierarchy at SS and FF, clock insertion
 and skew across the hierarchy, and the IR-drop split). It takes hours and
 runs outside CI:
 
-    make signoff THREADS=8
+    make signoff THREADS=4 TOP_THREADS=8 SIGNOFF_THREADS=4
+
+`THREADS` sets the slice's OpenROAD sessions and `TOP_THREADS` the top's;
+the slice's sign-off runs beside the top's build. A level that fails
+sign-off does not stop the other level or the own checks, and the target
+fails at the end if any step failed.
 
 This target has not yet been run end to end from a clean checkout. The
 figures above come from the stage-by-stage runs named in `runs/`; the top of
