@@ -12,7 +12,9 @@ BUILD_DIR := build/$(LEVEL)-$(REV)
 # Each level reads the RTL files that its design description lists, so that
 # a change to the top's RTL leaves the slice's stages alone
 RTL_FILES := $(shell jq -r '.files | join(" ")' designs/$(LEVEL)-$(REV).json)
-SDC_FILE ?= constraints/$(LEVEL).sdc
+# Set from the level, so that a nested make for the other level does not
+# inherit the exported value
+SDC_FILE := constraints/$(LEVEL).sdc
 SETTINGS := flow/$(LEVEL).tcl
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
