@@ -61,6 +61,7 @@ set cts_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_slew 60
+set cts_leaf_max_span 60
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_buffer_delay 25
 set sram_clock_advance 40

@@ -23,6 +23,141 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree"
 
+# Split stretched leaves
+# The tree builder can leave a leaf over registers far apart, such as a
+# column of registers along a pin channel, whose wire then breaks the clock
+# slew limit. With cts_leaf_max_span set, every clock net that clocks
+# registers is checked, and a leaf whose loads span more than that (half
+# perimeter, um) is cut at its widest gaps until each part fits. Each new part gets a copy
+# of the leaf buffer on the same input net, so the tree keeps its depth.
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [ord::dbu_to_microns [expr {$width + $height}]]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clocks_registers {net} {
+  foreach iterm [clock_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc long_leaves {limit} {
+  set long {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![clocks_registers $net]} {
+      continue
+    }
+    set span [load_span [clock_loads $net]]
+    if {$span > $limit} {
+      lappend long $net $span
+    }
+  }
+  return $long
+}
+
+proc bisect_loads {iterms limit} {
+  if {[llength $iterms] < 2 || [load_span $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+
+  # Cut at the widest gap along the longer side
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set lower [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set upper [lmap point [lrange $points $cut end] {lindex $point 0}]
+  return [concat [bisect_loads $lower $limit] [bisect_loads $upper $limit]]
+}
+
+proc place_at_center {inst iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $inst setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_long_leaves {limit} {
+  global leaf_split_index
+  set block [ord::get_db_block]
+  set count 0
+  if {![info exists leaf_split_index]} {
+    set leaf_split_index 0
+  }
+  foreach {net span} [long_leaves $limit] {
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts [format "cts: %s spans %.1f um and has no buffer to copy" $name $span]
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set groups [bisect_loads [clock_loads $net] $limit]
+    place_at_center $leaf_buffer [lindex $groups 0]
+    foreach group [lrange $groups 1 end] {
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_split_$leaf_split_index"]
+      set part [odb::dbNet_create $block "clknet_split_$leaf_split_index"]
+      incr leaf_split_index
+      $part setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+      [$buffer findITerm Y] connect $part
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $part
+      }
+      place_at_center $buffer $group
+      incr count
+    }
+    puts [format "cts: %s spanned %.1f um, split into %d leaves" $name $span [llength $groups]]
+  }
+  return $count
+}
+
 # Split each clock gate that drives more registers than a leaf holds into
 # clones of a stronger gate, one for each group of nearby registers. A single
 # gate over a thousand registers sits behind a tree of several hundred ps,
@@ -52,7 +187,7 @@ proc split_sinks {sinks parts} {
 }
 
 proc split_clock_gates {max_sinks gate_master} {
-  global block
+  global block cts_leaf_max_span
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
@@ -74,6 +209,11 @@ proc split_clock_gates {max_sinks gate_master} {
     }
     set parts [expr {int(ceil(double([llength $sinks]) / $max_sinks))}]
     set groups [split_sinks $sinks $parts]
+    # Cut each group further where its registers lie farther apart than a
+    # leaf may span, since a clone drives its registers with no tree
+    if {[info exists cts_leaf_max_span]} {
+      set groups [concat {*}[lmap group $groups {bisect_loads $group $cts_leaf_max_span}]]
+    }
     set index 0
     foreach group $groups {
       set x 0.0
@@ -137,136 +277,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
   -repair_clock_nets {*}$clock_net_args
-
-# Split stretched leaves
-# The tree builder can leave a leaf over registers far apart, such as a
-# column of registers along a pin channel, whose wire then breaks the clock
-# slew limit. With cts_leaf_max_span set, every clock net that clocks
-# registers is checked, and a leaf whose loads span more than that (half
-# perimeter, um) is cut at its widest gaps until each part fits. Each new part gets a copy
-# of the leaf buffer on the same input net, so the tree keeps its depth.
-proc load_span {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [ord::dbu_to_microns [expr {$width + $height}]]
-}
-
-proc clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc clocks_registers {net} {
-  foreach iterm [clock_loads $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![$master isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc long_leaves {limit} {
-  set long {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![clocks_registers $net]} {
-      continue
-    }
-    set span [load_span [clock_loads $net]]
-    if {$span > $limit} {
-      lappend long [$net getName] $span
-    }
-  }
-  return $long
-}
-
-proc bisect_loads {iterms limit} {
-  if {[llength $iterms] < 2 || [load_span $iterms] <= $limit} {
-    return [list $iterms]
-  }
-  set points {}
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-
-  # Cut at the widest gap along the longer side
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  set lower [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
-  set upper [lmap point [lrange $points $cut end] {lindex $point 0}]
-  return [concat [bisect_loads $lower $limit] [bisect_loads $upper $limit]]
-}
-
-proc place_at_center {inst iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
-  $inst setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
-  $inst setPlacementStatus PLACED
-}
-
-proc split_long_leaves {limit} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach {name span} [long_leaves $limit] {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      puts [format "cts: %s spans %.1f um and has no buffer to copy" $name $span]
-      continue
-    }
-    set leaf_buffer [$driver getInst]
-    set groups [bisect_loads [clock_loads $net] $limit]
-    place_at_center $leaf_buffer [lindex $groups 0]
-    foreach group [lrange $groups 1 end] {
-      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_split_$count"]
-      set part [odb::dbNet_create $block "clknet_split_$count"]
-      $part setSigType CLOCK
-      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-      [$buffer findITerm Y] connect $part
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $part
-      }
-      place_at_center $buffer $group
-      incr count
-    }
-    puts [format "cts: %s spanned %.1f um, split into %d leaves" $name $span [llength $groups]]
-  }
-  return $count
-}
 
 if {[info exists cts_leaf_max_span]} {
   puts "cts: [split_long_leaves $cts_leaf_max_span] leaf buffers added"
@@ -882,6 +892,11 @@ if {[llength $blocks] > 0} {
       }
     }
     estimate_parasitics -placement
+    # Split the nets that the gates now stretch
+    if {[info exists cts_leaf_max_span]} {
+      puts "cts: [split_long_leaves $cts_leaf_max_span] leaf buffers added under the hung gates"
+      estimate_parasitics -placement
+    }
     set lateness [lsort -real [lmap {gate sinks} $gates {expr {[mean_of $sinks] - [median_arrival $free_pins]}}]]
     puts [format "cts: %d gates moved up one level, gated registers from %.1f to %.1f ps after the free registers" \
       $moved [lindex $lateness 0] [lindex $lateness end]]
@@ -970,8 +985,8 @@ estimate_parasitics -placement
 # Check every leaf again after legalization
 if {[info exists cts_leaf_max_span]} {
   set long [long_leaves $cts_leaf_max_span]
-  foreach {name span} $long {
-    puts [format "cts: %s spans %.1f um" $name $span]
+  foreach {net span} $long {
+    puts [format "cts: %s spans %.1f um" [$net getName] $span]
   }
   if {[llength $long] > 0} {
     error "cts: [expr {[llength $long] / 2}] clock leaves span more than $cts_leaf_max_span um"
