@@ -192,12 +192,125 @@ The worst setup path runs from ``u_input.transport_exp[5]`` to
 ``u_input.west_lane_data[0][11]``, whose clock arrives 176 ps after the mean
 of the port registers.
 
+Rebuild from a clean checkout (top-a-11)
+----------------------------------------
+
+Run top-a-11 is ``make signoff THREADS=4 TOP_THREADS=8 SIGNOFF_THREADS=4``
+in a fresh clone of commit 1b4178f with an empty build folder: the slice
+from synthesis to its views, its full sign-off, the top on those views
+through the routed ECO to GDS, the top's full sign-off and the own checks.
+The rebuilt slice repeats slice-a-route-4 figure for figure (+12.6 ps setup,
++6.1 ps hold, 23,502 cells) and passes sign-off again. The first attempt of
+this run, on commit be7a904, built the top on the slice's SDC, which the
+top's sub-make inherited; 1b4178f fixed that.
+
+The top's flow figures (SS setup, FF hold; placement and global-route
+parasitics before routing, extracted after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-a-11 setup (ps)
+     - top-a-11 hold (ps)
+     - top-a-12 setup (ps)
+     - top-a-12 hold (ps)
+   * - detailed placement
+     - -13.9
+     - +30.0 (ideal clocks)
+     - -13.9
+     - +30.0 (ideal clocks)
+   * - clock tree, repaired
+     - -98.1
+     - -48.0
+     - -80.0
+     - -8.6
+   * - global route, setup repaired
+     - -413.4
+     - -138.4
+     - -370.2
+     - -129.4
+   * - routed
+     - -300.4
+     - -143.2
+     - -262.2
+     - -121.6
+   * - routed ECO
+     - -320.8
+     - -49.4
+     - -244.4
+     - -49.3
+
+The routed ECO of top-a-11 repaired 225 slew violations (113 buffers),
+setup in part (RSZ-0062) and hold with 1,048 buffers, stopping short of the
+margin (RSZ-0064), then routed the whole top again. Sign-off of top-a-11 against top-a-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-a-9
+     - top-a-11
+   * - Setup at SS
+     - -365.0 ps, 77 endpoints
+     - -320.8 ps, 79 endpoints
+   * - Setup at FF
+     - -34.9 ps
+     - pass
+   * - Hold at SS
+     - -250.0 ps
+     - pass
+   * - Hold at FF
+     - -196.3 ps, 944 endpoints
+     - -53.8 ps, 94 endpoints
+   * - Output setup at SS
+     - -39.3 ps
+     - -51.7 ps, 19 endpoints
+   * - Port skew at SS
+     - 175.7 ps
+     - 204.3 ps, 157 of 424 registers over
+   * - Clock slew at TT
+     - 216.2 ps, 251 pins
+     - 142.5 ps, 324 pins
+   * - Signal slew at SS
+     - 864.8 ps, 258 pins
+     - 916.9 ps, 189 pins
+
+top-a-11 passes 26 checks (drc, lvs, routing, grid, ir, equiv, gatesim, mutants among them) and is open on slack, clocks and electrical. Its own checks: scan shift through 16 chains and the four-state simulation pass; the floorplan targets pass at both levels (the spine row gap is fixed); the IR split passes (slice 0.715%, top 1.518%, 2.233% together); flat timing fails (setup -438.1 ps at SS and -72.9 ps at FF, hold -31.9 ps at SS and -60.6 ps at FF); the clock report fails the slices' alignment with the top's registers (-123.3 to +35.4 ps at SS, -55.3 to +67.0 ps at FF, against 30 ps).
+
+Leaf split at the top (top-a-12)
+--------------------------------
+
+In top-a-11 a split gate's clone drove up to 20 registers chosen by count,
+up to 170 um apart, with no tree below it, and hanging the gates on the
+register branch left leaf nets far wider than the slice allows. Commit
+956dab1 cuts each clone's group further where it spans more than 60 um
+(``cts_leaf_max_span``, now set at the top too) and splits long leaves again
+once the gates hang. On the same placed top (re-placed on the top's SDC in
+the working build), the clock-tree log reads:
+
+::
+
+   cts: 27 leaf buffers added under the hung gates
+   cts: 91 gates moved up one level, gated registers from -27.8 to 130.5 ps after the free registers
+   cts: every clock leaf spans at most 60 um
+
+against gated registers from -40.7 to +159.4 ps in top-a-11. Clock slew
+estimated at TT on placement parasitics (an own script, not sign-off) fell
+from 74 clock nets with a pin over 60 ps to 51; the rest are trunk nets onto
+which late gates were moved, which the leaf check does not count. Run
+top-a-12 went on through routing and the routed ECO (setup -244.4 ps, hold -49.3 ps after the ECO, against -320.8 ps and -49.4 ps in top-a-11) and has
+no sign-off run.
+
 Open
 ----
 
-- The routed ECO of the top (``repair_design``, then hold) has not run.
-- The registers on port paths spread over about 175 ps, against the 46 ps
-  (5% of the period) that the port skew check allows about their mean.
-- Split clock gates drive up to 20 registers with no tree behind them, and
-  251 clock pins exceed the 60 ps slew limit at TT. The slice's leaf split
-  (``cts_leaf_max_span``) is not yet set at the top.
+- The registers on port paths spread over about 180 ps, against the 46 ps
+  (5% of the period) that the port skew check allows about their mean. They
+  need a branch of their own, balanced across the die, or the planned spine
+  trunk.
+- Late gates moved onto trunk nets keep their clock pins on long wires; the
+  leaf check does not count them, and sign-off's clock slew does.
+- The leaf split of top-a-12 has no sign-off run yet.
+- Setup from ``u_input.transport_exp`` into the slices and hold at the port
+  registers follow from the same clock spread.

@@ -26,12 +26,11 @@ SRAMs in four spine columns between them (run top-a-9).*
 
 **The design is not signed off.** Revision A of the slice has been carried to
 GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
-`runs/slice-signoff-misses.rst`). Revision A of the top has been carried to
-GDS and through a full `signoff run` (run top-a-9, `build/signoff/sfs_top-a`),
-which ends in SIGNOFF FAIL on setup and hold, port skew, clock slew and
-signal slew. Its routing ran without the routed ECO, and each miss is listed
-with its figure and cause in `signoff/pending` (record
-`runs/top-clock-gates.rst`). Figures below name the run that gave them.
+`runs/slice-signoff-misses.rst`). Revision A of the top has been rebuilt from a clean checkout by `make signoff`
+(run top-a-11, commit 1b4178f), through the routed ECO to GDS and a full
+`signoff run`, which ends OPEN on setup and hold, port skew, clock slew and
+signal slew; each miss is listed with its figure and cause in
+`signoff/pending` (record `runs/top-clock-gates.rst`). Figures below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -105,11 +104,10 @@ the slice's sign-off runs beside the top's build. A level that fails
 sign-off does not stop the other level or the own checks, and the target
 fails at the end if any step failed.
 
-This target has not yet been run end to end from a clean checkout. The
-figures above come from the stage-by-stage runs named in `runs/`; the top of
-run top-a-9 was built on the previous slice views (same LEF) and signed off
-with the current slice, so a clean rebuild redoes the top on the current
-views.
+This target ran end to end from a clean checkout of commit 1b4178f (run
+top-a-11): the slice passed sign-off, the top ended OPEN, and the own checks
+ran, with flat timing and the clock report failing. Figures in the tables
+above that name older runs come from stage-by-stage runs in `runs/`.
 
 The reference model and its tests:
 
