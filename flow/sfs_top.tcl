@@ -54,6 +54,10 @@ set scan_exclude {*sync_stage1* *sync_stage2*}
 set place_density 0.62
 set setup_margin 0
 set port_buffer BUFx4_ASAP7_75t_R
+# Registers placed midway on long hops, in this order: the west input
+# register of the east lanes near the ports, then the transport register
+# between it and the east slices
+set place_midway_registers {u_input.east_data_q* u_input.transport_*}
 
 # Clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_R
@@ -74,6 +78,7 @@ set cts_rehang_buffer BUFx12f_ASAP7_75t_R
 set cts_rehang_spacing 60
 set cts_rehang_tolerance 15
 set cts_rehang_step 25
+set cts_rehang_rounds 8
 # Split each clock gate over more than cts_gate_max_sinks registers into
 # clones of cts_gate_cell, each driving a group of nearby registers directly;
 # a gate whose registers land later than the free registers by more than
@@ -81,7 +86,19 @@ set cts_rehang_step 25
 # its enable path
 set cts_gate_max_sinks 20
 set cts_gate_cell ICGx4_ASAP7_75t_R
+# Hold the gates off the tree while it is built, and hang them on the
+# register leaves after
+set cts_hold_gates 1
 set cts_rehang_gate_tolerance 50
+# Feed again each leaf whose registers land off the mean of all registers
+# by more than cts_port_tolerance (ps) where it clocks registers on port
+# paths, or cts_leaf_tolerance elsewhere
+set cts_port_tolerance 15
+set cts_leaf_tolerance 60
+# and set the leaves of registers that only capture from input ports
+# cts_port_skew (ps) later, those that only launch to output ports as much
+# earlier
+set cts_port_skew 20
 # Ports left out when registers on port paths are counted
 set cts_port_skip {^(clk|pclk|rst_n|presetn|scan_en|scan_mode|scan_in.*|scan_out.*)$}
 set hold_margin 10
@@ -89,6 +106,7 @@ set hold_buffer_percent 50
 
 # Routing
 set gr_hold_repair 0
+set gr_repair_design 1
 set route_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set antenna_margin 10
 set fill_cells {}

@@ -270,6 +270,29 @@ if {[info exists cts_gate_max_sinks]} {
   puts "cts: trees from $root_nets"
 }
 
+# Hold the clock port's gates off the tree as well, where cts_hold_gates is
+# set. The tree builder takes each gate for a macro and builds the branch to
+# the slices' clock pins over all of them, which made that branch, and the
+# register branch padded to meet it, about 300 ps longer than the registers
+# need (run top-a-12: registers at 950 ps at SS with placement parasitics,
+# the register tree alone at 595 ps). The gates are hung on the register
+# leaves once the tree stands.
+set held_gates {}
+if {[info exists cts_hold_gates] && $cts_hold_gates} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net ne "NULL" && [clock_root $net] eq $clock_port} {
+      dict set held_gates [$inst getName] [$net getName]
+      $clock disconnect
+    }
+  }
+  puts "cts: [dict size $held_gates] gates held off the tree"
+}
+
 # Build the tree, holding clock slew well inside the sign-off limit of 60 ps
 # at the typical corner
 set_max_transition -clock_path $cts_max_slew [all_clocks]
@@ -540,12 +563,13 @@ proc is_register {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match SDF* $name] || [string match DFF* $name]}]
 }
-proc port_registers {block skip_pattern} {
+proc port_registers {block skip_pattern {directions {INPUT OUTPUT}}} {
   set found {}
   set seen {}
   set queue {}
   foreach bterm [$block getBTerms] {
-    if {[regexp $skip_pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    if {[regexp $skip_pattern [$bterm getName]] || [$bterm getNet] eq "NULL"
+        || [$bterm getIoType] ni $directions} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
@@ -597,9 +621,10 @@ proc port_registers {block skip_pattern} {
   return [dict values $found]
 }
 
-# Take out clock buffers that nothing loads any more
+# Take out clock buffers that nothing loads any more, the tree builder's
+# wire repeaters among them
 proc prune_repeaters {net} {
-  while {$net ne "NULL" && [string match clknet_* [$net getName]] && [$net getFirstOutput] ne "NULL"
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
          && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -618,10 +643,102 @@ proc prune_repeaters {net} {
   }
 }
 
+# Places for a string of repeaters from a feed to a pin
+# The repeaters go at even steps along an L-shaped path, the one of the two
+# that crosses fewer macros, and a point that falls on a macro or a hardened
+# block moves to the nearest point outside it, so that legalization does not
+# carry a repeater far off and leave a long wire behind it (a clock-tree
+# trial of run top-a-13 drew the strings straight across the slices, and
+# their last clock pins reached 100 ps of slew at TT).
+proc macro_boxes {} {
+  global macro_boxes_cache
+  if {![info exists macro_boxes_cache]} {
+    set macro_boxes_cache {}
+    set margin [ord::microns_to_dbu 2.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes_cache [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  return $macro_boxes_cache
+}
+
+proc covering_box {x y} {
+  foreach box [macro_boxes] {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc free_point {x y} {
+  for {set step 0} {$step < 6} {incr step} {
+    set box [covering_box $x $y]
+    if {$box eq {}} {
+      break
+    }
+    lassign $box x1 y1 x2 y2
+    set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc string_points {x0 y0 x1 y1 count} {
+  set best {}
+  set best_blocked -1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach order {xy yx} {
+    set points {}
+    set blocked 0
+    for {set index 0} {$index < $count} {incr index} {
+      set along [expr {$length * double($index) / $count}]
+      if {$order eq "xy"} {
+        set leg [expr {abs($x1 - $x0)}]
+        if {$along <= $leg} {
+          set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+          set y $y0
+        } else {
+          set x $x1
+          set y [expr {$y0 + ($y1 > $y0 ? $along - $leg : $leg - $along)}]
+        }
+      } else {
+        set leg [expr {abs($y1 - $y0)}]
+        if {$along <= $leg} {
+          set x $x0
+          set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+        } else {
+          set x [expr {$x0 + ($x1 > $x0 ? $along - $leg : $leg - $along)}]
+          set y $y1
+        }
+      }
+      if {[covering_box $x $y] ne {}} {
+        incr blocked
+      }
+      lappend points [list $x $y]
+    }
+    if {$best_blocked < 0 || $blocked < $best_blocked} {
+      set best $points
+      set best_blocked $blocked
+    }
+  }
+  return [lmap point $best {free_point {*}$point}]
+}
+
 # Target arrival of a pin to be fed: an SRAM's clock ahead of its input
-# registers by the advance
+# registers by the advance, or a leaf driver's input where its registers
+# land at their goal
 proc rehang_target {item} {
   global sram_clock_advance
+  if {[dict exists $item goal]} {
+    return [expr {[dict get $item goal] - [dict get $item offset]}]
+  }
   return [expr {[input_register_arrival [[dict get $item iterm] getInst]] - $sram_clock_advance}]
 }
 
@@ -631,17 +748,22 @@ proc rehang_target {item} {
 # load a trunk net. The pins go together, so that each round needs one
 # parasitics estimate, and each pin's feed point and string are moved until
 # it lands within the tolerance of its target.
-proc rehang_subtrees {requests} {
-  global block cts_rehang_buffer cts_rehang_spacing cts_rehang_tolerance cts_rehang_step rehang_count
+proc rehang_subtrees {requests {goals {}}} {
+  global block cts_rehang_buffer cts_rehang_spacing cts_rehang_tolerance cts_rehang_step rehang_count \
+    cts_rehang_rounds
   set master [[ord::get_db] findMaster $cts_rehang_buffer]
   set items {}
   foreach iterm $requests {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    lappend items [dict create iterm $iterm path [clock_path [$iterm getNet]] \
+    set item [dict create iterm $iterm path [clock_path [$iterm getNet]] \
       old_net [$iterm getNet] x $pin_x y $pin_y allowance 0.0 extra 0 buffers {} done 0 \
-      id [incr rehang_count]]
+      locked 0 id [incr rehang_count]]
+    if {[dict exists $goals [pin_name $iterm]]} {
+      set item [dict merge $item [dict get $goals [pin_name $iterm]]]
+    }
+    lappend items $item
   }
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $cts_rehang_rounds} {incr round} {
     set active 0
     set updated {}
     foreach item $items {
@@ -654,11 +776,16 @@ proc rehang_subtrees {requests} {
       set target [rehang_target $item]
       dict set item target $target
       set path [dict get $item path]
-      set feed [lindex $path 0 0]
-      set feed_arrival [lindex $path 0 1]
-      foreach step $path {
-        if {[lindex $step 1] <= $target - [dict get $item allowance]} {
-          lassign $step feed feed_arrival
+      if {[dict get $item locked]} {
+        set feed [dict get $item feed]
+        set feed_arrival [dict get $item feed_arrival]
+      } else {
+        set feed [lindex $path 0 0]
+        set feed_arrival [lindex $path 0 1]
+        foreach step $path {
+          if {[lindex $step 1] <= $target - [dict get $item allowance]} {
+            lassign $step feed feed_arrival
+          }
         }
       }
       set driver [$feed getFirstOutput]
@@ -671,7 +798,11 @@ proc rehang_subtrees {requests} {
       set pin_x [dict get $item x]
       set pin_y [dict get $item y]
       set distance [expr {abs($pin_x - $x0) + abs($pin_y - $y0)}]
-      set count [expr {max(1, int(ceil($distance / ($cts_rehang_spacing * 1000.0))), [dict get $item extra])}]
+      set shortest [expr {max(1, int(ceil($distance / ($cts_rehang_spacing * 1000.0))))}]
+      set count [expr {max($shortest, [dict get $item extra])}]
+      dict set item shortest $shortest
+
+      set points [string_points $x0 $y0 $pin_x $pin_y $count]
 
       # Rebuild the string from the feed to the pin
       foreach buffer [dict get $item buffers] {
@@ -687,8 +818,7 @@ proc rehang_subtrees {requests} {
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        set fraction [expr {double($index) / $count}]
-        $buffer setLocation [expr {round($x0 + ($pin_x - $x0) * $fraction)}] [expr {round($y0 + ($pin_y - $y0) * $fraction)}]
+        $buffer setLocation {*}[lindex $points $index]
         $buffer setPlacementStatus PLACED
         lappend buffers $buffer
         set net $output
@@ -717,12 +847,30 @@ proc rehang_subtrees {requests} {
         dict set item landed $landed
         if {abs($error) <= $cts_rehang_tolerance} {
           dict set item done 1
+        } elseif {[dict get $item locked]} {
+          # From the second round on the feed stays, and the string is
+          # lengthened or shortened by the repeaters that the error is worth;
+          # where it is as short as its length allows, the next round feeds
+          # it from earlier on its path
+          set delta [expr {int(round(-$error / double($cts_rehang_step)))}]
+          if {$delta == 0} {
+            set delta [expr {$error < 0 ? 1 : -1}]
+          }
+          set count [expr {[dict get $item count] + $delta}]
+          if {$count < [dict get $item shortest]} {
+            dict set item locked 0
+            dict set item extra 0
+            dict set item allowance [expr {$landed - [dict get $item feed_arrival]}]
+          } else {
+            dict set item extra $count
+          }
         } else {
           dict set item allowance [expr {$landed - [dict get $item feed_arrival]}]
           # Lengthen the string where even the deepest feed lands too early
           if {$error < 0 && [dict get $item feed] eq [lindex [dict get $item path] end 0]} {
             dict set item extra [expr {[dict get $item count] + int(ceil(-$error / $cts_rehang_step))}]
           }
+          dict set item locked 1
         }
       }
       lappend updated $item
@@ -749,7 +897,8 @@ if {[llength $blocks] > 0} {
       lappend block_pins [$inst findITerm $clock_port]
     } elseif {[string match ICG* [$master getName]]} {
       set clock_net [[$inst findITerm CLK] getNet]
-      if {$clock_net ne "NULL" && [clock_root $clock_net] eq $clock_port} {
+      if {[dict exists $held_gates [$inst getName]]
+          || ($clock_net ne "NULL" && [clock_root $clock_net] eq $clock_port)} {
         set sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]
         lappend gates [$inst findITerm CLK] $sinks
         foreach sink $sinks {
@@ -776,13 +925,12 @@ if {[llength $blocks] > 0} {
   # registers, whose insertion delay is the middle of the slice view's clock
   # tree path.
   set insertion [block_insertion build/[lindex $blocks 0]-$rev/[lindex $blocks 0]_SS.lib]
+  # The chain is found on a free register's clock path, from the root down
   set chain {}
-  set register_root [$block findInst clkbuf_regs_0_$clock_port]
-  if {$register_root ne "NULL"} {
-    set driver [[[$register_root findITerm A] getNet] getFirstOutput]
-    while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+  foreach step [clock_path [[lindex $free_pins 0] getNet]] {
+    set driver [[lindex $step 0] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
       lappend chain [$driver getInst]
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
   }
   while {1} {
@@ -879,12 +1027,15 @@ if {[llength $blocks] > 0} {
       set rehang_count 0
     }
     # Move each late gate up to its leaf's parent net, which adds no buffer
-    # to the tree
+    # to the tree. With the leaves balanced below (cts_port_tolerance), late
+    # gates are fed through strings of their own instead, since a gate moved
+    # up hangs on a trunk net far from its driver and slows its slew.
     set reference [median_arrival $free_pins]
     set moved 0
     foreach {gate sinks} $gates {
       set driver [[$gate getNet] getFirstOutput]
-      if {[mean_of $sinks] - $reference > $cts_rehang_gate_tolerance && $driver ne "NULL"
+      if {![info exists cts_port_tolerance]
+          && [mean_of $sinks] - $reference > $cts_rehang_gate_tolerance && $driver ne "NULL"
           && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         $gate disconnect
         $gate connect [[[$driver getInst] findITerm A] getNet]
@@ -962,10 +1113,140 @@ if {[llength $blocks] > 0} {
     set values [lsort -real [lmap pin $port_pins {arrival $pin}]]
     puts [format "cts: free registers at %.1f ps (median), slice registers at %.1f ps, port registers from %.1f to %.1f ps, mean %.1f ps" \
       [median_arrival $free_pins] $block_latency [lindex $values 0] [lindex $values end] [mean_of $port_pins]]
+
+    # Balance the leaves
+    # The tree builder's wire repair leaves some leaves behind long strings of
+    # repeaters, and its clusters land up to 100 ps apart (run top-a-12, SS
+    # on the final parasitics: port registers from 776 to 1,053 ps, against
+    # the 5% of the period about their mean that the port skew check allows).
+    # Each leaf driver whose registers land off the mean of all registers,
+    # from which the port budgets count, by more than a tolerance is fed
+    # again through a string of its own, from the net of its path that lands
+    # them there: cts_port_tolerance for a leaf buffer or gate with registers
+    # on port paths, cts_leaf_tolerance for any other leaf buffer and
+    # cts_rehang_gate_tolerance for any other gate, which is wider, since
+    # feeding a gate earlier takes as much from its enable path.
+    if {[info exists cts_port_tolerance]} {
+      set port_set {}
+      foreach pin $port_pins {
+        dict set port_set $pin 1
+      }
+      # Registers that only capture from input ports, and those that only
+      # launch to output ports, where cts_port_skew shifts them later and
+      # earlier: each port budget counts from the mean of all registers, and
+      # the tree's on-chip variation takes about a tenth of the insertion
+      # delay from every port path
+      set port_side {}
+      if {[info exists cts_port_skew]} {
+        foreach {direction sign} {INPUT 1 OUTPUT -1} {
+          foreach inst [port_registers $block $cts_port_skip $direction] {
+            set pin [$inst findITerm CLK]
+            if {[dict exists $port_side $pin]} {
+              dict set port_side $pin 0
+            } else {
+              dict set port_side $pin $sign
+            }
+          }
+        }
+      }
+      set leaf_groups {}
+      foreach pin $all_pins {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          dict lappend leaf_groups [$driver getInst] $pin
+        }
+      }
+      # Leaf drivers are taken from the root down, one depth of the tree at
+      # a time, since feeding a buffer that drives both registers and other
+      # leaves again moves those leaves too
+      set candidates {}
+      dict for {driver pins} $leaf_groups {
+        set master [[$driver getMaster] getName]
+        set is_port 0
+        foreach pin $pins {
+          if {[dict exists $port_set $pin]} {
+            set is_port 1
+            break
+          }
+        }
+        if {[string match ICG* $master]} {
+          set input [$driver findITerm CLK]
+          set tolerance [expr {$is_port ? $cts_port_tolerance : $cts_rehang_gate_tolerance}]
+        } elseif {[string match BUF* $master]} {
+          set input [$driver findITerm A]
+          set tolerance [expr {$is_port ? $cts_port_tolerance : $cts_leaf_tolerance}]
+        } else {
+          continue
+        }
+        if {$tolerance >= 0} {
+          # A port leaf shifts with the side of its port registers, where
+          # they all share one
+          set shift 0.0
+          if {$is_port && [info exists cts_port_skew]} {
+            set signs [lsort -unique [lmap pin $pins {expr {[dict exists $port_side $pin] ? [dict get $port_side $pin] : "n"}}]]
+            set signs [lsearch -all -inline -not $signs n]
+            if {[llength $signs] == 1 && [lindex $signs 0] != 0} {
+              set shift [expr {[lindex $signs 0] * $cts_port_skew}]
+            }
+          }
+          lappend candidates [list [llength [clock_path [$input getNet]]] $input $pins $tolerance $is_port $shift]
+        }
+      }
+      set candidates [lsort -integer -index 0 $candidates]
+      set counts {port 0 other 0}
+      # Two sweeps, since the mean moves as the strings load the tree
+      set depth -1
+      set sweep 0
+      while {1} {
+        set goal [mean_of $all_pins]
+        set requests {}
+        set goals {}
+        set batch_depth -1
+        foreach candidate $candidates {
+          lassign $candidate candidate_depth input pins tolerance is_port shift
+          if {$candidate_depth <= $depth || ($batch_depth >= 0 && $candidate_depth > $batch_depth)} {
+            continue
+          }
+          set landed [mean_of $pins]
+          if {abs($landed - $goal - $shift) <= $tolerance} {
+            continue
+          }
+          set batch_depth $candidate_depth
+          lappend requests $input
+          dict set goals [pin_name $input] [dict create goal [expr {$goal + $shift}] offset [expr {$landed - [arrival $input]}]]
+          dict incr counts [expr {$is_port ? "port" : "other"}]
+        }
+        if {[llength $requests] == 0} {
+          if {[incr sweep] < 2 && $depth >= 0} {
+            set depth -1
+            continue
+          }
+          break
+        }
+        puts [format "cts: %d leaf drivers at depth %d off %.1f ps fed again" [llength $requests] $batch_depth $goal]
+        rehang_subtrees $requests $goals
+        estimate_parasitics -placement
+        set depth $batch_depth
+      }
+      puts [format "cts: %d port leaves and %d other leaves fed again" [dict get $counts port] [dict get $counts other]]
+      set values [lsort -real [lmap pin $port_pins {arrival $pin}]]
+      set all_values [lsort -real [lmap pin $all_pins {arrival $pin}]]
+      puts [format "cts: balanced, port registers from %.1f to %.1f ps, mean %.1f ps; all registers from %.1f to %.1f ps, median %.1f ps" \
+        [lindex $values 0] [lindex $values end] [mean_of $port_pins] \
+        [lindex $all_values 0] [lindex $all_values end] [median_arrival $all_pins]]
+      puts [format "cts: registers' mean %.1f ps, port registers' mean %.1f ps" [mean_of $all_pins] [mean_of $port_pins]]
+    }
   } else {
     hang_srams
   }
   detailed_placement
+  estimate_parasitics -placement
+}
+# Read the constraints again after the leaves are balanced, so that the
+# port budgets count from the mean clock arrival of the tree as it now stands
+if {[info exists cts_port_tolerance]} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt

@@ -23,6 +23,13 @@ check_antennas
 # GR_REPAIR=0 skips the timing repair, where a level misses by far more than
 # repair can recover and the repair would run for hours
 if {$::env(GR_REPAIR)} {
+  # Repair slew and capacitance on the routed estimates where a level asks
+  # for it: at the top, long nets across the macro spine route longer than
+  # placement estimated them, and the routed ECO alone left 189 pins over
+  # the slew limit (run top-a-11)
+  if {[info exists gr_repair_design] && $gr_repair_design} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   # A level can leave hold to the routed ECO where hold repair on the global
   # routes runs for hours (the top: 1,623 endpoints, no progress in 35 min)
