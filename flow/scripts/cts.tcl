@@ -1229,6 +1229,22 @@ if {[llength $blocks] > 0} {
         set depth $batch_depth
       }
       puts [format "cts: %d port leaves and %d other leaves fed again" [dict get $counts port] [dict get $counts other]]
+
+      # Bring the slices' registers to the top's registers, since the strings
+      # make the top's registers later than the slices' (a clock-tree trial of
+      # run top-a-13: 841 ps against 730 ps at SS): each slice clock pin is
+      # fed through a string that lands the registers inside at the mean
+      set goal [mean_of $all_pins]
+      set requests {}
+      set goals {}
+      foreach pin $block_pins {
+        lappend requests $pin
+        dict set goals [pin_name $pin] [dict create goal $goal offset $insertion]
+      }
+      rehang_subtrees $requests $goals
+      estimate_parasitics -placement
+      puts [format "cts: slice registers at %.1f ps, registers' mean %.1f ps" \
+        [expr {[mean_of $block_pins] + $insertion}] [mean_of $all_pins]]
       set values [lsort -real [lmap pin $port_pins {arrival $pin}]]
       set all_values [lsort -real [lmap pin $all_pins {arrival $pin}]]
       puts [format "cts: balanced, port registers from %.1f to %.1f ps, mean %.1f ps; all registers from %.1f to %.1f ps, median %.1f ps" \
