@@ -82,6 +82,13 @@ foreach vt {R L SL} {
 # Routed ECO
 set eco_setup_margin 5
 set eco_hold_margin 5
+# On revision B's routed database, setup repair crashed (SIGSEGV in the
+# global router's pin grid lookup and dirty-net callback, run
+# slice-b-route-1), so revision B routes globally before its ECO repairs.
+# Revision A's ECO stays as signed off.
+if {$rev eq "b"} {
+  set eco_global_route_first 1
+}
 # The platform's HB delay cells are on the dont-use list, so SRAM inputs
 # take the same buffer as hold repair
 set sram_hold_margin 20

@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Route globally first where a level asks for it (eco_global_route_first),
+# so that the repairs below find the global router's data: without it,
+# setup repair on revision B's slice crashed (SIGSEGV in the global
+# router's callbacks, from a buffering move and then from a Vt swap)
+if {[info exists eco_global_route_first] && $eco_global_route_first} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100
+}
+
 # Repair slew and capacitance, then setup and hold, on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
