@@ -284,10 +284,11 @@ own-clocks:
 own-ir:
 	$(MAKE) ir-split REV=$(REV)
 
+# One level of one revision: make signoff-slice REV=b
 signoff-slice:
-	$(MAKE) handoff LEVEL=sfs_slice REV=a THREADS=$(THREADS)
-	signoff run signoff/sfs_slice.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_slice-a -j $(SIGNOFF_THREADS)
+	$(MAKE) handoff LEVEL=sfs_slice REV=$(REV) THREADS=$(THREADS)
+	signoff run signoff/sfs_slice.toml -D rev=$(REV) --record --out $(SIGNOFF_OUT)/sfs_slice-$(REV) -j $(SIGNOFF_THREADS)
 
 signoff-top: signoff-slice
-	$(MAKE) handoff LEVEL=sfs_top REV=a THREADS=$(THREADS)
-	signoff run signoff/sfs_top.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_top-a -j $(SIGNOFF_THREADS)
+	$(MAKE) handoff LEVEL=sfs_top REV=$(REV) THREADS=$(THREADS)
+	signoff run signoff/sfs_top.toml -D rev=$(REV) --record --out $(SIGNOFF_OUT)/sfs_top-$(REV) -j $(SIGNOFF_THREADS)

@@ -14,6 +14,21 @@ sfs_slice-a,setup_slack_ns,0.012582
 sfs_slice-a,synth_cells,19162
 sfs_slice-a,timed_endpoints,15424
 sfs_slice-a,wire_length_um,198194
+sfs_slice-b,bench_latency_max_cycles,48
+sfs_slice-b,bench_latency_min_cycles,48
+sfs_slice-b,bench_subframe_cycles,363184
+sfs_slice-b,cell_area_um2,3804.05
+sfs_slice-b,core_area_um2,20923.1
+sfs_slice-b,die_area_um2,21242.7
+sfs_slice-b,excepted_endpoints,0
+sfs_slice-b,exceptions,1
+sfs_slice-b,hold_slack_ns,0.001591
+sfs_slice-b,period_ns,0.9259
+sfs_slice-b,power_mw,51.2564
+sfs_slice-b,setup_slack_ns,0.006389
+sfs_slice-b,synth_cells,22529
+sfs_slice-b,timed_endpoints,17244
+sfs_slice-b,wire_length_um,205290
 sfs_top-a,bench_latency_max_cycles,48
 sfs_top-a,bench_latency_min_cycles,48
 sfs_top-a,bench_subframe_cycles,363184

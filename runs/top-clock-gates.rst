@@ -302,6 +302,145 @@ which late gates were moved, which the leaf check does not count. Run
 top-a-12 went on through routing and the routed ECO (setup -244.4 ps, hold -49.3 ps after the ECO, against -320.8 ps and -49.4 ps in top-a-11) and has
 no sign-off run.
 
+Sign-off of top-a-12
+--------------------
+
+``signoff run signoff/sfs_top.toml -D rev=a -j 4`` on the top-a-12 database
+(commit 273a67d, the slice views of slice-a-route-4), in a worktree of its
+own, without ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-a-11
+     - top-a-12
+   * - Setup at SS
+     - -320.8 ps, 79 endpoints
+     - -244.4 ps, 83 endpoints (``transport_exp[4]`` to ``u_slice3/in_exp[4]``)
+   * - Setup at TT
+     - -111.0 ps
+     - -45.8 ps, 3 endpoints
+   * - Output setup at SS
+     - -51.7 ps, 19 endpoints
+     - -32.9 ps, 7 endpoints
+   * - Hold at FF
+     - -53.8 ps, 94 endpoints
+     - -39.6 ps, 19 endpoints
+   * - Port skew at SS
+     - 204.3 ps
+     - 205.9 ps, 62 of 424 registers over (``west_lane_data`` at 988 ps, mean 782 ps)
+   * - Clock slew at TT
+     - 142.5 ps, 324 pins
+     - 82.5 ps, 73 pins
+   * - Signal slew at SS
+     - 916.9 ps, 189 pins
+     - 932.4 ps, 169 pins
+
+It passes 25 checks; levels fails only because this run had no slice
+sign-off beside it, and record because it was compared with top-a-11's
+figures.
+
+Reading the paths of top-a-12 showed three causes:
+
+- ``u_input.transport_exp`` sat at the west edge (x = 36 um), 550 um of
+  wire from the east slices' ``in_exp`` pins, while its source
+  ``west_exp_q`` sits at the same edge: between two far points the wire
+  length is the same wherever the register goes, and timing-driven
+  placement left it at one end.
+- The tree builder's wire repair (``-repair_clock_nets``) hung some leaves
+  behind strings of two or three repeaters on a branch 370 um away
+  (``clkbuf_leaf_122_clk_regs`` at the west edge from ``clkbuf_4_10_0`` at
+  x = 400 um), which put their registers 200 ps late; the other port
+  registers spread over 100 ps with the tree's clusters.
+- Each input and output path pays the on-chip variation of the whole tree:
+  the budget counts from the reference register's late arrival, and the
+  capture register's early arrival is 5% shorter, about 90 ps at an
+  insertion of 950 ps (SS, path ``west_data[78]`` to
+  ``u_input.east_data_q[14]`` read on the global-route database of a
+  clock-tree trial). The tree builder took the 148 gate clones for macros
+  and built the slices' branch over them, and the register branch was
+  padded to meet it.
+
+Balanced leaves (top-a-13)
+--------------------------
+
+Commits 0b3eeb3 and 5b0c600 change the flow as follows:
+
+1. ``place.tcl`` moves the registers that ``place_midway_registers`` names
+   (``u_input.east_data_q*``, then ``u_input.transport_*``) to the midpoint
+   of their data source and their loads before the placement repair.
+2. The top's gates are held off the tree while it is built
+   (``cts_hold_gates``), and the builder's delay chain on the register
+   branch is found on a free register's clock path and trimmed to the
+   slices.
+3. The gates hang on the nearest register leaf and no longer move up onto
+   trunk nets. Then, from the root down, one depth at a time and in two
+   sweeps, each leaf driver whose registers land off the mean of all
+   registers is fed again through a string of its own: within 15 ps for a
+   leaf with port registers (``cts_port_tolerance``), shifted 20 ps later
+   where they only capture from inputs and 20 ps earlier where they only
+   launch to outputs (``cts_port_skew``), within 60 ps for other leaves
+   and 50 ps for other gates. The strings follow an L-shaped path and keep
+   their repeaters off the macros.
+4. Each slice clock pin is fed through a string that lands the slice's
+   registers at the top registers' mean, and the constraints are read
+   again, so that repair sees the port budgets of the balanced tree.
+5. Global route repairs slew and capacitance on its estimates before the
+   setup repair (``gr_repair_design``).
+
+The clock-tree trials on the same placed top (SS, placement parasitics, own
+log lines ``cts:``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Port registers (ps)
+     - Registers' mean (ps)
+     - Setup after repair (ps)
+   * - 1
+     - leaves balanced to the free median, four rounds
+     - 830 to 956
+     - 955 (median)
+     - -176.8
+   * - 2
+     - eight rounds, the feed held after the first, goal the registers' mean
+     - 897 to 1,031
+     - 958
+     - -132.1
+   * - 3
+     - one depth of the tree at a time
+     - 907 to 978
+     - 954
+     - -105.2
+   * - 4
+     - gates held off the tree
+     - 846 to 957
+     - 939
+     - -160.0 (the builder's chain left in)
+   * - 5
+     - builder's chain found and trimmed
+     - 737 to 848
+     - 830
+     - -97.7
+   * - 6
+     - two sweeps, port skew of 20 ps
+     - 807 to 876
+     - 841
+     - -116.4 (slices' registers 110 ps early)
+   * - 7 (top-a-13)
+     - slice pins fed to the mean
+     - 807 to 876
+     - 841
+     - -63.6, hold +10.0
+
+Trial 5 on a separate global route reached -130.5 ps after repair. A trial
+that put ``east_data_q`` at a tenth of its hop from the port instead of
+midway crowded the west strip and read -141.4 ps at detailed placement
+(against -13.9 ps), and was stopped.
+
 Open
 ----
 

@@ -1,5 +1,6 @@
 # Subframe sequencer slice sign-off
-include = "signoff/sfs_slice.limits.toml"
+# Each revision adds the exceptions that only it has
+include = ["signoff/sfs_slice.limits.toml", "signoff/sfs_slice-$rev.allow.toml"]
 name = "sfs_slice-$rev"
 design = "designs/sfs_slice-$rev.json"
 
@@ -106,16 +107,6 @@ stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops and stitches the three chains after synthesis"
 
 # Structure
-[[allow]]
-what = "unread_input"
-names = ["slice_index"]
-reason = "the slice index is read only by the noise-window blend of revision B, and the pin stays in revision A so that both revisions share one outline and pin order"
-
-[[allow]]
-what = "unread_input"
-names = ["in_tag[6]", "in_tag[7]"]
-reason = "the colour bits of the tag select the noise window of revision B only, and the lane carries the whole tag in both revisions so that they share one outline and pin order"
-
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
