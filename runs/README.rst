@@ -286,6 +286,51 @@ one.
      - 0 at global route
      - not reached
      - not read
+   * - top-a-11
+     - commit 1b4178f, clean checkout, ``make signoff``
+     - GDS with the routed ECO, full sign-off (OPEN, 26 passed)
+     - -320.8
+     - see ``signoff.csv``
+     - -53.8
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - see ``signoff.csv``
+   * - top-a-12
+     - commit 956dab1, leaf split at the top
+     - GDS with the routed ECO, full sign-off (25 passed, levels and record not comparable)
+     - -244.4
+     - -5,584
+     - -39.6
+     - 0 at global route
+     - 0 (router)
+     - 4,074.2
+   * - slice-b-route-1
+     - commit 88dcee9, revision B, global route before the ECO
+     - GDS, full sign-off (FAIL: port skew; structure passes after 147f1c4)
+     - +6.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,804.1
+   * - top-a-13
+     - commit 88dcee9, midway transport registers, balanced leaves, gates held off the tree
+     - GDS with the routed ECO, full sign-off (see ``top-clock-gates.rst``)
+     - -167.2 (routed -89.8)
+     - -2,360.3
+     - -8.8 (routed -68.7)
+     - 0 at global route
+     - 0 (router)
+     - 4,289.5
+   * - top-b-1
+     - commit 88dcee9, revision B on the slice-b-route-1 views
+     - global route, setup repaired; detailed routing stopped for memory beside top-a-13's ECO
+     - -115.3 (global route)
+     - not read
+     - -86.5 (global route, before hold repair)
+     - 0 at global route
+     - not reached
+     - not read
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -312,6 +357,6 @@ the first sign-off runs of the routed slice found, and the fixes) and
 insertion delay). ``slice-signoff-misses.rst`` records how run
 slice-a-route-4 met the three items that slice-a-route-3 missed, and
 ``top-clock-gates.rst`` the top's clock gates, register branch and SRAM
-feeds (runs top-a-7 to top-a-10).
+feeds (runs top-a-7 to top-a-13).
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.

@@ -441,6 +441,50 @@ that put ``east_data_q`` at a tenth of its hop from the port instead of
 midway crowded the west strip and read -141.4 ps at detailed placement
 (against -13.9 ps), and was stopped.
 
+Run top-a-13 went from trial 7 on through routing, the routed ECO and GDS
+(working build, stage by stage, on commit 88dcee9's flow; slice views of
+slice-a-route-4, whose sign-off passed again beside it). The flow figures
+(SS setup, FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-a-12 setup (ps)
+     - top-a-12 hold (ps)
+     - top-a-13 setup (ps)
+     - top-a-13 hold (ps)
+   * - clock tree, repaired
+     - -80.0
+     - -8.6
+     - -63.6
+     - +10.0
+   * - global route, repaired
+     - -370.2
+     - -129.4
+     - -190.2
+     - -104.7
+   * - routed
+     - -262.2
+     - -121.6
+     - -89.8
+     - -68.7
+   * - routed ECO
+     - -244.4
+     - -49.3
+     - -167.2
+     - -8.8
+
+The routed ECO mended hold (216 buffers) but lost 77 ps of setup: it routes
+the whole top again, and the new wires of the input paths from ``west_tag``
+and ``west_data`` came out longer. Its worst paths run from ``west_tag[6]``
+through 10 to 12 levels of the pass-start decision into
+``u_buffers.complete`` and its neighbours (-167.2 ps), and from
+``west_data`` into ``u_input.east_data_q``, which the midway placement put
+183 um from the west pins (-128.0 ps). Both are input paths with a 370 ps
+budget that also pay about a tenth of the 840 ps insertion delay in
+on-chip variation.
+
 Open
 ----
 

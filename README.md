@@ -22,15 +22,22 @@ west edge (run slice-a-route-4 in `runs/`).*
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-9).*
+SRAMs in four spine columns between them (run top-a-13).*
 
 **The design is not signed off.** Revision A of the slice has been carried to
 GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
-`runs/slice-signoff-misses.rst`). Revision A of the top has been rebuilt from a clean checkout by `make signoff`
-(run top-a-11, commit 1b4178f), through the routed ECO to GDS and a full
-`signoff run`, which ends OPEN on setup and hold, port skew, clock slew and
-signal slew; each miss is listed with its figure and cause in
-`signoff/pending` (record `runs/top-clock-gates.rst`). Figures below name the run that gave them.
+`runs/slice-signoff-misses.rst`, passed again beside run top-a-13).
+Revision B of the slice has been carried to GDS (run slice-b-route-1) and
+its sign-off fails on one item, the port skew of one register (81.9 ps
+against 46.3 ps). Revision A of the top was rebuilt from a clean checkout by
+`make signoff` (run top-a-11, commit 1b4178f); its latest run, top-a-13
+(flow of commit 88dcee9, stage by stage), went through the routed ECO to GDS
+and a full `signoff run`, which is open on setup, output setup and hold,
+port skew, clock slew and signal slew and fails the top's IR-drop bar
+(2.197% against 2%). Each miss is listed with its figure and cause in
+`signoff/pending` (record `runs/top-clock-gates.rst`). Revision B of the top
+reached global routing only (run top-b-1). Figures below name the run that
+gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -45,20 +52,24 @@ RTL changes need a reason from a report, a review or a failing test.
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-3, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | -7.5 ps | top-a-9, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | -13.9 ps | top-a-13, placement stage |
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | -365.0 ps setup at SS, -196.3 ps hold at FF | top-a-9, without the routed ECO |
-| Top port skew, every corner | within 46 ps of the mean | 175.7 ps at SS | top-a-9 |
-| Top clock slew at TT | at most 60 ps | 216.2 ps on 251 pins | top-a-9 |
+| Top setup and hold, routed, every mode and corner | no violation | -149.5 ps setup at SS (28 endpoints), -8.8 ps hold at FF (26 endpoints) | top-a-13, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 102.9 ps at SS, 94.6 at TT, 86.0 at FF | top-a-13, sign-off |
+| Top clock slew at TT | at most 60 ps | 74.4 ps on 45 pins | top-a-13, sign-off |
+| Top signal slew | at most 320 ps | 823.8 ps on 32 pins at SS | top-a-13, sign-off |
+| Top static IR drop | 2.0% per rail | 2.197% VDD, 2.056% VSS | top-a-13, sign-off |
+| Slice B setup and hold, routed | no violation | +6.4 ps setup at SS, +1.6 ps hold at FF; sign-off slack passes | slice-b-route-1 |
+| Slice B port skew | within 46 ps of the mean | 81.9 ps at SS, one of 140 registers | slice-b-route-1, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
 | Top outline | rectangle, 1.4:1 east-west | 554.040 x 391.770 um, 1.41 | floorplan |
-| Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A, final, without fill) | slice-a-route-4 |
+| Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A), 26,600 (B), final, without fill | slice-a-route-4, slice-b-route-1 |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.72% VDD, 0.68% VSS | slice-a-route-4 |
-| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6, top on M2 to M7 | slice-a-route-4, top-a-9 |
+| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6, top on M2 to M7 | slice-a-route-4, top-a-13 |
 
 `CORDIC_ITERATIONS` is 16: the first synthesis gave 17,651 cells for a
 revision A slice at 14 iterations and about 18,300 at 16, so 16 is the accepted
@@ -99,6 +110,10 @@ runs outside CI:
 
     make signoff THREADS=4 TOP_THREADS=8 SIGNOFF_THREADS=4
 
+One level of one revision, for instance revision B's slice:
+
+    make signoff-slice REV=b THREADS=4 SIGNOFF_THREADS=4
+
 `THREADS` sets the slice's OpenROAD sessions and `TOP_THREADS` the top's;
 the slice's sign-off runs beside the top's build. A level that fails
 sign-off does not stop the other level or the own checks, and the target
@@ -106,8 +121,10 @@ fails at the end if any step failed.
 
 This target ran end to end from a clean checkout of commit 1b4178f (run
 top-a-11): the slice passed sign-off, the top ended OPEN, and the own checks
-ran, with flat timing and the clock report failing. Figures in the tables
-above that name older runs come from stage-by-stage runs in `runs/`.
+ran, with flat timing and the clock report failing. It has not run from a
+clean checkout on the flow of run top-a-13 (commit 88dcee9 and later), whose
+figures come from a stage-by-stage build; runs in the tables above other
+than top-a-11 come from such builds, recorded in `runs/`.
 
 The reference model and its tests:
 
