@@ -86,7 +86,7 @@ set eco_hold_margin 5
 # global router's pin grid lookup and dirty-net callback, run
 # slice-b-route-1), so revision B routes globally before its ECO repairs.
 # Revision A's ECO stays as signed off.
-if {$rev eq "b"} {
+if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   set eco_global_route_first 1
 }
 # The platform's HB delay cells are on the dont-use list, so SRAM inputs

@@ -485,15 +485,63 @@ through 10 to 12 levels of the pass-start decision into
 budget that also pay about a tenth of the 840 ps insertion delay in
 on-chip variation.
 
+The sign-off run of top-a-13 (``signoff run signoff/sfs_top.toml -D rev=a
+--record -j 10``, beside a passing sign-off of the slice views it was built
+on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-a-12
+     - top-a-13
+   * - Setup at SS
+     - -244.4 ps, 83 endpoints, 5.58 ns in all
+     - -149.5 ps, 28 endpoints, 1.65 ns in all (``west_tag[6]`` to ``u_buffers.complete[0]``)
+   * - Setup at TT
+     - -45.8 ps, 3 endpoints
+     - -16.1 ps, 3 endpoints
+   * - Output setup at SS
+     - -32.9 ps, 7 endpoints
+     - -84.7 ps, 5 endpoints
+   * - Hold at FF
+     - -39.6 ps, 19 endpoints
+     - -8.8 ps, 26 endpoints
+   * - Port skew at SS
+     - 205.9 ps, 62 of 424 over
+     - 102.9 ps, 52 of 424 over (``west_lane_data`` at 835 ps, mean 732 ps)
+   * - Clock slew at TT
+     - 82.5 ps, 73 pins
+     - 74.4 ps, 45 pins
+   * - Signal slew at SS
+     - 932.4 ps, 169 pins
+     - 823.8 ps, 32 pins
+   * - IR drop
+     - pass
+     - 2.197% VDD, 2.056% VSS against 2%, at ``clkbuf_rehang_155_0``
+
+It passes 25 checks (drc, lvs, levels, routing, grid, gatesim, mutants among
+them), is open on slack, clocks and electrical, and fails ir, which was
+listed as pending only after the run.
+
 Open
 ----
 
-- The registers on port paths spread over about 180 ps, against the 46 ps
-  (5% of the period) that the port skew check allows about their mean. They
-  need a branch of their own, balanced across the die, or the planned spine
-  trunk.
-- Late gates moved onto trunk nets keep their clock pins on long wires; the
-  leaf check does not count them, and sign-off's clock slew does.
-- The leaf split of top-a-12 has no sign-off run yet.
-- Setup from ``u_input.transport_exp`` into the slices and hold at the port
-  registers follow from the same clock spread.
+- The port registers were balanced within 35 ps of the mean on placement
+  parasitics; on the routed wires the west lane registers land 103 ps after
+  the mean. The balance has to be checked, and corrected, on the global
+  routes or in the routed ECO, where the wires are known.
+- Input and output paths pay about a tenth of the insertion delay (840 ps)
+  in on-chip variation, since their budgets count from one register's late
+  arrival. A shorter tree, which needs the slices' own insertion (about
+  350 ps) to shrink, would give that back. The pass-start decision from
+  ``west_tag`` and the ``east_data_q`` input registers need placement near
+  the west pins; a trial with ``east_data_q`` at a tenth of its hop
+  crowded the west strip.
+- The routed ECO reroutes the whole top, and its new wires lost 77 ps of
+  setup on the input paths; an incremental reroute of the touched nets
+  would keep the rest.
+- The strings' first repeaters stack at their feed buffers and make a local
+  IR-drop peak; they need spreading along their first segment.
+- Revision B of the top reached global route (top-b-1) and needs routing,
+  the ECO and sign-off.
