@@ -524,6 +524,16 @@ It passes 25 checks (drc, lvs, levels, routing, grid, gatesim, mutants among
 them), is open on slack, clocks and electrical, and fails ir, which was
 listed as pending only after the run.
 
+The project's own checks on the same netlists (``make own-checks`` targets,
+run one by one after the sign-off): scan shift through 16 chains, the
+four-state reset simulation and the floorplan targets of both levels pass.
+The clock report passes for the first time: the slices' registers land
+-9.3 to -1.8 ps from the top registers' mean at SS and +1.9 to +2.7 ps at FF
+(top-a-11: -123.3 to +67.0 ps). Flat timing fails with setup -185.7 ps at SS
+(37 endpoints) and hold -11.3 ps at FF (47 endpoints), and the IR split
+fails the top's own bar (slice 0.715%, top 2.197%; 2.913% together passes
+the 3% sum).
+
 Open
 ----
 

@@ -35,7 +35,10 @@ against 46.3 ps). Revision A of the top was rebuilt from a clean checkout by
 and a full `signoff run`, which is open on setup, output setup and hold,
 port skew, clock slew and signal slew and fails the top's IR-drop bar
 (2.197% against 2%). Each miss is listed with its figure and cause in
-`signoff/pending` (record `runs/top-clock-gates.rst`). Revision B of the top
+`signoff/pending` (record `runs/top-clock-gates.rst`). Of the project's own
+checks on top-a-13, scan shift, the four-state simulation, floorplan targets
+and the clock report pass; flat timing (-185.7 ps setup at SS, -11.3 ps hold
+at FF) and the top's share of the IR split fail. Revision B of the top
 reached global routing only (run top-b-1). Figures below name the run that
 gave them.
 
