@@ -324,12 +324,12 @@ one.
      - 4,289.5
    * - top-b-1
      - commit 88dcee9, revision B on the slice-b-route-1 views
-     - global route, setup repaired; detailed routing stopped for memory beside top-a-13's ECO
+     - detailed route (a first attempt was stopped for memory beside top-a-13's ECO, the second ran alone); no extraction, ECO or sign-off yet
      - -115.3 (global route)
      - not read
      - -86.5 (global route, before hold repair)
      - 0 at global route
-     - not reached
+     - 0 (router)
      - not read
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized

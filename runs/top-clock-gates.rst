@@ -553,5 +553,5 @@ Open
   would keep the rest.
 - The strings' first repeaters stack at their feed buffers and make a local
   IR-drop peak; they need spreading along their first segment.
-- Revision B of the top reached global route (top-b-1) and needs routing,
-  the ECO and sign-off.
+- Revision B of the top (top-b-1) is detailed-routed with no router
+  violation and needs extraction, the routed ECO and sign-off.

@@ -39,7 +39,8 @@ port skew, clock slew and signal slew and fails the top's IR-drop bar
 checks on top-a-13, scan shift, the four-state simulation, floorplan targets
 and the clock report pass; flat timing (-185.7 ps setup at SS, -11.3 ps hold
 at FF) and the top's share of the IR split fail. Revision B of the top
-reached global routing only (run top-b-1). Figures below name the run that
+is detailed-routed with no router violation, but has no extraction, routed
+ECO or sign-off yet (run top-b-1). Figures below name the run that
 gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
