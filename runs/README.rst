@@ -323,14 +323,14 @@ one.
      - 0 (router)
      - 4,289.5
    * - top-b-1
-     - commit 88dcee9, revision B on the slice-b-route-1 views
-     - detailed route (a first attempt was stopped for memory beside top-a-13's ECO, the second ran alone); no extraction, ECO or sign-off yet
-     - -115.3 (global route)
-     - not read
-     - -86.5 (global route, before hold repair)
+     - commit 88dcee9 to detailed route, routed ECO and GDS on commit 2e5c59d's flow, revision B on the slice-b-route-1 views
+     - GDS with the routed ECO, full sign-off (24 passed; see ``top-routed-eco.rst``)
+     - -142.6 (routed -57.7)
+     - -3,294.5
+     - +1.0 (routed -64.4)
      - 0 at global route
      - 0 (router)
-     - not read
+     - 4,485.1
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it

@@ -1,0 +1,129 @@
+Top: the routed ECO
+===================
+
+Runs top-a-13 and top-b-1 both lost setup in the routed ECO. Each was
+extracted after detailed routing, repaired, and routed again in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Routed setup at SS (ps)
+     - After the ECO (ps)
+     - Hold at FF after the ECO (ps)
+   * - top-a-13
+     - -89.8
+     - -167.2
+     - -8.8
+   * - top-b-1
+     - -57.7
+     - -142.6
+     - +1.0
+
+Causes
+------
+
+The worst paths of top-a-13 before and after its ECO (``routed_paths.txt``
+and ``final_paths.txt`` of the run's reports) differ in one cell: after
+the ECO, every path from ``west_tag[6]`` and from ``west_data[92]`` starts
+with a ``BUFx2_ASAP7_75t_L`` at the input port. In the sign-off report of
+``west_tag[6]`` to ``u_buffers.complete[0]`` that buffer drives 39.4 fF
+with a slew of 197 ps, and the next buffer takes 203 ps. These are hold
+buffers. The ECO's repairs ran on the extracted wires with no parasitics
+source for the nets they made (``EST-0027 no estimated parasitics. Using
+wire load models`` in the log of top-b-1), so the hold repair timed its
+buffers without wires and put them at the ports, and the full reroute then
+gave them the 500 um wires to the loads. In the same logs the setup repair
+found no move: ``RSZ-0075 makeBufferedNet failed`` for every driver it
+tried, and it resized 11 cells.
+
+The port registers drift between the clock tree and the routed wires. The
+leaves of the core clock's port registers, measured on the clock-tree
+database of top-a-13 (placement parasitics), on a global route of it
+(own script, global-route parasitics) and on its final extraction (SS,
+relative to the mean of the same registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Mean (ps)
+     - Spread about the mean (ps)
+   * - placement, after the tree
+     - 849.0
+     - -41.2 to +27.5
+   * - global routes
+     - 872.9
+     - -44.3 to +160.8
+   * - extracted, final
+     - 798.1
+     - -47.3 to +94.7
+
+The routed wires moved single leaves by -21 to +83 ps against their
+placement estimate. The latest, ``clkbuf_leaf_26_clk_regs`` (two
+``west_lane_data`` registers), hangs behind a string whose 125 um segment
+crosses the north-west slice: 113 ps on placement parasitics, 170 ps
+routed. The global routes see some of this (the leaves of the east output
+registers, +47 and +51 ps routed, read +47 and +46 ps) but not all
+(``clkbuf_leaf_0``, ``_1`` and ``_3`` at the west edge, +32 ps routed, read
++8 ps), so the balance is corrected in the ECO, on the extracted wires.
+
+The top's IR-drop peak of top-a-13 (2.197% at ``clkbuf_rehang_155_0``,
+314.9, 267.0 um) is a stack of the clock strings' first repeaters: the
+voltage file lists ten ``BUFx12f`` cells within 2 um of
+``clkbuf_4_12_0_clk_regs``, since every string starts at its feed buffer.
+
+Tried and dropped
+-----------------
+
+A reroute of only the nets that the ECO touches was tried on the routed
+database of top-a-13 (working copy, not committed):
+
+- With the global routes as the resizer's parasitics source and the
+  extraction read over them, ``repair_design`` stopped on an untouched net
+  (``RSZ-0074 Failed to build tree from global routes``).
+- With an incremental global route open around the repairs,
+  ``repair_timing`` stopped on ``GRT-0703`` (no segment connects to the pin
+  position).
+- With the repairs done first, a full global route for the guides, and only
+  the touched nets' wires dropped (1,430 nets), the detailed router routed
+  every net again from the guides over the kept wires (track assignment of
+  all 140,846 vertical wires, 544,645 violations at 30% of the first
+  pass), and was stopped.
+
+Sign-off of top-b-1
+-------------------
+
+Run top-b-1 was extracted, repaired in the routed ECO and carried to GDS
+on commit 2e5c59d's flow (working build, stage by stage; the ECO's script
+was changed in the working tree while the run's last report was being
+written, so its log ends in a Tcl error after the database, the extraction
+and the summary of the routed ECO were written). ``signoff run
+signoff/sfs_top.toml -D rev=b --record -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-b-1
+   * - Setup at SS
+     - -160.8 ps, 61 of 15,258 endpoints, 4.333 ns in all
+       (``west_data[65]`` to ``u_input.east_data_q[1]``); TT and FF pass
+   * - Output setup, hold
+     - pass at every corner
+   * - Port skew
+     - 72.9 ps at SS, 72.5 ps at TT, 68.5 ps at FF
+       (``u_input.west_lane_data[0][11]``), 1 of 424 registers over at SS
+   * - Clock slew at TT
+     - 87.4 ps, 50 of 5,254 pins
+   * - Signal slew at SS
+     - 826.3 ps, 25 pins
+   * - IR drop
+     - pass
+
+It passes 24 checks (drc, lvs, routing, grid, gatesim, mutants among
+them). Slack and ir fail on two rows of ``signoff/pending`` that were
+written for revision A and that nothing failed under in revision B; the
+pending rows are now kept per revision. levels fails because the slice-b
+sign-off beside it dated from before commit 147f1c4, whose report read
+FAIL on structure.

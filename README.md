@@ -39,9 +39,10 @@ port skew, clock slew and signal slew and fails the top's IR-drop bar
 checks on top-a-13, scan shift, the four-state simulation, floorplan targets
 and the clock report pass; flat timing (-185.7 ps setup at SS, -11.3 ps hold
 at FF) and the top's share of the IR split fail. Revision B of the top
-is detailed-routed with no router violation, but has no extraction, routed
-ECO or sign-off yet (run top-b-1). Figures below name the run that
-gave them.
+(run top-b-1) went through the routed ECO to GDS and a full `signoff run`:
+24 checks pass, IR drop among them; it is open on setup at SS (-160.8 ps),
+port skew (72.9 ps), clock slew and signal slew (record
+`runs/top-routed-eco.rst`). Figures below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -67,6 +68,10 @@ RTL changes need a reason from a report, a review or a failing test.
 | Top static IR drop | 2.0% per rail | 2.197% VDD, 2.056% VSS | top-a-13, sign-off |
 | Slice B setup and hold, routed | no violation | +6.4 ps setup at SS, +1.6 ps hold at FF; sign-off slack passes | slice-b-route-1 |
 | Slice B port skew | within 46 ps of the mean | 81.9 ps at SS, one of 140 registers | slice-b-route-1, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | -160.8 ps setup at SS (61 endpoints); TT, FF and hold pass | top-b-1, sign-off |
+| Top B port skew, every corner | within 46 ps of the mean | 72.9 ps at SS, 72.5 at TT, 68.5 at FF | top-b-1, sign-off |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 87.4 ps on 50 pins; 826.3 ps on 25 pins at SS | top-b-1, sign-off |
+| Top B static IR drop | 2.0% per rail | pass | top-b-1, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
