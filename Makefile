@@ -32,10 +32,10 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scrip
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(LOAD_SCRIPTS)
 GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 PLACE_INPUTS := $(BUILD_DIR)/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 FINISH_INPUTS := $(BUILD_DIR)/5_3_eco.odb flow/scripts/finish.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/gds.py
 # Block views come from the final layout, or from the placed database for

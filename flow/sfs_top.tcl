@@ -119,3 +119,18 @@ foreach vt {R L SL} {
 # Routed ECO
 set eco_setup_margin 5
 set eco_hold_margin 5
+# In the routed ECO, correct the port leaves on the extracted wires before
+# the repairs: within eco_port_tolerance (ps) of the port registers' mean,
+# by delay buffers of about eco_port_step (ps) or by string repeaters
+# standing within eco_port_stack (um) of their driver; spread stacks of
+# eco_stack_count clock buffers within eco_stack_radius (um) by up to
+# eco_stack_spread (um) toward their loads (flow/scripts/eco_ports.tcl);
+# and let the repairs estimate the nets that they make from placement
+set eco_port_balance 1
+set eco_port_tolerance 15
+set eco_port_step 20
+set eco_port_stack 10
+set eco_stack_count 8
+set eco_stack_radius 3
+set eco_stack_spread 20
+set eco_estimate_new_nets 1

@@ -512,30 +512,7 @@ proc clock_sinks_below {net} {
   return $sinks
 }
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-}
-
-proc median_arrival {iterms} {
-  set values {}
-  foreach iterm $iterms {
-    lappend values [arrival $iterm]
-  }
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-proc mean_of {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
+source flow/scripts/clock_procs.tcl
 
 # The nets from the clock root down to a pin's net, each with the arrival at
 # its driver's output
@@ -555,70 +532,6 @@ proc clock_path {net} {
     set net [[$inst findITerm A] getNet]
   }
   return $path
-}
-
-# Registers on port paths: reached from a data input port, or reaching a
-# data output port, through combinational cells only
-proc is_register {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[string match SDF* $name] || [string match DFF* $name]}]
-}
-proc port_registers {block skip_pattern {directions {INPUT OUTPUT}}} {
-  set found {}
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp $skip_pattern [$bterm getName]] || [$bterm getNet] eq "NULL"
-        || [$bterm getIoType] ni $directions} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend queue [list f [$bterm getNet]]
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-      lappend queue [list b [$bterm getNet]]
-    }
-  }
-  while {[llength $queue] > 0} {
-    set item [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    lassign $item direction net
-    set key "$direction[$net getId]"
-    if {[dict exists $seen $key]} {
-      continue
-    }
-    dict set seen $key 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {$direction eq "f" && [$iterm isInputSignal]} {
-        if {[is_register $inst]} {
-          if {[[$iterm getMTerm] getName] ne "CLK"} {
-            dict set found [$inst getName] $inst
-          }
-        } elseif {![$master isSequential]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend queue [list f [$output getNet]]
-            }
-          }
-        }
-      } elseif {$direction eq "b" && [$iterm isOutputSignal]} {
-        if {[is_register $inst]} {
-          dict set found [$inst getName] $inst
-        } elseif {![$master isSequential]} {
-          foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-              lappend queue [list b [$input getNet]]
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict values $found]
 }
 
 # Take out clock buffers that nothing loads any more, the tree builder's
@@ -812,14 +725,8 @@ proc rehang_subtrees {requests {goals {}}} {
       $iterm disconnect
       set net $feed
       for {set index 0} {$index < $count} {incr index} {
-        set name "clkbuf_rehang_[dict get $item id]_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block "clknet_rehang_[dict get $item id]_$index"]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}[lindex $points $index]
-        $buffer setPlacementStatus PLACED
+        lassign [add_clock_buffer $block $master "clkbuf_rehang_[dict get $item id]_$index" \
+          "clknet_rehang_[dict get $item id]_$index" $net {*}[lindex $points $index]] buffer output
         lappend buffers $buffer
         set net $output
       }

@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Correct the port leaves and spread stacked clock repeaters on the
+# extracted wires where a level asks for it (flow/scripts/eco_ports.tcl),
+# before any estimate, whose callbacks would take the edits as a
+# parasitics state that the repairs refuse (EST-0104)
+if {[info exists eco_port_balance] && $eco_port_balance} {
+  source flow/scripts/eco_ports.tcl
+}
+
 # Route globally first where a level asks for it (eco_global_route_first),
 # so that the repairs below find the global router's data: without it,
 # setup repair on revision B's slice crashed (SIGSEGV in the global
@@ -35,6 +43,23 @@ if {[info exists eco_global_route_first] && $eco_global_route_first} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations 100
+}
+
+# Give the repairs an estimate for the nets that they make, and keep the
+# extracted wires for the rest, where a level asks for it
+# (eco_estimate_new_nets). Without a parasitics source the resizer found no
+# buffering move on the extracted top (RSZ-0075, EST-0027, run top-b-1),
+# and the hold repair timed its buffers without wires: it put BUFx2 cells
+# at the west input ports, whose rerouted 500 um wires then took 200 ps
+# from the input paths (run top-a-13, -89.8 ps routed, -167.2 ps after the
+# ECO). Nets that the port-leaf edits made are not in the extraction and
+# keep their estimate too.
+if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
+  estimate_parasitics -placement
+  foreach timing_corner $timing_corners {
+    read_spef -corner $timing_corner $build/5_2_route.spef
+  }
+  report_summary "routed, with estimates for new nets"
 }
 
 # Repair slew and capacitance, then setup and hold, on the extracted wires

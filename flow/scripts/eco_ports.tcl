@@ -1,0 +1,260 @@
+# Port-leaf balance on the routed wires
+#
+# The clock tree balances the leaves of the port registers on placement
+# parasitics, and the routed wires move them: in run top-a-13 the leaves of
+# the port registers, within 35 ps of their goal at the clock tree, spread
+# from -47 to +95 ps about the port registers' mean on the extracted wires
+# (west_lane_data leaves late behind strings whose long segments cross a
+# slice). Sourced by the routed ECO where a level sets eco_port_balance, it
+# measures each port leaf on the extracted wires and corrects it by whole
+# repeaters, before the data repairs:
+#  - a leaf whose registers land early by more than eco_port_tolerance (ps)
+#    gets as many delay buffers (cts_rehang_buffer) in front of its driver
+#    as the error is worth at eco_port_step (ps) each;
+#  - a late leaf loses repeaters of the string that feeds it, where the
+#    string feeds that leaf alone and the repeater stands within
+#    eco_port_stack (um) of the cell that drives it, so that taking it out
+#    adds no long wire.
+# The goal is the port registers' mean, from which the sign-off check counts,
+# shifted by cts_port_skew by side as at the clock tree. The corrections are
+# open loop: the new wires are timed once rerouted and extracted.
+
+source flow/scripts/scan.tcl
+
+source flow/scripts/clock_procs.tcl
+
+# The clock input of a leaf driver: a buffer's A or a gate's CLK
+proc eco_clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc eco_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+# Repeaters that can come out ahead of a leaf driver: up its path, while each
+# net has the one load, the string repeaters (clkbuf_rehang_*) that stand
+# within the stack distance of their own driver
+proc eco_removable_repeaters {leaf stack} {
+  set found {}
+  set input [eco_clock_input $leaf]
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set repeater [$driver getInst]
+    if {![string match clkbuf_rehang_* [$repeater getName]]} {
+      break
+    }
+    set feed [[$repeater findITerm A] getNet]
+    if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL"} {
+      break
+    }
+    if {[eco_distance $repeater [[$feed getFirstOutput] getInst]] <= $stack} {
+      lappend found $repeater
+    }
+    set net $feed
+  }
+  return $found
+}
+
+proc eco_balance_port_leaves {} {
+  global cts_port_skip cts_port_skew cts_rehang_buffer eco_port_tolerance eco_port_step eco_port_stack \
+    clock_port
+  set block [ord::get_db_block]
+  # Registers on port paths of the core clock, and their side
+  set side {}
+  foreach {direction sign} {INPUT 1 OUTPUT -1} {
+    foreach inst [port_registers $block $cts_port_skip $direction] {
+      set pin [$inst findITerm CLK]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [clock_root [$pin getNet]] ne $clock_port} {
+        continue
+      }
+      if {[dict exists $side $pin]} {
+        dict set side $pin 0
+      } else {
+        dict set side $pin $sign
+      }
+    }
+  }
+  set pins [dict keys $side]
+  set values [lmap pin $pins {arrival $pin}]
+  set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$values]] / [llength $values]}]
+  puts [format "eco: %d port registers from %.1f to %.1f ps, mean %.1f ps" [llength $pins] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+
+  # Group them by leaf driver
+  set groups {}
+  foreach pin $pins {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend groups [$driver getInst] $pin
+    }
+  }
+  set master [[ord::get_db] findMaster $cts_rehang_buffer]
+  set added 0
+  set removed 0
+  set left {}
+  dict for {leaf leaf_pins} $groups {
+    set landed [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {arrival $pin}]] / double([llength $leaf_pins])}]
+    set signs [lsort -unique [lmap pin $leaf_pins {dict get $side $pin}]]
+    set shift [expr {[llength $signs] == 1 ? [lindex $signs 0] * $cts_port_skew : 0.0}]
+    set error [expr {$landed - $mean - $shift}]
+    if {abs($error) <= $eco_port_tolerance} {
+      continue
+    }
+    set count [expr {int(round(abs($error) / double($eco_port_step)))}]
+    if {$error < 0} {
+      # Early: delay buffers in front of the leaf driver, a step apart
+      set input [eco_clock_input $leaf]
+      lassign [$leaf getLocation] x y
+      set net [$input getNet]
+      $input disconnect
+      for {set index 0} {$index < $count} {incr index} {
+        incr ::eco_port_count
+        lassign [add_clock_buffer $block $master "clkbuf_eco_port_$::eco_port_count" \
+          "clknet_eco_port_$::eco_port_count" $net \
+          [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer output
+        set net $output
+      }
+      $input connect $net
+      incr added $count
+      puts [format "eco: %s at %+.1f ps, %d delay buffers added" [$leaf getName] $error $count]
+    } else {
+      # Late: string repeaters out, where the string feeds this leaf alone
+      set repeaters [lrange [eco_removable_repeaters $leaf $eco_port_stack] 0 [expr {$count - 1}]]
+      foreach repeater $repeaters {
+        set feed [[$repeater findITerm A] getNet]
+        set output [[$repeater findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $feed
+          }
+        }
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+      }
+      incr removed [llength $repeaters]
+      puts [format "eco: %s at %+.1f ps, %d of %d repeaters taken out" [$leaf getName] $error \
+        [llength $repeaters] $count]
+      if {[llength $repeaters] < $count} {
+        lappend left [$leaf getName]
+      }
+    }
+  }
+  puts "eco: port leaves: $added delay buffers added, $removed repeaters taken out, [llength $left] late leaves not fully corrected"
+}
+
+# Spread stacked clock repeaters
+# The strings of the clock tree start at their feed buffers, and where many
+# start at one buffer their first repeaters stand side by side: in run
+# top-a-13 ten BUFx12f within 2 um of clkbuf_4_12_0_clk_regs made the top's
+# IR-drop peak (2.197% against 2%). Each string repeater (clkbuf_rehang_*,
+# one load) with at least eco_stack_count clock buffers within
+# eco_stack_radius (um) moves toward its load, the members of one stack by
+# staggered steps of up to eco_stack_spread (um) and at most half the way,
+# so that they leave the stack without lengthening their strings.
+proc eco_spread_clock_stacks {radius count spread} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $radius]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  set placed {}
+  foreach inst $buffers {
+    lappend placed [list $inst {*}[$inst getLocation]]
+  }
+  set visited {}
+  set moved 0
+  set stacks 0
+  foreach entry $placed {
+    lassign $entry inst x y
+    if {[dict exists $visited [$inst getName]]} {
+      continue
+    }
+    set members {}
+    foreach other $placed {
+      lassign $other other_inst ox oy
+      if {abs($ox - $x) + abs($oy - $y) <= $limit} {
+        lappend members $other_inst
+      }
+    }
+    if {[llength $members] < $count} {
+      continue
+    }
+    incr stacks
+    # String repeaters of the stack, each with its one load
+    set movable {}
+    foreach member $members {
+      dict set visited [$member getName] 1
+      if {![string match clkbuf_rehang_* [$member getName]]} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[[$member findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1} {
+        lappend movable [list $member [lindex $loads 0]]
+      }
+    }
+    set index 0
+    foreach item [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $movable] {
+      lassign $item member load
+      incr index
+      lassign [$member getLocation] mx my
+      lassign [$load getAvgXY] found lx ly
+      set length [expr {abs($lx - $mx) + abs($ly - $my)}]
+      if {$length == 0} {
+        continue
+      }
+      set step [expr {min([ord::microns_to_dbu $spread] * double($index) / [llength $movable], $length / 2.0)}]
+      # Along the longer leg first
+      if {abs($lx - $mx) >= abs($ly - $my)} {
+        set dx [expr {min($step, abs($lx - $mx)) * ($lx > $mx ? 1 : -1)}]
+        set dy [expr {max(0.0, $step - abs($dx)) * ($ly > $my ? 1 : -1)}]
+      } else {
+        set dy [expr {min($step, abs($ly - $my)) * ($ly > $my ? 1 : -1)}]
+        set dx [expr {max(0.0, $step - abs($dy)) * ($lx > $mx ? 1 : -1)}]
+      }
+      $member setLocation [expr {round($mx + $dx)}] [expr {round($my + $dy)}]
+      incr moved
+    }
+  }
+  puts "eco: $stacks stacks of at least $count clock buffers, $moved string repeaters moved toward their loads"
+}
+
+# The port leaves first, since a string repeater that moves off its stack no
+# longer counts as one that can come out
+set eco_port_count 0
+eco_balance_port_leaves
+if {[info exists eco_stack_count]} {
+  eco_spread_clock_stacks $eco_stack_radius $eco_stack_count $eco_stack_spread
+}
