@@ -358,5 +358,20 @@ insertion delay). ``slice-signoff-misses.rst`` records how run
 slice-a-route-4 met the three items that slice-a-route-3 missed, and
 ``top-clock-gates.rst`` the top's clock gates, register branch and SRAM
 feeds (runs top-a-7 to top-a-13).
+``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
+top-b-1 and top-a-14).
+
+``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
+2e5c59d (no build folder, no lock beside it) rebuilt revision A of both
+levels and repeated run top-a-13 to the last figure: the top's flow
+summaries read -63.6/+10.0 ps after the clock tree, -190.2 ps after global
+route, -89.8/-68.7 ps routed and -167.2/-8.8 ps after the routed ECO, as in
+top-a-13. The slice's sign-off passed (SIGNOFF PASS, 26 passed); the top's
+passed 24 checks and is open on ir, slack, clocks and electrical under the
+rows of ``signoff/pending``. Its own checks gave top-a-13's results: scan
+shift through 16 chains, the four-state simulation, the floorplan targets
+and the clock report pass; flat timing (setup -185.7 ps at SS, hold
+-11.3 ps at FF) and the top's share of the IR split (2.197%) fail, so the
+target ended with status 1, as it must while items are open.
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.

@@ -29,10 +29,13 @@ GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
 `runs/slice-signoff-misses.rst`, passed again beside run top-a-13).
 Revision B of the slice has been carried to GDS (run slice-b-route-1) and
 its sign-off fails on one item, the port skew of one register (81.9 ps
-against 46.3 ps). Revision A of the top was rebuilt from a clean checkout by
-`make signoff` (run top-a-11, commit 1b4178f); its latest run, top-a-13
-(flow of commit 88dcee9, stage by stage), went through the routed ECO to GDS
-and a full `signoff run`, which is open on setup, output setup and hold,
+against 46.3 ps). `make signoff` in a fresh clone of commit 2e5c59d rebuilt both levels of
+revision A: the slice passed sign-off again (SIGNOFF PASS), and the top came
+out with every flow figure of run top-a-13, which had been built stage by
+stage (flow of commit 88dcee9); its sign-off passed 24 checks and is open
+on IR drop, slack, clocks and electrical, as listed in `signoff/pending`
+(the clone has no lock to compare). Run top-a-13
+went through the routed ECO to GDS and a full `signoff run`, which is open on setup, output setup and hold,
 port skew, clock slew and signal slew and fails the top's IR-drop bar
 (2.197% against 2%). Each miss is listed with its figure and cause in
 `signoff/pending` (record `runs/top-clock-gates.rst`). Of the project's own
