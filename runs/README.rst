@@ -331,6 +331,15 @@ one.
      - 0 at global route
      - 0 (router)
      - 4,485.1
+   * - top-a-14
+     - top-a-13's routed database, routed ECO of commit 2edddc6 (working copy)
+     - routed ECO only: 44 router violations left, not finished or signed off (see ``top-routed-eco.rst``)
+     - -86.1 (routed -89.8)
+     - -701.3
+     - -25.6 (routed -68.7)
+     - 0 at global route
+     - 44 (router)
+     - not read
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it

@@ -127,3 +127,52 @@ written for revision A and that nothing failed under in revision B; the
 pending rows are now kept per revision. levels fails because the slice-b
 sign-off beside it dated from before commit 147f1c4, whose report read
 FAIL on structure.
+
+Run top-a-14: the new ECO on top-a-13's routed database
+-------------------------------------------------------
+
+The routed database of top-a-13 went through the ECO of commit 2edddc6
+(working copy, THREADS=6; the copy waited before its detailed route for
+memory, which changes no result). Port leaves: 26 delay buffers added and
+8 string repeaters taken out on the extracted wires (418 port registers
+from 751.5 to 893.4 ps about a mean of 797.4 ps; two late east leaves could
+not be fully corrected); 405 stacked string repeaters moved toward their
+loads. The summaries of its log (SS setup, FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-a-13 setup (ps)
+     - top-a-13 hold (ps)
+     - top-a-14 setup (ps)
+     - top-a-14 hold (ps)
+   * - routed, extracted
+     - -89.8
+     - -68.7
+     - -89.8
+     - -68.7
+   * - after the port leaves, new nets estimated
+     - not run
+     - not run
+     - -72.3
+     - -26.4
+   * - repaired, before the reroute
+     - no buffering move
+     - 216 hold buffers
+     - -45.9 (estimates)
+     - +5.0, 150 hold buffers
+   * - routed again, extracted
+     - -167.2 (TNS -2,360.3)
+     - -8.8
+     - -86.1 (TNS -701.3)
+     - -25.6
+
+The setup that the old ECO lost in the reroute stays: -86.1 ps against
+-167.2 ps. But the detailed router of the ECO did not converge: it ended its
+64 passes with 44 violations (shorts on M6 and cut spacing on V6, counted
+in its last passes), where top-a-13's ECO ended with none, and hold at FF
+reads -25.6 ps. Run top-a-14 was therefore not finished, carried to GDS or
+signed off, and top-a-13 stays the recorded revision A top. The placement
+of the moved and added clock buffers against the M6 shorts has not been
+read yet.

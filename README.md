@@ -45,7 +45,11 @@ at FF) and the top's share of the IR split fail. Revision B of the top
 (run top-b-1) went through the routed ECO to GDS and a full `signoff run`:
 24 checks pass, IR drop among them; it is open on setup at SS (-160.8 ps),
 port skew (72.9 ps), clock slew and signal slew (record
-`runs/top-routed-eco.rst`). Figures below name the run that gave them.
+`runs/top-routed-eco.rst`). A new routed ECO (commit 2edddc6) kept the
+setup that the old one lost in its reroute (-86.1 ps against -167.2 ps on
+top-a-13's routed database, run top-a-14), but its detailed route ended
+with 44 violations, so that run was not signed off. Figures below name the
+run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
