@@ -134,3 +134,6 @@ set eco_stack_count 8
 set eco_stack_radius 3
 set eco_stack_spread 20
 set eco_estimate_new_nets 1
+# Drop every signal wire ahead of the ECO's global route, so that the nets
+# whose pins the ECO changed get new guides (flow/scripts/eco.tcl)
+set eco_drop_wires_first 1

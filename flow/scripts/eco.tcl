@@ -90,11 +90,35 @@ if {$changed == 0} {
 # Route the repaired netlist again from fresh guides
 # Rerouting only the touched nets of a database read from disk broke
 # connectivity in the detailed router, so every signal wire is dropped and
-# the guides of a new global route are kept.
+# the guides of a new global route are kept. The global router counts a net
+# that still has wires as routed and writes its guides from those wires, so
+# a net whose pins the repairs changed keeps guides that miss its new pins:
+# in run top-a-14 the detailed router took two such nets straight across a
+# slice (44 shorts on M6). A level that sets eco_drop_wires_first drops the
+# wires ahead of the global route, so that every net gets new guides; the
+# slices keep the older order, in which their routed ECOs ended without a
+# router violation.
+proc eco_drop_wires {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "eco: dropped the wires of $dropped nets"
+}
+set drop_first [expr {[info exists eco_drop_wires_first] && $eco_drop_wires_first}]
+if {$drop_first} {
+  eco_drop_wires
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 
 # Give the SRAM inputs a hold margin of their own
 # Hold at these pins moves by tens of ps between the extracted wires and the
@@ -138,17 +162,9 @@ if {[info exists sram_hold_margin]} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram.rpt
 }
 
-set dropped 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
-  }
+if {!$drop_first} {
+  eco_drop_wires
 }
-puts "eco: dropped the wires of $dropped nets"
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
