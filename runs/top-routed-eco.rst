@@ -173,6 +173,49 @@ The setup that the old ECO lost in the reroute stays: -86.1 ps against
 64 passes with 44 violations (shorts on M6 and cut spacing on V6, counted
 in its last passes), where top-a-13's ECO ended with none, and hold at FF
 reads -25.6 ps. Run top-a-14 was therefore not finished, carried to GDS or
-signed off, and top-a-13 stays the recorded revision A top. The placement
-of the moved and added clock buffers against the M6 shorts has not been
-read yet.
+signed off, and top-a-13 stays the recorded revision A top.
+
+Cause of the 44 violations
+--------------------------
+
+Read from the router's report and from the database that top-a-14 wrote
+after its detailed route. Every violation lies on one of two nets, each
+routed straight through a slice on M6, which the slice's abstract blocks
+from M1 to M6:
+
+- ``clknet_rehang_112_1`` (26 violations: 24 shorts and two cut-spacing
+  misses on V6, at y 284 to 290 um inside the north-west slice). The
+  port-leaf correction took the four stacked repeaters out ahead of
+  ``clkbuf_leaf_26_clk_regs``, so ``clkbuf_rehang_112_1`` (x 162.6 um) now
+  drives ``clkbuf_rehang_112_3`` (x 37.5 um) on the far side of the slice,
+  as the repeater it replaced did in top-a-13, whose global route took that
+  net round the slice's south edge.
+- ``net10370`` (18 shorts at y 156 um inside the south-east slice). In
+  top-a-13 it ran from ``place10371`` (x 390.4 um) to a load at x 409 um;
+  after the ECO's repairs (setup repair took out 8 buffers) it drives
+  ``place10046`` (x 552.0 um) across the slice.
+
+The ECO's global route ran before the wires were dropped, and the global
+router counts a net that has wires as routed: a global route of top-a-14's
+final database with its wires in place routed 0 nets and wrote every net's
+guides from its wires. In the ECO, ``clknet_rehang_112_1`` still had its
+top-a-13 wire, a few microns from ``clkbuf_rehang_112_1`` to the stacked
+repeater beside it (the correction takes out only repeaters within 10 um of
+their driver). So each net whose pins the ECO changed was routed from
+guides of its old wire, which missed its new pins, and the detailed router,
+finding no path within them, cut across the slice, which also kept it in
+stubborn passes for two hours. With every signal wire dropped first, the
+global route of the same netlist routed all 33,613 nets without overflow and
+took both nets round their slices (``clknet_rehang_112_1`` along the channel
+at y 200.6 to 201.8 um, ``net10370`` along y 198.9 to 199.5 um). Commit
+14d6c8a drops the wires ahead of the ECO's global route at the top
+(``eco_drop_wires_first``). The slices keep the older order: their routed
+ECOs (SRAM input delay buffers, routed by an incremental global route) ended
+without a router violation, but their nets whose pins the repairs changed
+are routed from guides of their old wires too.
+
+Hold at FF in top-a-14, read with its extraction at FF alone: the misses
+are input-port paths (``tgt_tlast`` to ``image_err_reg``, -31.2 ps; the
+``west_lane_data[0]`` registers, about -22 ps) and scan shift paths into
+the SRAM wrappers' input registers (-28.7 ps), which the hold repair had
+met by +5.0 ps on the placement estimates before the reroute.

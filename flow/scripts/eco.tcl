@@ -62,9 +62,22 @@ if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
   report_summary "routed, with estimates for new nets"
 }
 
+# Keep the buffers of the routed netlist where new nets are estimated
+# The placement estimate runs each net straight and sees no slice, so
+# setup repair took out the long-wire buffers of nets that the router had
+# led round a slice, and the reroute then ran the merged nets round it
+# unbuffered: in run top-b-2, wire16010 between the west_tag[3] port buffer
+# (x 1.9 um) and place11237 (x 213.5 um) came out, and the merged net read
+# 55.5 fF against 6.1 fF, a 423 ps slew and -102.9 ps at store_valid_reg;
+# run top-a-14 lost net10370's buffer the same way.
+set setup_options {}
+if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
+  lappend setup_options -skip_buffer_removal
+}
+
 # Repair slew and capacitance, then setup and hold, on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning {*}$setup_options
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
