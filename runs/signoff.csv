@@ -48,16 +48,16 @@ sfs_top-a,wire_length_um,858054
 sfs_top-b,bench_latency_max_cycles,48
 sfs_top-b,bench_latency_min_cycles,48
 sfs_top-b,bench_subframe_cycles,363184
-sfs_top-b,cell_area_um2,4485.06
+sfs_top-b,cell_area_um2,4502.86
 sfs_top-b,core_area_um2,216036
 sfs_top-b,die_area_um2,217056
 sfs_top-b,excepted_endpoints,3850
 sfs_top-b,exceptions,7
-sfs_top-b,hold_slack_ns,0.001021
+sfs_top-b,hold_slack_ns,-0.01959
 sfs_top-b,max_delays_ns,10.9259
 sfs_top-b,period_ns,0.9259
-sfs_top-b,power_mw,320.264
-sfs_top-b,setup_slack_ns,-0.160839
+sfs_top-b,power_mw,320.431
+sfs_top-b,setup_slack_ns,-0.133431
 sfs_top-b,synth_cells,21512
 sfs_top-b,timed_endpoints,30904
-sfs_top-b,wire_length_um,873953
+sfs_top-b,wire_length_um,871009

@@ -191,9 +191,10 @@ from M1 to M6:
   as the repeater it replaced did in top-a-13, whose global route took that
   net round the slice's south edge.
 - ``net10370`` (18 shorts at y 156 um inside the south-east slice). In
-  top-a-13 it ran from ``place10371`` (x 390.4 um) to a load at x 409 um;
-  after the ECO's repairs (setup repair took out 8 buffers) it drives
-  ``place10046`` (x 552.0 um) across the slice.
+  top-a-13 it ran from ``place10371`` (x 390.4 um) to ``wire15971`` at
+  x 409 um in the channel north of the slice; setup repair took that buffer
+  out, so ``place10371`` drives ``place10046`` (x 552.0 um) across the
+  slice.
 
 The ECO's global route ran before the wires were dropped, and the global
 router counts a net that has wires as routed: a global route of top-a-14's
@@ -219,3 +220,79 @@ are input-port paths (``tgt_tlast`` to ``image_err_reg``, -31.2 ps; the
 ``west_lane_data[0]`` registers, about -22 ps) and scan shift paths into
 the SRAM wrappers' input registers (-28.7 ps), which the hold repair had
 met by +5.0 ps on the placement estimates before the reroute.
+
+Run top-b-2: the ECO of commit 14d6c8a on top-b-1's routed database
+--------------------------------------------------------------------
+
+top-b-1's routed database (commit 88dcee9 to detailed route) went through
+the ECO of commit 14d6c8a in a working copy (THREADS=6), then through the
+finish and GDS stages of the same commit, and a full ``signoff run
+signoff/sfs_top.toml -D rev=b --record -j 4``. Port leaves: 37 delay
+buffers added and 8 string repeaters taken out (418 port registers from
+622.7 to 731.1 ps about a mean of 667.1 ps; one late leaf not fully
+corrected); 216 stacked string repeaters moved toward their loads. Repairs:
+68 buffers for slew, setup repair 9 buffers taken out, 5 added, 49 cells
+resized, hold repair 24 buffers. With the wires dropped first, the global
+route had no overflow and the detailed route ended its seventh pass with no
+violation, in 52 minutes (22.9 GB at its peak).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (log summary)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - routed, extracted
+     - -57.7
+     - -64.4
+   * - after the port leaves, new nets estimated
+     - -61.1
+     - -82.3
+   * - repaired, before the reroute (estimates)
+     - -30.5
+     - +5.0
+   * - routed again, extracted
+     - -119.8 (TNS -3,082.9)
+     - -19.6
+   * - final (filled)
+     - -102.9 (TNS -2,386.2)
+     - -19.6
+
+The reroute again cost setup, and the cause is in the setup repair: its
+buffer removal timed on the placement estimate, which sees no slice. Of
+the 16 cells of the routed netlist that the ECO removed, 8 were clock
+string repeaters taken out by the port-leaf correction and 8 were data
+buffers taken out by setup repair (its log counts 9 removals), among them ``wire16010`` on the net from the ``west_tag[3]`` port
+buffer ``wire2654`` (x 1.9 um) to ``place11237`` (x 213.5 um), which the
+north-west slice (x 40.6 to 160.5 um) stands between. The router had led
+that net round the slice with ``wire16010`` at its corner; merged and
+rerouted, the net read 55.5 fF against 6.1 fF, with a 423 ps slew at
+``place11237`` and 140 ps of wire, and it starts the worst path
+(``west_tag[3]`` to ``store_valid_reg``, -102.9 ps read on the ECO's
+extraction at SS alone). In top-a-14 setup repair took out 7 data buffers
+of the routed netlist, and one of them, ``wire15971``, made ``net10370``,
+one of the two nets that crossed a slice. Commit 17e020d runs the ECO's
+setup repair with ``-skip_buffer_removal`` where new nets are estimated (the
+top); on top-b-1's routed database its setup repair then removed no
+buffer and estimated -38.8 ps (against -30.5 ps with the removals).
+
+Sign-off of top-b-2 (the slice-b-route-1 views beside it):
+
+- setup: -133.4 ps at SS (64 of 15,258 endpoints, 3.721 ns in all),
+  -6.8 ps at TT (4 endpoints); FF passes (-160.8 ps at SS in top-b-1);
+- output setup: -22.5 ps at SS on ``east_data[44]`` (1 of 195);
+- hold, in both modes: -19.6 ps at SS (5 endpoints), -13.3 ps at TT
+  (8), -16.4 ps at FF (41, 0.191 ns in all), on scan shift paths between
+  the SRAM wrappers' input registers and the east output registers (hold
+  passed in top-b-1);
+- port skew: 47.6 ps at SS against 46.3 ps, 2 of 424 port registers over
+  (``u_target.g_slice[1].g_buffer[0].g_half[0].u_ram.wd_in[0]_reg`` 47.7 ps
+  early); TT and FF pass (72.9 ps at SS in top-b-1);
+- clock slew at TT: 87.7 ps, 68 of 5,254 pins over;
+- signal slew: 906.6 ps at SS (31 pins), 909.9 ps at TT and 915.0 ps at FF
+  (13 pins each);
+- IR drop passes: 1.004% on VDD and 0.899% on VSS against 2%.
+- drc, lvs, routing and the other checks pass (25 in all); the recorded
+  verdict is FAIL, since the rows for hold and output setup were written
+  after the run (a later ``signoff run --only slack`` with them read OPEN),
+  and levels is open on the slice-b sign-off (port skew).
