@@ -134,6 +134,7 @@ set eco_stack_count 8
 set eco_stack_radius 3
 set eco_stack_spread 20
 set eco_estimate_new_nets 1
-# Drop every signal wire ahead of the ECO's global route, so that the nets
-# whose pins the ECO changed get new guides (flow/scripts/eco.tcl)
-set eco_drop_wires_first 1
+# Drop the wires of the nets that the ECO changed ahead of its global route,
+# so that they get new guides and every other net keeps the guides of its
+# routed wires (flow/scripts/eco.tcl)
+set eco_drop_wires_first changed

@@ -19,11 +19,31 @@ foreach timing_corner $timing_corners {
 report_summary "routed"
 report_worst_paths $build/reports/routed_paths.txt 20
 
-# Record every cell's master and place, to see what the repairs change
+# Record every cell's master and place, and every signal net's pins, to see
+# what the repairs change
+proc eco_signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set block [ord::get_db_block]
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[eco_signal_net $net]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
 }
 
 # Correct the port leaves and spread stacked clock repeaters on the
@@ -100,33 +120,63 @@ if {$changed == 0} {
   exit
 }
 
-# Route the repaired netlist again from fresh guides
+# Route the repaired netlist again
 # Rerouting only the touched nets of a database read from disk broke
-# connectivity in the detailed router, so every signal wire is dropped and
-# the guides of a new global route are kept. The global router counts a net
-# that still has wires as routed and writes its guides from those wires, so
-# a net whose pins the repairs changed keeps guides that miss its new pins:
-# in run top-a-14 the detailed router took two such nets straight across a
-# slice (44 shorts on M6). A level that sets eco_drop_wires_first drops the
-# wires ahead of the global route, so that every net gets new guides; the
-# slices keep the older order, in which their routed ECOs ended without a
-# router violation.
-proc eco_drop_wires {} {
+# connectivity in the detailed router, so every signal wire is dropped
+# before the detailed route, which follows the guides of a new global
+# route. The global router counts a net that still has wires as routed and
+# writes its guides from those wires. So the order sets which nets keep
+# their routed paths:
+#  - wires dropped after the global route (the slices): every net keeps the
+#    guides of its old wires, and a net whose pins the repairs changed gets
+#    guides that miss its new pins; in run top-a-14 the detailed router took
+#    two such nets straight across a slice (44 shorts on M6);
+#  - eco_drop_wires_first 1: every net gets new guides, and the reroute
+#    moved the timing of the whole design (run top-b-2, -57.7 ps routed,
+#    -30.5 ps estimated after the repairs, -119.8 ps rerouted);
+#  - eco_drop_wires_first changed: the nets whose pins, or whose cells'
+#    masters or places, the ECO changed get new guides, and every other net
+#    the guides of its routed wires.
+proc eco_drop_wires {nets} {
   set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
+  foreach net $nets {
+    if {[eco_signal_net $net] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr dropped
     }
   }
-  puts "eco: dropped the wires of $dropped nets"
+  return $dropped
 }
-set drop_first [expr {[info exists eco_drop_wires_first] && $eco_drop_wires_first}]
-if {$drop_first} {
-  eco_drop_wires
+proc eco_changed_nets {block cells_before pins_before} {
+  set changed {}
+  foreach net [$block getNets] {
+    if {![eco_signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+      lappend changed $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {![dict exists $cells_before $cell] ||
+          [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend changed $net
+        break
+      }
+    }
+  }
+  return $changed
+}
+set drop_first [expr {[info exists eco_drop_wires_first] ? $eco_drop_wires_first : 0}]
+if {$drop_first eq "changed"} {
+  set changed_nets [eco_changed_nets $block $cells_before $pins_before]
+  puts "eco: [llength $changed_nets] nets changed, new guides for them:\
+    dropped the wires of [eco_drop_wires $changed_nets] of them"
+} elseif {$drop_first} {
+  puts "eco: dropped the wires of [eco_drop_wires [$block getNets]] nets"
 }
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -175,8 +225,8 @@ if {[info exists sram_hold_margin]} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram.rpt
 }
 
-if {!$drop_first} {
-  eco_drop_wires
+if {$drop_first ne "1"} {
+  puts "eco: dropped the wires of [eco_drop_wires [$block getNets]] nets"
 }
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
