@@ -349,6 +349,24 @@ one.
      - 0 at global route
      - 0 (router)
      - 4,502.9
+   * - top-a-15
+     - commit 17e020d, clean checkout, ``make signoff`` (clone of 14d6c8a advanced during the top's detailed route)
+     - GDS with the routed ECO, full sign-off (FAIL on a stale IR row; 24 passed; see ``top-routed-eco.rst``)
+     - -142.2 (routed -89.8)
+     - -2,756.8
+     - -38.5 (routed -68.7)
+     - 0 at global route
+     - 0 (router)
+     - 4,298.2
+   * - top-a-16
+     - top-a-13's routed database, routed ECO of commit 2f2aab2 (working copy)
+     - GDS with the routed ECO, sign-off of slack, clocks, electrical and ir only
+     - -81.9 (routed -89.8)
+     - -1,375.5
+     - -42.0 (routed -68.7)
+     - 0 at global route
+     - 0 (router)
+     - see ``top-routed-eco.rst``
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -377,7 +395,7 @@ slice-a-route-4 met the three items that slice-a-route-3 missed, and
 ``top-clock-gates.rst`` the top's clock gates, register branch and SRAM
 feeds (runs top-a-7 to top-a-13).
 ``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
-top-b-1, top-a-14 and top-b-2).
+top-b-1, top-a-14, top-b-2, top-a-15 and top-a-16).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both
@@ -391,5 +409,12 @@ shift through 16 chains, the four-state simulation, the floorplan targets
 and the clock report pass; flat timing (setup -185.7 ps at SS, hold
 -11.3 ps at FF) and the top's share of the IR split (2.197%) fail, so the
 target ended with status 1, as it must while items are open.
+
+Run top-a-15 is ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh
+clone of commit 14d6c8a, fast-forwarded to commit 17e020d during the top's
+detailed route (17e020d changed only the ECO script): the slice passed
+again with the same netlist and views, the top repeated top-a-13 to its
+routed database, and its routed ECO and sign-off are recorded in
+``top-routed-eco.rst``.
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.

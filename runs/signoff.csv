@@ -32,19 +32,19 @@ sfs_slice-b,wire_length_um,205290
 sfs_top-a,bench_latency_max_cycles,48
 sfs_top-a,bench_latency_min_cycles,48
 sfs_top-a,bench_subframe_cycles,363184
-sfs_top-a,cell_area_um2,4289.54
+sfs_top-a,cell_area_um2,4298.18
 sfs_top-a,core_area_um2,216036
 sfs_top-a,die_area_um2,217056
 sfs_top-a,excepted_endpoints,2924
 sfs_top-a,exceptions,7
-sfs_top-a,hold_slack_ns,-0.008797
+sfs_top-a,hold_slack_ns,-0.038541
 sfs_top-a,max_delays_ns,10.9259
 sfs_top-a,period_ns,0.9259
-sfs_top-a,power_mw,315.749
-sfs_top-a,setup_slack_ns,-0.149502
+sfs_top-a,power_mw,315.805
+sfs_top-a,setup_slack_ns,-0.120947
 sfs_top-a,synth_cells,20309
 sfs_top-a,timed_endpoints,29474
-sfs_top-a,wire_length_um,858054
+sfs_top-a,wire_length_um,856562
 sfs_top-b,bench_latency_max_cycles,48
 sfs_top-b,bench_latency_min_cycles,48
 sfs_top-b,bench_subframe_cycles,363184

@@ -296,3 +296,98 @@ Sign-off of top-b-2 (the slice-b-route-1 views beside it):
   verdict is FAIL, since the rows for hold and output setup were written
   after the run (a later ``signoff run --only slack`` with them read OPEN),
   and levels is open on the slice-b sign-off (port skew).
+
+Run top-a-15: ``make signoff`` of commit 17e020d from a clean checkout
+------------------------------------------------------------------------
+
+A fresh clone of commit 14d6c8a (no build folder, no lock beside it, THREADS=6,
+SIGNOFF_THREADS=6) built the slice to its hand-off views and the top to
+global route, then waited for top-b-2's detailed route (memory) and ran
+``make signoff``. During the top's detailed route the clone was
+fast-forwarded to commit 17e020d, which changed only the ECO script and a
+record, so every stage of the top ran from 17e020d's inputs. The top's
+hand-off then remade the slice's GDS, whose ECO stage had changed with the
+script: the slice's ECO, finish and views ran again and came out with the
+same netlist and the same Liberty and LEF views, byte for byte, as the first
+build and as slice-a-route-4. The slice's sign-off (run on the first build)
+passed: SIGNOFF PASS, 26 passed.
+
+The top repeated top-a-13 to the routed database (-89.8 ps setup,
+-68.7 ps hold routed). Its ECO (new guides for every net): port leaves as
+in top-a-14, repairs with no buffer removed (47 slew buffers, 13 setup
+buffers, 42 cells resized, 150 hold buffers; -59.3 ps setup and +5.0 ps
+hold estimated before the reroute), global route without overflow,
+detailed route clean after seven passes in 46 minutes (22.2 GB at its
+peak). Then setup read -142.2 ps (TNS -2,756.8 ps) and hold -38.5 ps
+after the ECO, and -124.8 ps (TNS -2,410.7 ps) in the final database: the
+full reroute with new guides moved the whole design.
+
+Its sign-off (``signoff run`` within ``make signoff``, no lock beside the
+clone) passed 24 checks, drc, lvs, routing, gatesim, mutants and levels
+among them, and read:
+
+- setup: -120.9 ps at SS (33 of 14,543 endpoints, 1.940 ns in all,
+  ``west_tag[3]`` to ``_33418_/D``); TT and FF pass (-149.5 ps at SS in
+  top-a-13);
+- output setup: -93.6 ps at SS on ``east_data[63]`` (16 of 195);
+- hold, in both modes: -38.5 ps at FF (56 endpoints, 0.970 ns in all,
+  ``u_slice2/out_data[25]`` to ``east_data[89]_reg/D``), -6.0 ps at SS,
+  -2.6 ps at TT (-8.8 ps at FF in top-a-13);
+- port skew: 67.8 ps at SS, 82.1 ps at TT, 91.2 ps at FF, 27 or 28 of 424
+  port registers over (102.9 ps at SS in top-a-13);
+- clock slew at TT: 77.1 ps, 45 of 4,904 pins over;
+- signal slew: 882.3 ps at SS (44 pins), 20 pins at TT, 21 at FF;
+- IR drop passes: 1.341% on VDD and 1.617% on VSS against 2% (2.197% in
+  top-a-13), the peaks still at the string repeaters beside
+  ``clkbuf_4_12_0_clk_regs`` (314.9, 267.6 um), which the stack spreading
+  moved apart;
+- the verdict is FAIL because the clone's pending row for IR drop had
+  nothing left under it; the row has been removed.
+
+Run top-a-16: new guides only for the nets the ECO changed
+------------------------------------------------------------
+
+The same ECO on top-a-13's routed database (working copy, THREADS=6), with
+``eco_drop_wires_first changed`` (commit 2f2aab2): 1,687 nets changed
+(1,439 of them had wires to drop; the rest were new), the global route
+routed those 1,687, every other net kept the guides of its routed wires,
+and the detailed route of all nets ended clean after four passes in 40
+minutes (22.0 GB at its peak). The repairs before the reroute are those of
+top-a-15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO (log summary)
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - router violations
+   * - top-a-13, ECO of 88dcee9
+     - -167.2
+     - -2,360.3
+     - -8.8
+     - 0
+   * - top-a-14, old guides for every net
+     - -86.1
+     - -701.3
+     - -25.6
+     - 44
+   * - top-a-15, new guides for every net
+     - -142.2
+     - -2,756.8
+     - -38.5
+     - 0
+   * - top-a-16, new guides for the changed nets
+     - -81.9
+     - -1,375.5
+     - -42.0
+     - 0
+
+Keeping the routed paths of the nets that the ECO did not change keeps the
+setup that the repairs won, and the changed nets' new guides route clean.
+Hold is worse than after the old ECO. The paths of top-a-16's hold misses
+have not been read yet; a likely cause is that the nets around the 26
+added, 8 removed and 405 moved clock buffers are routed again from new
+guides after the hold repair has timed them on their old extracted wires
+or on the placement estimate.

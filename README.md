@@ -22,34 +22,36 @@ west edge (run slice-a-route-4 in `runs/`).*
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-13).*
+SRAMs in four spine columns between them (run top-a-15).*
 
 **The design is not signed off.** Revision A of the slice has been carried to
 GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
-`runs/slice-signoff-misses.rst`, passed again beside run top-a-13).
-Revision B of the slice has been carried to GDS (run slice-b-route-1) and
-its sign-off fails on one item, the port skew of one register (81.9 ps
-against 46.3 ps). `make signoff` in a fresh clone of commit 2e5c59d rebuilt both levels of
-revision A: the slice passed sign-off again (SIGNOFF PASS), and the top came
-out with every flow figure of run top-a-13, which had been built stage by
-stage (flow of commit 88dcee9); its sign-off passed 24 checks and is open
-on IR drop, slack, clocks and electrical, as listed in `signoff/pending`
-(the clone has no lock to compare). Run top-a-13
-went through the routed ECO to GDS and a full `signoff run`, which is open on setup, output setup and hold,
-port skew, clock slew and signal slew and fails the top's IR-drop bar
-(2.197% against 2%). Each miss is listed with its figure and cause in
-`signoff/pending` (record `runs/top-clock-gates.rst`). Of the project's own
-checks on top-a-13, scan shift, the four-state simulation, floorplan targets
-and the clock report pass; flat timing (-185.7 ps setup at SS, -11.3 ps hold
-at FF) and the top's share of the IR split fail. Revision B of the top
-(run top-b-1) went through the routed ECO to GDS and a full `signoff run`:
-24 checks pass, IR drop among them; it is open on setup at SS (-160.8 ps),
-port skew (72.9 ps), clock slew and signal slew (record
-`runs/top-routed-eco.rst`). A new routed ECO (commit 2edddc6) kept the
-setup that the old one lost in its reroute (-86.1 ps against -167.2 ps on
-top-a-13's routed database, run top-a-14), but its detailed route ended
-with 44 violations, so that run was not signed off. Figures below name the
-run that gave them.
+`runs/slice-signoff-misses.rst`, passed again in the clean rebuilds of
+commits 2e5c59d and 17e020d). Revision B of the slice has been carried to
+GDS (run slice-b-route-1) and its sign-off fails on one item, the port skew
+of one register (81.9 ps against 46.3 ps).
+
+`make signoff` from a fresh clone (run top-a-15, commit 17e020d, see
+`runs/top-routed-eco.rst` for how the clone was advanced from 14d6c8a
+during the top's detailed route) rebuilt both levels of revision A: the
+slice passed again with the same netlist and views, byte for byte, and the
+top repeated top-a-13 to the routed database and went through the new
+routed ECO (port leaves corrected on the extracted wires, clock stacks
+spread, new nets estimated, new guides for every net) to GDS and a full
+`signoff run`. It passes 24 checks, IR drop among them (1.341% on VDD,
+1.617% on VSS, against 2.197% in top-a-13), and is open on setup at SS
+(-120.9 ps), output setup (-93.6 ps), hold (-38.5 ps at FF), port skew
+(67.8 ps at SS, 91.2 ps at FF), clock slew at TT (77.1 ps) and signal slew,
+each in `signoff/pending` with its cause. Its verdict reads FAIL only
+because the IR row of the checkout's pending list had nothing left under
+it; the row is gone. Commit 2f2aab2 then gave new guides only to the nets
+that the ECO changes: on top-a-13's routed database (run top-a-16, working
+copy) the ECO ended at -81.9 ps setup and -42.0 ps hold, routed clean,
+and has a partial sign-off only. Revision B of the top (run top-b-2, ECO of
+commit 14d6c8a) has a full `signoff run`: 25 checks pass, IR drop among
+them (1.004%); it is open on setup at SS (-133.4 ps), output setup, hold
+(-19.6 ps), port skew (47.6 ps), clock slew and signal slew. Figures below
+name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -68,17 +70,17 @@ RTL changes need a reason from a report, a review or a failing test.
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | -149.5 ps setup at SS (28 endpoints), -8.8 ps hold at FF (26 endpoints) | top-a-13, sign-off |
-| Top port skew, every corner | within 46 ps of the mean | 102.9 ps at SS, 94.6 at TT, 86.0 at FF | top-a-13, sign-off |
-| Top clock slew at TT | at most 60 ps | 74.4 ps on 45 pins | top-a-13, sign-off |
-| Top signal slew | at most 320 ps | 823.8 ps on 32 pins at SS | top-a-13, sign-off |
-| Top static IR drop | 2.0% per rail | 2.197% VDD, 2.056% VSS | top-a-13, sign-off |
+| Top setup and hold, routed, every mode and corner | no violation | -120.9 ps setup at SS (33 endpoints), -93.6 ps output setup, -38.5 ps hold at FF (56 endpoints) | top-a-15, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 67.8 ps at SS, 82.1 at TT, 91.2 at FF | top-a-15, sign-off |
+| Top clock slew at TT | at most 60 ps | 77.1 ps on 45 pins | top-a-15, sign-off |
+| Top signal slew | at most 320 ps | 882.3 ps on 44 pins at SS | top-a-15, sign-off |
+| Top static IR drop | 2.0% per rail | 1.341% VDD, 1.617% VSS | top-a-15, sign-off |
 | Slice B setup and hold, routed | no violation | +6.4 ps setup at SS, +1.6 ps hold at FF; sign-off slack passes | slice-b-route-1 |
 | Slice B port skew | within 46 ps of the mean | 81.9 ps at SS, one of 140 registers | slice-b-route-1, sign-off |
-| Top B setup and hold, routed, every mode and corner | no violation | -160.8 ps setup at SS (61 endpoints); TT, FF and hold pass | top-b-1, sign-off |
-| Top B port skew, every corner | within 46 ps of the mean | 72.9 ps at SS, 72.5 at TT, 68.5 at FF | top-b-1, sign-off |
-| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 87.4 ps on 50 pins; 826.3 ps on 25 pins at SS | top-b-1, sign-off |
-| Top B static IR drop | 2.0% per rail | pass | top-b-1, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | -133.4 ps setup at SS (64 endpoints), -6.8 ps at TT, -22.5 ps output setup, -19.6 ps hold at SS | top-b-2, sign-off |
+| Top B port skew, every corner | within 46 ps of the mean | 47.6 ps at SS; TT and FF pass | top-b-2, sign-off |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 87.7 ps on 68 pins; 906.6 ps on 31 pins at SS | top-b-2, sign-off |
+| Top B static IR drop | 2.0% per rail | 1.004% VDD, 0.899% VSS | top-b-2, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
@@ -136,11 +138,13 @@ sign-off does not stop the other level or the own checks, and the target
 fails at the end if any step failed.
 
 This target ran end to end from a clean checkout of commit 1b4178f (run
-top-a-11): the slice passed sign-off, the top ended OPEN, and the own checks
-ran, with flat timing and the clock report failing. It has not run from a
-clean checkout on the flow of run top-a-13 (commit 88dcee9 and later), whose
-figures come from a stage-by-stage build; runs in the tables above other
-than top-a-11 come from such builds, recorded in `runs/`.
+top-a-11), of commit 2e5c59d (which repeated run top-a-13) and of commit
+17e020d (run top-a-15, the clone advanced from 14d6c8a during the top's
+detailed route, as `runs/top-routed-eco.rst` records). It has not run from
+a clean checkout of commit 2f2aab2 or later, whose routed ECO gives new
+guides only to the nets it changes (run top-a-16, a stage-by-stage build).
+Other runs in the tables above come from stage-by-stage builds, recorded in
+`runs/`.
 
 The reference model and its tests:
 
