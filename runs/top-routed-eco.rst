@@ -391,3 +391,38 @@ have not been read yet; a likely cause is that the nets around the 26
 added, 8 removed and 405 moved clock buffers are routed again from new
 guides after the hold repair has timed them on their old extracted wires
 or on the placement estimate.
+
+top-a-16 went on through finish and GDS (stage by stage, on commit
+2f2aab2's flow; final database -72.8 ps setup, -60.6 ps hold at FF in the
+flow's summary) and ``signoff run --only slack,clocks,electrical,ir``
+(a partial run, so PARTIAL at best; its verdict reads FAIL on the IR row
+that the pending list still held when it started):
+
+- setup: -67.3 ps at SS (29 of 14,543 endpoints, 0.860 ns in all,
+  ``west_tag[0]`` to ``_33418_/D``); TT and FF pass;
+- output setup: -64.1 ps at SS on ``east_data[63]`` (9 of 195);
+- hold, in both modes: -50.9 ps at FF (49 endpoints, 0.166 ns in all),
+  -34.8 ps at TT (3), -7.4 ps at SS (1): ``west_data[12]`` into
+  ``u_input.west_lane_data[0][12]_reg``, whose leaf lands late;
+- port skew: 48.4 ps at SS, 58.0 ps at TT, 60.5 ps at FF (2, 2 and 58 of
+  424 port registers over; ``u_input.west_lane_data[0][12]_reg`` late);
+- clock slew at TT: 75.4 ps, 44 of 4,904 pins over;
+- signal slew: 814.2 ps at SS (27 pins), 19 pins at TT and at FF;
+- IR drop passes: 1.387% on VDD and 1.677% on VSS.
+
+Against top-a-15 this is 54 ps better setup at SS, 30 ps better output
+setup and 19 to 31 ps better port skew, and 12 ps worse hold at FF. The
+hold misses are input paths into the west lane registers, whose leaf lands
+late on the rerouted wires; the paths have not been read against the
+port-leaf correction yet. drc, lvs and the other checks were not run on
+top-a-16.
+
+The own checks of top-a-15 (``make signoff``): scan shift through 3 and
+16 chains, the four-state reset simulations of both levels, the floorplan
+targets of both levels and the clock report (slice registers -13.2 to
++3.4 ps from the top registers' mean, against 30 ps) pass, and so does the
+IR-drop split now (slice 0.715%, top 1.617%, 2.332% together, against
+1.0%, 2.0% and 3%). Flat timing fails: setup -264.3 ps at SS on 60
+endpoints (sign-off, with the slice views, reads -120.9 ps on 33), hold
+-6.0 ps at SS and -58.8 ps at FF on 61 endpoints. The flat setup figure
+has not been read path by path.

@@ -46,8 +46,9 @@ each in `signoff/pending` with its cause. Its verdict reads FAIL only
 because the IR row of the checkout's pending list had nothing left under
 it; the row is gone. Commit 2f2aab2 then gave new guides only to the nets
 that the ECO changes: on top-a-13's routed database (run top-a-16, working
-copy) the ECO ended at -81.9 ps setup and -42.0 ps hold, routed clean,
-and has a partial sign-off only. Revision B of the top (run top-b-2, ECO of
+copy) the ECO ended at -81.9 ps setup and -42.0 ps hold, routed clean;
+its sign-off of slack, clocks, electrical and IR only reads -67.3 ps setup
+at SS, -50.9 ps hold at FF, 60.5 ps port skew and 1.677% IR drop. Revision B of the top (run top-b-2, ECO of
 commit 14d6c8a) has a full `signoff run`: 25 checks pass, IR drop among
 them (1.004%); it is open on setup at SS (-133.4 ps), output setup, hold
 (-19.6 ps), port skew (47.6 ps), clock slew and signal slew. Figures below
