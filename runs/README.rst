@@ -367,6 +367,15 @@ one.
      - 0 at global route
      - 0 (router)
      - see ``top-routed-eco.rst``
+   * - top-b-3
+     - top-b-1's routed database, routed ECO of commit 2f2aab2 (working copy)
+     - GDS with the routed ECO, sign-off of slack, clocks and electrical only
+     - -65.5 (routed -57.7)
+     - -1,468.0
+     - -14.2 (routed -64.4)
+     - 0 at global route
+     - 0 (router)
+     - see ``top-routed-eco.rst``
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -395,7 +404,7 @@ slice-a-route-4 met the three items that slice-a-route-3 missed, and
 ``top-clock-gates.rst`` the top's clock gates, register branch and SRAM
 feeds (runs top-a-7 to top-a-13).
 ``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
-top-b-1, top-a-14, top-b-2, top-a-15 and top-a-16).
+top-b-1, top-a-14, top-b-2, top-a-15, top-a-16 and top-b-3).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

@@ -426,3 +426,54 @@ IR-drop split now (slice 0.715%, top 1.617%, 2.332% together, against
 endpoints (sign-off, with the slice views, reads -120.9 ps on 33), hold
 -6.0 ps at SS and -58.8 ps at FF on 61 endpoints. The flat setup figure
 has not been read path by path.
+
+Run top-b-3: the ECO of commit 2f2aab2 on top-b-1's routed database
+--------------------------------------------------------------------
+
+Working copy, THREADS=6 (a run of 17e020d's ECO on the same database was
+stopped before its detailed route once top-a-15 had shown what new guides
+for every net cost). Port leaves and stack spreading as in top-b-2;
+repairs with no buffer removed (68 slew buffers, setup repair 6 buffers
+and 65 cells resized, -38.8 ps estimated; 24 hold buffers, +5.0 ps);
+2,099 nets changed (1,617 of them had wires to drop) and got new guides;
+detailed route clean after seven passes in 44 minutes (22.1 GB at its
+peak).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO (log summary)
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+   * - top-b-1, ECO of 2e5c59d
+     - -142.6
+     - -3,294.5
+     - +1.0
+   * - top-b-2, ECO of 14d6c8a (new guides for every net, buffers removed)
+     - -119.8
+     - -3,082.9
+     - -19.6
+   * - top-b-3, ECO of 2f2aab2 (new guides for the changed nets, buffers kept)
+     - -65.5
+     - -1,468.0
+     - -14.2
+
+Finish and GDS followed on 2f2aab2's flow (final database -52.1 ps setup,
+-14.2 ps hold at FF in the flow's summary), then ``signoff run --only
+slack,clocks,electrical`` (PARTIAL, all three open under the revision B
+rows):
+
+- setup: -75.1 ps at SS (57 of 15,258 endpoints, 1.92 ns in all,
+  ``west_data[78]`` to ``u_input.east_data_q[14]_reg/D``); TT and FF pass
+  (-133.4 ps in top-b-2);
+- output setup: -2.3 ps at SS on ``east_data[42]`` (1 of 195);
+- hold, in both modes: -14.2 ps at FF (31 endpoints, 0.120 ns in all),
+  -3.8 ps at TT (3), -5.3 ps at SS (2), on scan shift and tag-line paths;
+- port skew: 76.3 ps at SS (22 of 424 port registers over,
+  ``east_data[120]_reg`` early; 47.6 ps in top-b-2); TT and FF pass;
+- clock slew at TT: 86.5 ps, 67 of 5,254 pins over;
+- signal slew: 825.0 ps at SS (23 pins), 10 pins at TT and at FF.
+
+IR drop, drc, lvs and the other checks were not run on top-b-3, so top-b-2
+stays revision B's full sign-off.

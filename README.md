@@ -51,8 +51,10 @@ its sign-off of slack, clocks, electrical and IR only reads -67.3 ps setup
 at SS, -50.9 ps hold at FF, 60.5 ps port skew and 1.677% IR drop. Revision B of the top (run top-b-2, ECO of
 commit 14d6c8a) has a full `signoff run`: 25 checks pass, IR drop among
 them (1.004%); it is open on setup at SS (-133.4 ps), output setup, hold
-(-19.6 ps), port skew (47.6 ps), clock slew and signal slew. Figures below
-name the run that gave them.
+(-19.6 ps), port skew (47.6 ps), clock slew and signal slew. With the
+ECO of 2f2aab2 (run top-b-3, working copy, sign-off of slack, clocks and
+electrical only) revision B reads -75.1 ps setup at SS, -14.2 ps hold at
+FF and 76.3 ps port skew. Figures below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
