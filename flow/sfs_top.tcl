@@ -158,3 +158,27 @@ set eco_tie_separation 0.5
 # finding no tree in the global route of a net that kept its wires'
 # guides) is on trial in run top-a-18.
 set eco_route_hold_margin 10
+# A second round of the routed ECO on the first round's routed database
+# (flow/scripts/eco.tcl), on its own extraction, with these settings:
+#  - the port leaves again, keeping each string's first repeater
+#    (eco_port_keep_head, flow/scripts/eco_ports.tcl);
+#  - useful skew for port registers that miss eco_skew_goal (ps) of setup:
+#    clocked later by delay buffers while within eco_skew_late (ps) of the
+#    port registers' mean and while their outputs keep eco_skew_guard (ps);
+#  - repeaters every eco_path_spacing (um) along the way round a slice on
+#    nets whose load sees over eco_path_slew (ps) (flow/scripts/eco_paths.tcl);
+#  - the tie cells and the clock stacks stand as the first round left them
+#    (no stack reaches eco_stack_count).
+set eco_rounds 2
+set eco_round2_settings {
+  eco_port_keep_head 1
+  eco_skew_goal 10
+  eco_skew_late 30
+  eco_skew_guard 30
+  eco_path_slew 150
+  eco_path_spacing 100
+  eco_path_buffer BUFx6f_ASAP7_75t_L
+  eco_path_clock_buffer BUFx12f_ASAP7_75t_R
+  eco_tie_fanout 0
+  eco_stack_count 1000
+}

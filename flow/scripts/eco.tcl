@@ -1,6 +1,31 @@
 # Timing ECO on the routed database
+# ECO_ROUND 1 repairs the routed database (5_2_route) into 5_3_eco; where a
+# level asks for a second round (eco_rounds 2), ECO_ROUND 2 repairs 5_3_eco
+# into 5_4_eco on its own extraction, with the settings that the level lists
+# in eco_round2_settings.
 source flow/scripts/load.tcl
-read_db $build/5_2_route.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set eco_in 5_2_route
+  set eco_in_spef $build/5_2_route.spef
+  set eco_out 5_3_eco
+  set eco_prefix ""
+  set eco_suffix ""
+  set eco_tag eco
+} else {
+  set eco_in 5_3_eco
+  set eco_in_spef $build/5_4_eco_input.spef
+  set eco_out 5_4_eco
+  set eco_prefix "round $eco_round "
+  set eco_suffix "_$eco_round"
+  # Names of the cells and nets that this round adds
+  set eco_tag eco$eco_round
+  dict for {name value} [set eco_round${eco_round}_settings] {
+    set $name $value
+    puts "eco: round $eco_round sets $name to $value"
+  }
+}
+read_db $build/$eco_in.odb
 source flow/scripts/timing_setup.tcl
 source flow/scripts/reports.tcl
 set ::clock_tree_built 1
@@ -12,12 +37,12 @@ set_propagated_clock [all_clocks]
 # each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_route.spef
+write_spef $eco_in_spef
 foreach timing_corner $timing_corners {
-  read_spef -corner $timing_corner $build/5_2_route.spef
+  read_spef -corner $timing_corner $eco_in_spef
 }
-report_summary "routed"
-report_worst_paths $build/reports/routed_paths.txt 20
+report_summary "${eco_prefix}routed"
+report_worst_paths $build/reports/routed_paths$eco_suffix.txt 20
 
 # Record every cell's master and place, and every signal net's pins, to see
 # what the repairs change
@@ -143,10 +168,10 @@ proc eco_read_spef_only {spef changed out corner} {
 # the estimate is written out and its changed nets are read back after the
 # extraction.
 proc eco_time_changed_nets {source block cells_before pins_before} {
-  global build timing_corners
+  global build timing_corners eco_in_spef
   estimate_parasitics -$source -spef_file $build/eco_estimate.spef
   set changed [eco_changed_nets $block $cells_before $pins_before]
-  eco_read_spef_kept $build/5_2_route.spef $changed $build/eco_kept.spef
+  eco_read_spef_kept $eco_in_spef $changed $build/eco_kept.spef
   foreach timing_corner $timing_corners {
     set spef $build/eco_estimate_$timing_corner.spef
     if {![file exists $spef]} {
@@ -201,6 +226,13 @@ if {[info exists eco_port_balance] && $eco_port_balance} {
   source flow/scripts/eco_ports.tcl
 }
 
+# Put repeaters along the way round a slice on the nets that run round one
+# with too much slew, where a level sets eco_path_slew
+# (flow/scripts/eco_paths.tcl); before any estimate, like the clock edits
+if {[info exists eco_path_slew]} {
+  source flow/scripts/eco_paths.tcl
+}
+
 # Give each load of a tie cell a tie cell of its own, where a level asks for
 # it (eco_tie_fanout). Synthesis maps every constant of the level to one
 # TIELO and one TIEHI cell; at the top the TIELO net ran 84 fF of wire to 22
@@ -245,10 +277,10 @@ if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
   } else {
     estimate_parasitics -placement
     foreach timing_corner $timing_corners {
-      read_spef -corner $timing_corner $build/5_2_route.spef
+      read_spef -corner $timing_corner $eco_in_spef
     }
   }
-  report_summary "routed, with estimates for new nets"
+  report_summary "${eco_prefix}routed, with estimates for new nets"
 }
 
 # Keep the buffers of the routed netlist where new nets are estimated
@@ -299,7 +331,7 @@ incr changed [expr {[dict size $cells_before] - [llength [$block getInsts]] > 0 
 puts "eco: $changed cells new, resized or moved"
 if {$changed == 0} {
   puts "eco: nothing to repair, the routed database stands"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb.tmp
+  file copy -force $build/$eco_in.odb $build/$eco_out.odb.tmp
   exit
 }
 
@@ -331,7 +363,7 @@ if {$drop_first eq "changed"} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco$eco_suffix.rpt -verbose
 
 # Time the repaired netlist on its new global route and repair it again,
 # where a level lists the repairs in eco_route_repairs: the nets that the
@@ -341,7 +373,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 # eco_route_hold_margin (ps), which covers what the detailed route moves.
 if {[info exists eco_route_repairs] && [llength $eco_route_repairs] > 0} {
   eco_time_changed_nets global_routing $block $cells_before $pins_before
-  report_summary "global route after ECO"
+  report_summary "${eco_prefix}global route after ECO"
   set cells_round [eco_cell_states $block]
   set pins_round [eco_pin_states $block]
   global_route -start_incremental
@@ -358,15 +390,15 @@ if {[info exists eco_route_repairs] && [llength $eco_route_repairs] > 0} {
   # top-b-4's first trial, GRT-0116), the nets that these repairs changed
   # lose their wires and the global route runs again with its congestion
   # iterations; every other net keeps its guides as before.
-  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_repair.rpt} message]} {
+  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_repair$eco_suffix.rpt} message]} {
     puts "eco: the incremental global route ended with congestion: $message"
     set round_nets [eco_changed_nets $block $cells_round $pins_round]
     puts "eco: [llength $round_nets] nets changed by the second repairs, new guides for them:\
       dropped the wires of [eco_drop_wires $round_nets] of them"
-    global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco_repair.rpt -verbose
+    global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_eco_repair$eco_suffix.rpt -verbose
     eco_time_changed_nets global_routing $block $cells_before $pins_before
   }
-  report_summary "global route after the second repairs"
+  report_summary "${eco_prefix}global route after the second repairs"
 }
 
 # Give the SRAM inputs a hold margin of their own
@@ -408,21 +440,21 @@ if {[info exists sram_hold_margin]} {
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram$eco_suffix.rpt
 }
 
 if {$drop_first ne "1"} {
   puts "eco: dropped the wires of [eco_drop_wires [$block getNets]] nets"
 }
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc$eco_suffix.rpt -droute_end_iter 64 -verbose 1
 
 # Save the routed database before extraction, which drops the router's
 # patches, then time the new wires
-write_db $build/5_3_eco.odb.tmp
+write_db $build/$eco_out.odb.tmp
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
+write_spef $build/$eco_out.spef
 foreach timing_corner $timing_corners {
-  read_spef -corner $timing_corner $build/5_3_eco.spef
+  read_spef -corner $timing_corner $build/$eco_out.spef
 }
-report_summary "routed after ECO"
+report_summary "${eco_prefix}routed after ECO"

@@ -38,6 +38,17 @@ proc eco_distance {a b} {
   return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
 }
 
+# Whether a net drives one cell's input and no port
+proc eco_single_load {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 && [llength [$net getBTerms]] == 0}]
+}
+
 # Repeaters that can come out ahead of a leaf driver: up its path, while each
 # net has the one load, the string repeaters (clkbuf_rehang_*) that stand
 # within the stack distance of their own driver
@@ -46,13 +57,7 @@ proc eco_removable_repeaters {leaf stack} {
   set input [eco_clock_input $leaf]
   set net [$input getNet]
   while {$net ne "NULL"} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads != 1 || [llength [$net getBTerms]] > 0} {
+    if {![eco_single_load $net]} {
       break
     }
     set driver [$net getFirstOutput]
@@ -65,6 +70,14 @@ proc eco_removable_repeaters {leaf stack} {
     }
     set feed [[$repeater findITerm A] getNet]
     if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL"} {
+      break
+    }
+    # Where a level sets eco_port_keep_head, the string's first repeater
+    # stays: taken out, it hangs the string's wire on the shared net that
+    # feeds it. In run top-a-19 the four repeaters of the string to
+    # clkbuf_leaf_26_clk_regs came out, and its 50 fF round the north-west
+    # slice then loaded clkbuf_3_2_0_clk_regs's net of five loads.
+    if {[info exists ::eco_port_keep_head] && $::eco_port_keep_head && ![eco_single_load $feed]} {
       break
     }
     if {[eco_distance $repeater [[$feed getFirstOutput] getInst]] <= $stack} {
@@ -129,8 +142,8 @@ proc eco_balance_port_leaves {} {
       $input disconnect
       for {set index 0} {$index < $count} {incr index} {
         incr ::eco_port_count
-        lassign [add_clock_buffer $block $master "clkbuf_eco_port_$::eco_port_count" \
-          "clknet_eco_port_$::eco_port_count" $net \
+        lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_port_$::eco_port_count" \
+          "clknet_${::eco_tag}_port_$::eco_port_count" $net \
           [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer output
         set net $output
       }
@@ -319,6 +332,113 @@ proc eco_upsize_clock_leaves {limit} {
   puts "eco: $upsized clock leaf drivers upsized, [llength $left] still over $limit ps at their largest size"
 }
 
+# Useful skew for the port registers that miss setup
+# The port budgets count from the port registers' mean clock arrival, and a
+# register that captures from an input port through logic may clock later
+# than the mean within the port-skew limit. In run top-a-19 the sequencer's
+# state registers (_33418_ and 23 more near 230, 270 um) missed setup by up
+# to 77 ps at SS behind west_tag through the pass-start logic, with 300 to
+# 650 ps of slack after them, on leaves 27 ps before the mean. Each port
+# register whose worst data input misses eco_skew_goal (ps) of setup slack
+# at the slow corner is clocked later by whole delay buffers
+# (cts_rehang_buffer, about eco_port_step ps each), as many as its miss is
+# worth, while:
+#  - its clock stays within eco_skew_late (ps) after the port registers'
+#    mean, and
+#  - its outputs keep eco_skew_guard (ps) of setup slack.
+# The registers of one leaf that take the same count share a string of
+# delay buffers hung from the leaf's net, next to them. The hold repair
+# then looks after the paths into them.
+proc eco_skew_port_registers {goal late guard step} {
+  global cts_port_skip cts_rehang_buffer clock_port
+  set block [ord::get_db_block]
+  set registers [port_registers $block $cts_port_skip]
+  # The core clock's port registers, as the port leaves count them
+  set clock_pins {}
+  foreach inst $registers {
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [clock_root [$pin getNet]] eq $clock_port} {
+      lappend clock_pins $pin
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {arrival $pin}]] / double([llength $clock_pins])}]
+  puts [format "eco: useful skew about the mean of %d port registers, %.1f ps" [llength $clock_pins] $mean]
+  set groups {}
+  foreach pin $clock_pins {
+    set inst [$pin getInst]
+    set sta_cell [get_cells -quiet [$inst getName]]
+    if {$sta_cell eq ""} {
+      continue
+    }
+    set data_slack {}
+    set out_slack {}
+    foreach sta_pin [get_pins -of_objects $sta_cell] {
+      set name [get_property $sta_pin lib_pin_name]
+      set slack [get_property $sta_pin slack_max]
+      if {![string is double -strict $slack]} {
+        continue
+      }
+      if {[get_property $sta_pin direction] eq "output"} {
+        lappend out_slack $slack
+      } elseif {$name ne "CLK"} {
+        lappend data_slack $slack
+      }
+    }
+    if {[llength $data_slack] == 0} {
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}$data_slack]
+    if {$worst >= $goal} {
+      continue
+    }
+    set room [expr {$mean + $late - [arrival $pin]}]
+    if {[llength $out_slack] > 0} {
+      set room [expr {min($room, [tcl::mathfunc::min {*}$out_slack] - $guard)}]
+    }
+    set shift [expr {min($goal - $worst, $room)}]
+    set count [expr {int(floor($shift / double($step)))}]
+    if {$count < 1} {
+      puts [format "eco: %s misses setup by %.1f ps, no room to clock it later (%.1f ps)" [$inst getName] \
+        [expr {$goal - $worst}] $room]
+      continue
+    }
+    dict lappend groups [list [[$pin getNet] getName] $count] $pin
+    puts [format "eco: %s misses setup by %.1f ps, clocked %d buffers later (room %.1f ps)" [$inst getName] \
+      [expr {$goal - $worst}] $count $room]
+  }
+  set master [[ord::get_db] findMaster $cts_rehang_buffer]
+  set added 0
+  dict for {key pins} $groups {
+    lassign $key net_name count
+    set net [$block findNet $net_name]
+    # Next to the registers, at their centre
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    foreach pin $pins {
+      $pin disconnect
+    }
+    set feed $net
+    for {set index 0} {$index < $count} {incr index} {
+      incr ::eco_skew_count
+      lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_skew_$::eco_skew_count" \
+        "clknet_${::eco_tag}_skew_$::eco_skew_count" $feed \
+        [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer feed
+      incr added
+    }
+    foreach pin $pins {
+      $pin connect $feed
+    }
+  }
+  puts "eco: useful skew: [dict size $groups] groups of port registers, $added delay buffers"
+}
+
 # The port leaves first, since a string repeater that moves off its stack no
 # longer counts as one that can come out
 set eco_port_count 0
@@ -328,4 +448,8 @@ if {[info exists eco_stack_count]} {
 }
 if {[info exists eco_clock_slew]} {
   eco_upsize_clock_leaves $eco_clock_slew
+}
+if {[info exists eco_skew_late]} {
+  set eco_skew_count 0
+  eco_skew_port_registers $eco_skew_goal $eco_skew_late $eco_skew_guard $eco_port_step
 }
