@@ -169,6 +169,7 @@ set eco_route_hold_margin 10
 #    nets whose load sees over eco_path_slew (ps) (flow/scripts/eco_paths.tcl);
 #  - the tie cells and the clock stacks stand as the first round left them
 #    (no stack reaches eco_stack_count).
+set eco_rounds 2
 set eco_round2_settings {
   eco_port_keep_head 1
   eco_skew_goal 10
@@ -181,11 +182,3 @@ set eco_round2_settings {
   eco_tie_fanout 0
   eco_stack_count 1000
 }
-# A third round with the same settings, which routes again only the nets
-# that it changes, every other net keeping its wires
-# (eco_keep_routed_wires): the second round's full reroute moved hold by
-# tens of ps after its repair (run top-a-20)
-set eco_rounds 3
-set eco_round3_settings [dict merge $eco_round2_settings {
-  eco_keep_routed_wires 1
-}]
