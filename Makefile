@@ -37,10 +37,11 @@ GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
-# The top runs a second round of the routed ECO (eco_rounds in its settings)
-ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),2,1)
-ROUTED_DB := $(if $(filter 2,$(ECO_ROUNDS)),5_4_eco.odb,5_3_eco.odb)
+# The top runs three rounds of the routed ECO (eco_rounds in its settings)
+ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),3,1)
+ROUTED_DB := $(word $(ECO_ROUNDS),5_3_eco.odb 5_4_eco.odb 5_5_eco.odb)
 ECO2_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+ECO3_INPUTS := $(BUILD_DIR)/5_4_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 FINISH_INPUTS := $(BUILD_DIR)/$(ROUTED_DB) flow/scripts/finish.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/gds.py
 # Block views come from the final layout, or from the placed database for
@@ -68,6 +69,7 @@ GLOBAL_ROUTE_INPUTS += $(BLOCK_VIEWS)
 DETAIL_ROUTE_INPUTS += $(BLOCK_VIEWS)
 ECO_INPUTS += $(BLOCK_VIEWS)
 ECO2_INPUTS += $(BLOCK_VIEWS)
+ECO3_INPUTS += $(BLOCK_VIEWS)
 FINISH_INPUTS += $(BLOCK_VIEWS)
 GDS_INPUTS += $(BLOCK_DIR)/6_final.gds
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
@@ -83,7 +85,7 @@ $(BLOCK_GDS): FORCE
 	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) gds)
 endif
 
-.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 finish gds abstract FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 eco3 finish gds abstract FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
@@ -94,6 +96,7 @@ global_route: $(BUILD_DIR)/5_1_global_route.odb
 detail_route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 eco2: $(BUILD_DIR)/5_4_eco.odb
+eco3: $(BUILD_DIR)/5_5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
@@ -138,6 +141,9 @@ $(BUILD_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
 
 $(BUILD_DIR)/eco2.stamp: $(ECO2_INPUTS) FORCE
 	$(call update_stamp,$(ECO2_INPUTS))
+
+$(BUILD_DIR)/eco3.stamp: $(ECO3_INPUTS) FORCE
+	$(call update_stamp,$(ECO3_INPUTS))
 
 $(BUILD_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$(FINISH_INPUTS))
@@ -199,14 +205,19 @@ else
 	mv $@.tmp $@
 endif
 
-$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/eco2.stamp
+# The later rounds of the routed ECO, each on the last one's database
+define eco_round
+$(BUILD_DIR)/5_$(2)_eco.odb: $(BUILD_DIR)/eco$(1).stamp
 ifeq ($(ECO),0)
-	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_4_eco.log
-	cp $(BUILD_DIR)/5_3_eco.odb $@
+	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
+	cp $(BUILD_DIR)/5_$(3)_eco.odb $$@
 else
-	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_4_eco.log
-	mv $@.tmp $@
+	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
+	mv $$@.tmp $$@
 endif
+endef
+$(eval $(call eco_round,2,4,3))
+$(eval $(call eco_round,3,5,4))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
 	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log

@@ -169,7 +169,6 @@ set eco_route_hold_margin 10
 #    nets whose load sees over eco_path_slew (ps) (flow/scripts/eco_paths.tcl);
 #  - the tie cells and the clock stacks stand as the first round left them
 #    (no stack reaches eco_stack_count).
-set eco_rounds 2
 set eco_round2_settings {
   eco_port_keep_head 1
   eco_skew_goal 10
@@ -182,3 +181,12 @@ set eco_round2_settings {
   eco_tie_fanout 0
   eco_stack_count 1000
 }
+# A third round with the same settings on the second round's routed
+# database: the second round's reroute left top-a-20 at -50.4 ps setup and
+# -20.2 ps hold at FF in sign-off; the third round read -22.8 ps and -3.3 ps
+# routed (run top-a-22). eco_keep_routed_wires, which would route again
+# only the nets that a round changes, is not set: the detailed router's
+# first pass did not converge with the other nets' wires kept (run
+# top-a-21).
+set eco_rounds 3
+set eco_round3_settings $eco_round2_settings

@@ -1,21 +1,20 @@
 # Timing ECO on the routed database
 # ECO_ROUND 1 repairs the routed database (5_2_route) into 5_3_eco; where a
-# level asks for a second round (eco_rounds 2), ECO_ROUND 2 repairs 5_3_eco
-# into 5_4_eco on its own extraction, with the settings that the level lists
-# in eco_round2_settings.
+# level asks for more rounds (eco_rounds), ECO_ROUND 2 repairs 5_3_eco into
+# 5_4_eco, round 3 5_4_eco into 5_5_eco, each on its own extraction and with
+# the settings that the level lists in eco_round<N>_settings.
 source flow/scripts/load.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_out 5_[expr {$eco_round + 2}]_eco
 if {$eco_round == 1} {
   set eco_in 5_2_route
   set eco_in_spef $build/5_2_route.spef
-  set eco_out 5_3_eco
   set eco_prefix ""
   set eco_suffix ""
   set eco_tag eco
 } else {
-  set eco_in 5_3_eco
-  set eco_in_spef $build/5_4_eco_input.spef
-  set eco_out 5_4_eco
+  set eco_in 5_[expr {$eco_round + 1}]_eco
+  set eco_in_spef $build/${eco_out}_input.spef
   set eco_prefix "round $eco_round "
   set eco_suffix "_$eco_round"
   # Names of the cells and nets that this round adds
@@ -443,7 +442,15 @@ if {[info exists sram_hold_margin]} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram$eco_suffix.rpt
 }
 
-if {$drop_first ne "1"} {
+# Where a level sets eco_keep_routed_wires (with eco_drop_wires_first
+# changed), only the nets that the ECO changed are routed again and every
+# other net keeps its wires. No level sets it: on top-a-20's routed
+# database the detailed router's first pass was still at 90% after 14
+# minutes with 1,327,776 violations (run top-a-21). Otherwise every signal
+# net is routed again from its guides.
+if {[info exists eco_keep_routed_wires] && $eco_keep_routed_wires && $drop_first eq "changed"} {
+  puts "eco: every net that the ECO did not change keeps its routed wires"
+} elseif {$drop_first ne "1"} {
   puts "eco: dropped the wires of [eco_drop_wires [$block getNets]] nets"
 }
 set_thread_count $::env(THREADS)
