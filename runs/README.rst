@@ -412,6 +412,33 @@ one.
      - 0 at global route
      - 0 (router), sign-off drc and lvs pass
      - 4,300.5
+   * - top-a-20
+     - top-a-19's routed database, second ECO round of commit b8149e4 (working copy)
+     - GDS with both ECO rounds, full sign-off (26 passed; see ``top-routed-eco.rst``)
+     - -59.3 after the reroute (round 2 routed -77.5)
+     - -688.5
+     - -18.8 after the reroute (round 2 routed -49.9)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,366.9
+   * - top-b-6
+     - top-b-5's routed database, second ECO round of commit b8149e4 (working copy)
+     - GDS with both ECO rounds, full sign-off (25 passed; see ``top-routed-eco.rst``)
+     - -47.0 after the reroute (round 2 routed -51.3)
+     - -731.5
+     - -9.8 after the reroute (round 2 routed -15.0)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,541.0
+   * - top-a-21
+     - top-a-20's routed database, third ECO round of commit 795152f (working copy), reroute of the changed nets only
+     - stopped in the ECO's detailed route (see ``top-routed-eco.rst``)
+     - -27.0 on the repairs' estimates (round 3 routed -53.4)
+     - not read
+     - +2.3 on the repairs' estimates (round 3 routed -37.2)
+     - 0 at global route
+     - 1,327,776 at 90% of the router's first pass
+     - not read
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -441,7 +468,7 @@ slice-a-route-4 met the three items that slice-a-route-3 missed, and
 feeds (runs top-a-7 to top-a-13).
 ``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
 top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
-top-a-18, top-b-5 and top-a-19).
+top-a-18, top-b-5, top-a-19, top-a-20, top-b-6 and top-a-21).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

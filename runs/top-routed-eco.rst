@@ -645,3 +645,110 @@ it (in top-a-17 mostly on M2 to M4), and the clock strings that cross a slice ha
 repeater between its two sides. The next steps are repeaters for such
 strings in the channels at the clock tree, and layer or buffer planning
 for the nets that run round a slice, ahead of the routed ECO.
+
+Runs top-a-20, top-b-6 and top-a-21: a second and a third round
+---------------------------------------------------------------
+
+What top-a-19 and top-b-5 left came mostly from the slice columns: nets
+and clock strings whose driver and load stand on either side of a slice
+column run round it (the slices own M1 to M6 and M7 runs north-south, so
+east-west wires pass only through the channel between a pair or along a
+band), and the placement estimate and ``repair_design`` buffer them along
+the straight line through the slice. The worst signal slew of top-a-19,
+``net16378``, had its driver ``wire16381`` 2.4 um west of the south-west
+slice and ran about 300 um round it to the spine. The hold misses on the
+west-lane registers came from the port-leaf edit itself: all four
+repeaters of the string to ``clkbuf_leaf_26_clk_regs`` came out, and the
+string's 50 fF round the north-west slice then hung on
+``clkbuf_3_2_0_clk_regs``'s net of five loads. Read with the sign-off's
+parasitics in OpenROAD, top-a-19's worst setup endpoints were the
+sequencer's state registers near (230, 270) um behind ``west_tag`` (to
+-77.5 ps), each with 300 to 650 ps of slack after it.
+
+Commit b8149e4 runs the ECO a second time on the first round's routed
+database and its own extraction (stage ``eco2``, settings
+``eco_round2_settings`` in ``flow/sfs_top.tcl``): the port leaves again,
+keeping each string's first repeater; useful skew, a port register that
+misses setup being clocked later by delay buffers while within 30 ps of
+the port registers' mean and while its outputs keep 30 ps; and repeaters
+every 100 um along the way round a slice on one-load nets whose load sees
+over 150 ps (``flow/scripts/eco_paths.tcl``). The first round is
+unchanged. Both runs are working copies of b8149e4 before its last
+refactor of ``eco_ports.tcl`` (one procedure for the single-load test; the
+same edits), THREADS=8, the detailed route of top-b-6 held until
+top-a-20's had ended; each was finished, given its GDS and views in the
+main build folder, and given a full ``signoff run``.
+
+Top-a-20, on top-a-19's routed database: 24 delay buffers at the port
+leaves, none taken out (1 late leaf not fully corrected), 5 leaf drivers
+upsized, useful skew for 5 groups of port registers (one delay buffer
+each, 20 to 39 ps of room), 151 repeaters on 78 of the 83 nets that run
+round a slice; repair_design 17 buffers, setup repair 11 buffers and 65
+cells resized (-47.2 ps estimated, against -77.5 ps before the round),
+hold repair 58 buffers (+5.0 ps); 1,323 nets changed (929 had wires to
+drop); the detailed route was clean in 36 minutes (23.9 GB at its peak).
+The routed database read -59.3 ps setup and -18.8 ps hold.
+
+``signoff run`` on top-a-20 (in ``build/signoff/sfs_top-a``): SIGNOFF OPEN,
+26 checks pass, drc, lvs, levels, routing, IR drop (1.332% on VDD, 1.614%
+on VSS) and clock slew (57.4 ps at TT) among them; open:
+
+- setup -50.4 ps at SS (20 endpoints, ``west_tag[6]`` into
+  ``u_buffers.mismatch_count[1]_reg``; top-a-19: -66.5 ps, 31);
+- output setup -41.4 ps (21 endpoints, ``east_data[53]``; top-a-19:
+  -61.6 ps, 13). The east output registers stand next to the spine, and
+  their outputs run round the east slices to the east pins;
+- hold -30.9 ps at SS, -16.8 ps at TT and -20.2 ps at FF (11, 6 and 8
+  endpoints; ``tgt_tvalid`` into ``u_loader.beat_count[3]_reg`` and
+  ``west_data[12]`` into ``west_lane_data[0][12]``; top-a-19: -51.7 ps at
+  FF, 60). The hold repair met +5.0 ps on its estimates, and the full
+  reroute moved it;
+- port skew 57.0 ps at SS (12 registers over; ``store_valid_reg``, which
+  the useful skew clocked later, 57 ps after the mean) and 50.9 ps at FF
+  (53, the west-lane registers); TT passes (44.4 ps). The useful skew
+  counts 30 ps of room on the ECO's arrivals; the sign-off measured 57 ps
+  on its own extraction;
+- signal slew: 2 pins over at every corner, worst 345.9 ps at SS at
+  ``u_input.east_data_q[22]_reg/D`` (top-a-19: 508.8 ps on 29 pins).
+
+The finish stage's layout picture of top-a-20 is
+``doc/images/sfs_top_a_final.png``.
+
+Top-b-6, on top-b-5's routed database: 10 delay buffers at the port
+leaves, useful skew for 6 groups, 72 repeaters on 34 of the 39 nets that
+run round a slice; repair_design 9 buffers, setup repair 10 buffers and 26
+cells resized (-24.2 ps estimated), hold repair 113 buffers (+5.0 ps); 875
+nets changed (597 had wires to drop); the detailed route was clean in 39
+minutes (23.0 GB at its peak). The routed database read -47.0 ps setup and
+-9.8 ps hold (top-b-5: -58.7 ps and -15.0 ps).
+
+Top-a-21 tried a third round on top-a-20's routed database (commit
+795152f, reverted by 7a5cf42) that routed again only the nets it changed,
+every other net keeping its wires: 14 delay buffers at the port leaves,
+setup repair to -27.0 ps and hold repair to +2.3 ps on their estimates
+(139 hold buffers), 1,449 nets changed. The detailed router's first pass
+was still at 90% after 14 minutes with 1,327,776 violations (23.9 GB),
+against about 10,900 in the first pass of a full reroute, and the run was
+stopped, with revision B's third round before its detailed route. As in
+the trial on top-a-13's database, the detailed router does not reroute
+only the touched nets of a database read from disk.
+
+``signoff run`` on top-b-6 (in ``build/signoff/sfs_top-b``): SIGNOFF OPEN,
+25 checks pass, output setup, drc, lvs, routing and IR drop (1.004% on VDD,
+0.899% on VSS) among them; open, against top-b-5:
+
+- setup -70.9 ps at SS (31 endpoints, ``west_tag[3]`` into
+  ``store_valid_reg``; top-b-5: -62.6 ps, 51);
+- hold -9.8 ps at FF on one endpoint, ``u_slice2/out_valid`` into
+  ``east_data[77]_reg`` (top-b-5: -15.0 ps, 28);
+- port skew 95.2, 83.1 and 73.6 ps at SS, TT and FF (top-b-5: 71.2 ps at
+  SS alone): ``east_data[77]_reg`` late on ``clkbuf_leaf_88_clk_regs``. The
+  second round put three repeaters (``eco2_path_48`` to ``50``) on the
+  328 um clock string to that leaf round the east slice, and they add more
+  insertion delay than the wire loses (about 115 ps of repeaters at FF);
+  repeaters round a slice belong on signal nets, and clock strings should
+  stay with the tree and the port-leaf edits;
+- clock slew 65.0 ps at TT on 4 pins (top-b-5: 65.5 ps on 7);
+- signal slew 328.7 ps at SS on 1 pin, ``place11100/Y``; TT and FF pass
+  (top-b-5: 469.1 ps on 19);
+- levels: the slice's own port-skew row, as before.
