@@ -439,6 +439,24 @@ one.
      - 0 at global route
      - 1,327,776 at 90% of the router's first pass
      - not read
+   * - top-a-22
+     - top-a-20's routed database, third ECO round of commit d257c43 (working copy)
+     - GDS with three ECO rounds, full sign-off (26 passed; see ``top-routed-eco.rst``)
+     - -22.8 after the reroute (round 3 routed -53.4)
+     - -297.0
+     - -3.3 after the reroute (round 3 routed -37.2)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,394.0
+   * - top-b-7
+     - top-b-6's routed database, third ECO round of commit d257c43 (working copy)
+     - GDS with three ECO rounds, full sign-off (25 passed; see ``top-routed-eco.rst``)
+     - -55.1 after the reroute (round 3 routed -46.6)
+     - -721.6
+     - +0.7 after the reroute (round 3 routed -9.8)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,559.5
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -468,7 +486,8 @@ slice-a-route-4 met the three items that slice-a-route-3 missed, and
 feeds (runs top-a-7 to top-a-13).
 ``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
 top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
-top-a-18, top-b-5, top-a-19, top-a-20, top-b-6 and top-a-21).
+top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22 and
+top-b-7).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

@@ -581,9 +581,8 @@ SS), 14 TIELO and 4 TIEHI cells; repair_design 68 buffers; setup repair
 buffers (+5.0 ps); 2,155 nets changed (1,660 had wires to drop); the
 detailed route was clean after seven passes in 52 minutes (22.7 GB at its
 peak). The routed database read -58.7 ps setup and -15.0 ps hold. The
-finish stage's layout picture of top-b-5 is
-``doc/images/sfs_top_b_final.png``, that of top-a-19
-``doc/images/sfs_top_a_final.png``.
+pictures in ``doc/images`` showed top-b-5 and top-a-19 until runs top-a-22
+and top-b-7 replaced them.
 
 ``signoff run`` on top-b-5: 25 checks pass, drc, lvs, routing and IR drop
 among them (1.004% on VDD, 0.899% on VSS); slack FAIL only on the
@@ -711,9 +710,6 @@ on VSS) and clock slew (57.4 ps at TT) among them; open:
 - signal slew: 2 pins over at every corner, worst 345.9 ps at SS at
   ``u_input.east_data_q[22]_reg/D`` (top-a-19: 508.8 ps on 29 pins).
 
-The finish stage's layout picture of top-a-20 is
-``doc/images/sfs_top_a_final.png``.
-
 Top-b-6, on top-b-5's routed database: 10 delay buffers at the port
 leaves, useful skew for 6 groups, 72 repeaters on 34 of the 39 nets that
 run round a slice; repair_design 9 buffers, setup repair 10 buffers and 26
@@ -752,3 +748,95 @@ only the touched nets of a database read from disk.
 - signal slew 328.7 ps at SS on 1 pin, ``place11100/Y``; TT and FF pass
   (top-b-5: 469.1 ps on 19);
 - levels: the slice's own port-skew row, as before.
+
+Runs top-a-22 and top-b-7: a third round with a full reroute
+-------------------------------------------------------------
+
+Commit d257c43 generalises the rounds (``ECO_ROUND`` N reads ``5_(N+1)_eco``
+and writes ``5_(N+2)_eco``) and gives the top a third round with the
+second round's settings, routing every signal net again as the second
+round does. Both runs are working copies of d257c43 (the same settings;
+the comments differ) on the second round's routed databases of top-a-20
+and top-b-6, THREADS=8, one detailed route at a time; each was finished
+and given its GDS and views in the main build folder and a full
+``signoff run`` with ``--record``.
+
+Top-a-22, on top-a-20's routed database: 14 delay buffers at the port
+leaves (3 late leaves not fully corrected), no useful skew (no room left),
+1 repeater on 1 of the 5 nets that still run round a slice with over
+150 ps; repair_design 3 buffers, setup repair 25 buffers and 218 cells
+resized, 126 of them to a faster Vt (-27.0 ps estimated, against -53.4 ps
+before the round), hold repair 139 buffers (+2.3 ps); 1,449 nets changed
+(1,169 had wires to drop); the detailed route was clean in 39 minutes
+(23.5 GB at its peak). The routed database read -22.8 ps setup and -3.3 ps
+hold (top-a-20: -59.3 ps and -18.8 ps).
+
+``signoff run`` on top-a-22 (in ``build/signoff/sfs_top-a``, ``--record``):
+SIGNOFF OPEN, 26 checks pass, drc, lvs, levels, routing, IR drop (1.332%
+on VDD, 1.618% on VSS) and clock slew (56.5 ps at TT) among them; open,
+against top-a-20:
+
+- setup -31.1 ps at SS (40 endpoints, 0.496 ns in all; top-a-20: -50.4 ps,
+  20): ``tgt_tvalid`` into the enables of the loader's capture-gate clones
+  (``u_icg_clone_1/ENA``, a clock-gating check at a gate that stands ahead
+  of its registers on the tree) and ``west_tag`` into the sequencer's
+  state; TT (+75.2 ps) and FF pass;
+- output setup -3.2 ps on 2 endpoints (``east_data[7]``; top-a-20:
+  -41.4 ps, 21);
+- hold -3.3 ps at FF on 3 scan-shift endpoints, SS and TT pass (top-a-20:
+  -30.9 ps at SS, -20.2 ps at FF);
+- port skew 69.7, 47.5 and 46.6 ps at SS, TT and FF against 46.3 ps
+  (top-a-20: 57.0, 44.4 and 50.9 ps): at SS and TT
+  ``u_buffers.complete[0]_reg`` and its neighbours, which the second
+  round's useful skew clocked later with 30 ps of room on the ECO's own
+  arrivals; the sign-off's extraction puts them 70 ps after the mean at SS,
+  so that room wants a wider margin or the sign-off's own figure;
+- signal slew 344.6 ps at SS on 2 pins and 1 pin at TT and FF
+  (``u_input.east_data_q[22]_reg/D``, a straight 140 um run along the
+  channel between the west slices, which the repeaters round the slices
+  leave alone).
+
+The finish stage's layout picture of top-a-22 is
+``doc/images/sfs_top_a_final.png``, that of top-b-7
+``doc/images/sfs_top_b_final.png``.
+
+Top-b-7, on top-b-6's routed database: 18 delay buffers at the port
+leaves (6 late leaves not fully corrected, among them the leaf behind the
+clock string that the second round gave three repeaters), useful skew for
+2 groups, 1 repeater on 1 of the 5 nets that still run round a slice;
+repair_design 8 buffers, setup repair 5 buffers and 34 cells resized
+(-58.6 ps estimated, against -46.6 ps before the round), hold repair 23
+buffers (+5.0 ps); 782 nets changed (600 had wires to drop); the detailed
+route was clean in 40 minutes (23.5 GB at its peak). The routed database
+read -55.1 ps setup and +0.7 ps hold (top-b-6: -47.0 ps and -9.8 ps).
+
+``signoff run`` on top-b-7 (in ``build/signoff/sfs_top-b``, ``--record``):
+25 checks pass, output setup, hold (+0.7 ps at FF), signal slew, drc, lvs,
+routing and IR drop (1.004% on VDD, 0.899% on VSS) among them. The verdict
+reads FAIL only on the rows of ``signoff/pending`` for hold and signal
+slew, which had nothing left under them; the rows are gone, and a run of
+``--only slack,clocks,electrical`` with the new rows
+(``build/signoff/sfs_top-b-7-rows``) reads slack and clocks OPEN and
+electrical PASS. Open, against top-b-6:
+
+- setup -72.6 ps at SS (39 endpoints, ``west_tag[3]`` into
+  ``store_valid_reg``; top-b-6: -70.9 ps, top-b-5: -62.6 ps); TT (+62.5 ps)
+  and FF pass;
+- port skew 91.9, 80.6 and 71.6 ps at SS, TT and FF (top-b-6: 95.2, 83.1
+  and 73.6 ps): ``east_data[77]_reg`` late behind the clock string with the
+  second round's three repeaters, which the port-leaf edits cannot take
+  out;
+- clock slew 67.2 ps at TT on 7 pins (top-b-6: 65.0 ps on 4);
+- levels: the slice's own port-skew row.
+
+So the later rounds closed revision A's output setup and hold to a few ps
+and its signal slew to two pins, and halved its setup miss, while
+revision B gained hold and signal slew but lost setup and port skew. Two
+faults of the rounds themselves stand out: the repeaters round a slice on
+clock strings (they should stay on signal nets), and the useful skew's
+room, counted on the ECO's own arrivals, which the sign-off's extraction
+reads some 40 ps later at SS. What remains beyond the ECO: the east output
+registers, which the architecture puts in the east edge strip and the
+placement leaves next to the spine; the input paths from the west pins
+and ``tgt_tvalid``; and the slices' views, which carry no slew limit at
+their pins.

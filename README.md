@@ -22,7 +22,7 @@ west edge (run slice-a-route-4 in `runs/`).*
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-20).*
+SRAMs in four spine columns between them (run top-a-22).*
 
 **The design is not signed off.** Revision A of the slice has been carried to
 GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
@@ -38,33 +38,34 @@ during the top's detailed route) rebuilt both levels of revision A: the
 slice passed again with the same netlist and views, byte for byte, and the
 top repeated top-a-13 to the routed database, went through the routed ECO
 to GDS and passed 24 checks of a full `signoff run`. The routed ECO of the
-top has changed since (commits 2f2aab2 to b8149e4, `runs/top-routed-eco.rst`):
+top has changed since (commits 2f2aab2 to d257c43, `runs/top-routed-eco.rst`):
 its first round gives new guides only to the nets that it changes, a tie
 cell to each load of a constant, and a larger driver to each register leaf
-whose clock slew is over 70 ps at SS; a second round, on the first round's
-routed database, puts repeaters along the way round a slice on nets that
-run round one, clocks port registers that miss setup later within the
-port-skew limit, and repairs again. Run top-a-20 (working copy of b8149e4:
-the first round on top-a-13's routed database, which the clean rebuild
-repeats to the last figure, gave top-a-19, and the second round ran on
-that) reads SIGNOFF OPEN in a full `signoff run`, with 26 checks passed, drc, lvs, levels, IR drop
-(1.332% VDD, 1.614% VSS) and clock slew (57.4 ps) among them; it is open
-on setup at SS (-50.4 ps; top-a-19 -66.5 ps), output setup (-41.4 ps),
-hold (-30.9 ps at SS, -20.2 ps at FF), port skew (57.0 ps at SS, 50.9 ps
-at FF) and signal slew (2 pins, 345.9 ps; top-a-19 29 pins, 508.8 ps), each
-in `signoff/pending` with its cause. Revision B of the top (run top-b-6,
-the same second round on top-b-5's routed database, full `signoff run`)
-reads SIGNOFF OPEN with 25 checks passed, output setup, IR drop (1.004%
-VDD, 0.899% VSS), drc and lvs among them, and is open on setup at SS
-(-70.9 ps; top-b-5 -62.6 ps), hold (-9.8 ps at FF), port skew (95.2 ps at
-SS: a clock string that the second round gave three repeaters), clock
-slew (65.0 ps on 4 pins), signal slew (1 pin, 328.7 ps; top-b-5 19 pins,
-469.1 ps) and levels (the slice's port-skew row). The project's own checks on top-a-20 pass but flat timing
-(-123.6 ps setup at SS, -34.4 ps hold at SS, -21.8 ps at FF; top nets into slice
-pins that the slice views time with a bounded slew; `signoff/pending`).
-Commit d257c43 adds a third round with the second round's settings (runs
-top-a-22 and top-b-7, under way). No clean `make signoff` has run on
-b8149e4 or later. Figures below name the run that gave them.
+whose clock slew is over 70 ps at SS; a second and a third round, each on
+the last round's routed database, put repeaters along the way round a
+slice on nets that run round one, clock port registers that miss setup
+later within the port-skew limit, and repair again. Run top-a-22 (working
+copy of d257c43: the first round on top-a-13's routed database, which the
+clean rebuild repeats to the last figure, gave top-a-19, the second round
+top-a-20 and the third top-a-22) reads SIGNOFF OPEN in a full `signoff
+run`, with 26 checks passed, drc, lvs, levels, IR drop (1.332% VDD, 1.618%
+VSS) and clock slew (56.5 ps) among them; it is open on setup at SS
+(-31.1 ps; top-a-19 -66.5 ps), output setup (-3.2 ps on 2 endpoints), hold
+(-3.3 ps at FF on 3 scan-shift endpoints), port skew (69.7 ps at SS,
+47.5 ps at TT, 46.6 ps at FF against 46.3 ps) and signal slew (344.6 ps on
+2 pins; top-a-19 29 pins, 508.8 ps), each in `signoff/pending` with its
+cause. Revision B of the top (run top-b-7, the same second and third
+rounds on top-b-5's routed database, full `signoff run`) passes 25 checks, hold, output setup, signal slew, IR drop (1.004% VDD,
+0.899% VSS), drc and lvs among them (its verdict FAIL rests only on the
+stale hold and slew rows, now gone: `--only slack,clocks,electrical` with
+the new rows reads OPEN), and is open on setup at SS (-72.6 ps; top-b-5
+-62.6 ps), port skew (91.9 ps at SS: a clock string that the second round
+gave three repeaters), clock slew (67.2 ps on 7 pins) and levels (the
+slice's port-skew row). The
+project's own checks on top-a-22 pass but flat timing (-124.4 ps setup at
+SS, -13.9 ps hold at FF; top nets into slice pins that the slice views
+time with a bounded slew; `signoff/pending`). No clean `make signoff` has run on
+d257c43. Figures below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -83,17 +84,17 @@ RTL changes need a reason from a report, a review or a failing test.
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | -50.4 ps setup at SS (20 endpoints), -41.4 ps output setup (21), -30.9 ps hold at SS (11), -20.2 ps at FF (8) | top-a-20, sign-off |
-| Top port skew, every corner | within 46 ps of the mean | 57.0 ps at SS, 44.4 at TT, 50.9 at FF | top-a-20, sign-off |
-| Top clock slew at TT | at most 60 ps | 57.4 ps | top-a-20, sign-off |
-| Top signal slew | at most 320 ps | 345.9 ps on 2 pins at SS | top-a-20, sign-off |
-| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.614% VSS | top-a-20, sign-off |
+| Top setup and hold, routed, every mode and corner | no violation | -31.1 ps setup at SS (40 endpoints), -3.2 ps output setup (2), -3.3 ps hold at FF (3); SS and TT hold pass | top-a-22, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 69.7 ps at SS, 47.5 at TT, 46.6 at FF | top-a-22, sign-off |
+| Top clock slew at TT | at most 60 ps | 56.5 ps | top-a-22, sign-off |
+| Top signal slew | at most 320 ps | 344.6 ps on 2 pins at SS, 1 at TT and FF | top-a-22, sign-off |
+| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.618% VSS | top-a-22, sign-off |
 | Slice B setup and hold, routed | no violation | +6.4 ps setup at SS, +1.6 ps hold at FF; sign-off slack passes | slice-b-route-1 |
 | Slice B port skew | within 46 ps of the mean | 81.9 ps at SS, one of 140 registers | slice-b-route-1, sign-off |
-| Top B setup and hold, routed, every mode and corner | no violation | -70.9 ps setup at SS (31 endpoints), output setup passes, -9.8 ps hold at FF (1 endpoint) | top-b-6, sign-off |
-| Top B port skew, every corner | within 46 ps of the mean | 95.2 ps at SS, 83.1 at TT, 73.6 at FF | top-b-6, sign-off |
-| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 65.0 ps on 4 pins; 328.7 ps on 1 pin at SS | top-b-6, sign-off |
-| Top B static IR drop | 2.0% per rail | 1.004% VDD, 0.899% VSS | top-b-6, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | -72.6 ps setup at SS (39 endpoints); output setup and hold pass | top-b-7, sign-off |
+| Top B port skew, every corner | within 46 ps of the mean | 91.9 ps at SS, 80.6 at TT, 71.6 at FF | top-b-7, sign-off |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 67.2 ps on 7 pins; signal slew passes | top-b-7, sign-off |
+| Top B static IR drop | 2.0% per rail | 1.004% VDD, 0.899% VSS | top-b-7, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
