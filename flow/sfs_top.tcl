@@ -168,12 +168,25 @@ set eco_route_hold_margin 10
 #  - repeaters every eco_path_spacing (um) along the way round a slice on
 #    nets whose load sees over eco_path_slew (ps) (flow/scripts/eco_paths.tcl);
 #  - the tie cells and the clock stacks stand as the first round left them
-#    (no stack reaches eco_stack_count).
+#    (no stack reaches eco_stack_count);
+#  - the port leaves and the useful skew count from the sign-off's mean, the
+#    mean of all the core clock's register sinks with each arrival midway
+#    between early and late (eco_port_reference sinks): a leaf is corrected
+#    where one of its registers stands over eco_port_window (ps) from it,
+#    and useful skew keeps its registers within eco_skew_late (ps) after it.
+#    The sign-off bar is 46.3 ps (5% of the period); the worst port
+#    register read 57.0 ps in top-a-20 and 69.7 ps after a third round that
+#    added no useful skew (top-a-22), so the margins are about 10 and 16 ps;
+#  - no path repeaters on the port registers' clock paths
+#    (eco_path_skip_port_clocks).
 set eco_round2_settings {
   eco_port_keep_head 1
+  eco_port_reference sinks
+  eco_port_window 36
   eco_skew_goal 10
   eco_skew_late 30
   eco_skew_guard 30
+  eco_path_skip_port_clocks 1
   eco_path_slew 150
   eco_path_spacing 100
   eco_path_buffer BUFx6f_ASAP7_75t_L

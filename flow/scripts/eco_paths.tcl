@@ -20,6 +20,48 @@
 # where that is a buffer, else eco_path_buffer (eco_path_clock_buffer on a
 # clock net).
 
+# Where a level sets eco_path_skip_port_clocks, the clock nets on the way
+# from the clock port to a port register keep no repeaters: the port leaves
+# are balanced on their own (flow/scripts/eco_ports.tcl), which can take
+# out none of these. In run top-b-6 three of them on the string to
+# clkbuf_leaf_88_clk_regs clocked east_data[77]_reg some 95 ps after the
+# sign-off's mean.
+
+if {[info commands port_registers] eq ""} {
+  source flow/scripts/scan.tcl
+  source flow/scripts/clock_procs.tcl
+}
+
+# The nets from the clock port down to each port register's clock pin
+proc eco_port_clock_nets {} {
+  global cts_port_skip
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [port_registers $block $cts_port_skip] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    while {$net ne "NULL" && ![dict exists $found [$net getName]]} {
+      dict set found [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        set input [[$driver getInst] findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $found
+}
+
 # Slice columns: {x0 x1 lanes}, in um, with the y of each free east-west lane
 # (between two slices of the column, and the bands below and above them)
 proc eco_slice_columns {block blocks} {
@@ -146,8 +188,16 @@ proc eco_path_repeaters {limit spacing signal_buffer clock_buffer} {
   set nets 0
   set added 0
   set candidates {}
+  set skipped {}
+  if {[info exists ::eco_path_skip_port_clocks] && $::eco_path_skip_port_clocks} {
+    set skipped [eco_port_clock_nets]
+    puts "eco: [dict size $skipped] nets on the port registers' clock paths keep no path repeaters"
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[dict exists $skipped [$net getName]]} {
       continue
     }
     set driver ""

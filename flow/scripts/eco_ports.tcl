@@ -15,9 +15,21 @@
 #    string feeds that leaf alone and the repeater stands within
 #    eco_port_stack (um) of the cell that drives it, so that taking it out
 #    adds no long wire.
-# The goal is the port registers' mean, from which the sign-off check counts,
-# shifted by cts_port_skew by side as at the clock tree. The corrections are
-# open loop: the new wires are timed once rerouted and extracted.
+# The goal is the port registers' mean, shifted by cts_port_skew by side as
+# at the clock tree. The corrections are open loop: the new wires are timed
+# once rerouted and extracted.
+#
+# The sign-off check, though, counts from the mean of all the clock's
+# register sinks (the macros and the slices left out), each taken midway
+# between its early and late arrival, as the port budgets of the SDC do
+# (at_mean_arrival): in run top-a-22 that mean read 738.4 ps at SS against
+# 763.1 ps for the port registers alone, so a port register that the ECO
+# held within 30 ps of the port registers' mean stood 70 ps after the
+# sign-off's. Where a level sets eco_port_reference to "sinks", the port
+# leaves and the useful skew below count from the sign-off's mean at the
+# first timing corner instead, with each register's midway arrival there,
+# and a leaf is corrected only where one of its registers stands more than
+# eco_port_window (ps) from that mean.
 
 source flow/scripts/scan.tcl
 
@@ -88,6 +100,55 @@ proc eco_removable_repeaters {leaf stack} {
   return $found
 }
 
+# The sign-off's reference: the clock's mean over its register sinks at the
+# first timing corner (ps), from the clock_arrival procedures that the SDC
+# sources
+proc eco_sink_reference {} {
+  global clock_port timing_corners
+  lassign [::clock_arrival::measure $clock_port] name pins means
+  if {[dict size $means] == 0} {
+    error "eco: no clock arrival to count from for $clock_port"
+  }
+  set corner [lindex $timing_corners 0]
+  if {![dict exists $means $corner]} {
+    if {[dict size $means] != 1} {
+      error "eco: no mean arrival of $clock_port at $corner (corners [dict keys $means])"
+    }
+    set corner [lindex [dict keys $means] 0]
+  }
+  set ::eco_reference_corner $corner
+  set ::eco_reference_mean [expr {[dict get $means $corner] * 1e12}]
+  puts [format "eco: sign-off reference of %s: mean of %d register sinks at %s, %.1f ps" $name \
+    [dict size $pins] $corner $::eco_reference_mean]
+  return $::eco_reference_mean
+}
+
+# A register clock pin's arrival as the sign-off counts it: midway between
+# its early and late arrival at the reference corner (ps)
+proc sink_arrival {iterm} {
+  global clock_port
+  set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    set edge rise
+  }
+  set found [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $found $clock_port $::eco_reference_corner]} {
+    error "eco: no arrival of $clock_port at [pin_name $iterm]"
+  }
+  return [expr {[dict get $found $clock_port $::eco_reference_corner] * 1e12}]
+}
+
+# Whether the ECO counts port-register arrivals as the sign-off does
+proc eco_sink_mode {} {
+  return [expr {[info exists ::eco_port_reference] && $::eco_port_reference eq "sinks"}]
+}
+
+# A port register's arrival in the ECO's own measure
+proc port_arrival {iterm} {
+  return [expr {[eco_sink_mode] ? [sink_arrival $iterm] : [arrival $iterm]}]
+}
+
 proc eco_balance_port_leaves {} {
   global cts_port_skip cts_port_skew cts_rehang_buffer eco_port_tolerance eco_port_step eco_port_stack \
     clock_port
@@ -108,10 +169,19 @@ proc eco_balance_port_leaves {} {
     }
   }
   set pins [dict keys $side]
-  set values [lmap pin $pins {arrival $pin}]
+  if {[eco_sink_mode]} {
+    eco_sink_reference
+  }
+  set values [lmap pin $pins {port_arrival $pin}]
   set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$values]] / [llength $values]}]
   puts [format "eco: %d port registers from %.1f to %.1f ps, mean %.1f ps" [llength $pins] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  if {[eco_sink_mode]} {
+    set mean $::eco_reference_mean
+    puts [format "eco: port registers from %+.1f to %+.1f ps about it, leaves corrected beyond %.1f ps" \
+      [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] \
+      $::eco_port_window]
+  }
 
   # Group them by leaf driver
   set groups {}
@@ -126,11 +196,16 @@ proc eco_balance_port_leaves {} {
   set removed 0
   set left {}
   dict for {leaf leaf_pins} $groups {
-    set landed [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {arrival $pin}]] / double([llength $leaf_pins])}]
+    set leaf_values [lmap pin $leaf_pins {port_arrival $pin}]
+    set landed [expr {[tcl::mathop::+ {*}$leaf_values] / double([llength $leaf_pins])}]
     set signs [lsort -unique [lmap pin $leaf_pins {dict get $side $pin}]]
     set shift [expr {[llength $signs] == 1 ? [lindex $signs 0] * $cts_port_skew : 0.0}]
     set error [expr {$landed - $mean - $shift}]
     if {abs($error) <= $eco_port_tolerance} {
+      continue
+    }
+    if {[eco_sink_mode] && [tcl::mathfunc::max {*}[lmap value $leaf_values {expr {abs($value - $mean)}}]] \
+          <= $::eco_port_window} {
       continue
     }
     set count [expr {int(round(abs($error) / double($eco_port_step)))}]
@@ -349,6 +424,13 @@ proc eco_upsize_clock_leaves {limit} {
 # The registers of one leaf that take the same count share a string of
 # delay buffers hung from the leaf's net, next to them. The hold repair
 # then looks after the paths into them.
+# Where eco_port_reference is "sinks", the room counts from the sign-off's
+# mean (eco_sink_reference) with each register's midway arrival, and the
+# buffers go in one at a time: a buffer after which a register of its group
+# stands more than eco_skew_late after that mean, on the session's timing
+# of the new nets (their pins' load, no wire yet), comes out again. In run
+# top-a-20 one delay buffer, counted at 20 ps, clocked
+# u_buffers.complete[0]_reg some 38 ps later.
 proc eco_skew_port_registers {goal late guard step} {
   global cts_port_skip cts_rehang_buffer clock_port
   set block [ord::get_db_block]
@@ -361,8 +443,13 @@ proc eco_skew_port_registers {goal late guard step} {
       lappend clock_pins $pin
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {arrival $pin}]] / double([llength $clock_pins])}]
-  puts [format "eco: useful skew about the mean of %d port registers, %.1f ps" [llength $clock_pins] $mean]
+  if {[eco_sink_mode]} {
+    set mean [eco_sink_reference]
+    puts [format "eco: useful skew about the sign-off's mean, %.1f ps" $mean]
+  } else {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {arrival $pin}]] / double([llength $clock_pins])}]
+    puts [format "eco: useful skew about the mean of %d port registers, %.1f ps" [llength $clock_pins] $mean]
+  }
   set groups {}
   foreach pin $clock_pins {
     set inst [$pin getInst]
@@ -391,7 +478,7 @@ proc eco_skew_port_registers {goal late guard step} {
     if {$worst >= $goal} {
       continue
     }
-    set room [expr {$mean + $late - [arrival $pin]}]
+    set room [expr {$mean + $late - [port_arrival $pin]}]
     if {[llength $out_slack] > 0} {
       set room [expr {min($room, [tcl::mathfunc::min {*}$out_slack] - $guard)}]
     }
@@ -425,15 +512,48 @@ proc eco_skew_port_registers {goal late guard step} {
       $pin disconnect
     }
     set feed $net
-    for {set index 0} {$index < $count} {incr index} {
-      incr ::eco_skew_count
-      lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_skew_$::eco_skew_count" \
-        "clknet_${::eco_tag}_skew_$::eco_skew_count" $feed \
-        [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer feed
-      incr added
+    if {![eco_sink_mode]} {
+      for {set index 0} {$index < $count} {incr index} {
+        incr ::eco_skew_count
+        lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_skew_$::eco_skew_count" \
+          "clknet_${::eco_tag}_skew_$::eco_skew_count" $feed \
+          [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer feed
+        incr added
+      }
+      foreach pin $pins {
+        $pin connect $feed
+      }
+      continue
     }
+    # One at a time, timed after each; the last comes out if it went too far
     foreach pin $pins {
       $pin connect $feed
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      incr ::eco_skew_count
+      foreach pin $pins {
+        $pin disconnect
+      }
+      lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_skew_$::eco_skew_count" \
+        "clknet_${::eco_tag}_skew_$::eco_skew_count" $feed \
+        [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer output
+      foreach pin $pins {
+        $pin connect $output
+      }
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {sink_arrival $pin}]]
+      if {$latest - $mean > $late} {
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $feed
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        puts [format "eco: %s: delay buffer %d of %d out again, %+.1f ps about the mean" $net_name \
+          [expr {$index + 1}] $count [expr {$latest - $mean}]]
+        break
+      }
+      set feed $output
+      incr added
     }
   }
   puts "eco: useful skew: [dict size $groups] groups of port registers, $added delay buffers"
