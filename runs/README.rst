@@ -457,6 +457,42 @@ one.
      - 0 at global route
      - 0 (router), sign-off drc and lvs pass
      - 4,559.5
+   * - top-a-23
+     - top-a-19's routed database, second ECO round of commit 3349980 (working copy), counting from the sign-off's mean
+     - routed database of round 2 (see ``top-routed-eco.rst``)
+     - -73.6 after the reroute (round 2 routed -77.5)
+     - -1,018.3
+     - -19.5 after the reroute (round 2 routed -49.9)
+     - 0 at global route
+     - 0 (router)
+     - 4,357.3
+   * - top-a-24
+     - top-a-23's routed database, third ECO round of commit 3349980 (working copy)
+     - GDS with three ECO rounds, full sign-off (26 passed; see ``top-routed-eco.rst``)
+     - -71.2 after the reroute (round 3 routed -73.6)
+     - -1,017.5
+     - -6.2 after the reroute (round 3 routed -19.5)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,362.3
+   * - top-b-8
+     - top-b-5's routed database, second ECO round of commit 3349980 (working copy), counting from the sign-off's mean
+     - routed database of round 2 (see ``top-routed-eco.rst``)
+     - -72.0 after the reroute (round 2 routed -51.3)
+     - -1,271.9
+     - -1.3 after the reroute (round 2 routed -15.0)
+     - 0 at global route
+     - 0 (router)
+     - 4,533.9
+   * - top-b-9
+     - top-b-8's routed database, third ECO round of commit 3349980 (working copy)
+     - GDS with three ECO rounds, full sign-off (25 passed; see ``top-routed-eco.rst``)
+     - -71.5 after the reroute (round 3 routed -72.0)
+     - -1,241.1
+     - -1.1 after the reroute (round 3 routed -1.3)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,537.4
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -486,8 +522,8 @@ slice-a-route-4 met the three items that slice-a-route-3 missed, and
 feeds (runs top-a-7 to top-a-13).
 ``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
 top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
-top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22 and
-top-b-7).
+top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22,
+top-b-7, top-a-23, top-a-24, top-b-8 and top-b-9).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both
