@@ -71,8 +71,11 @@ revisions' setup misses are the west-tag input paths, which need more
 than the routed ECO can give (`runs/top-routed-eco.rst`). The
 project's own checks on top-a-24 pass but flat timing (-84.8 ps setup at
 SS, -25.8 ps hold at SS and -16.2 ps at FF; top nets into slice pins that
-the slice views time with a bounded slew; `signoff/pending`). No clean `make signoff` has run on
-3349980. Figures below name the run that gave them.
+the slice views time with a bounded slew; `signoff/pending`). Revision B's
+own checks, run for the first time on top-b-9, fail the clock report (the
+slices' registers stand 71 to 80 ps after the top registers' mean at SS,
+against 30 ps) and flat timing (-197.1 ps setup at SS). No clean `make
+signoff` has run on 3349980. Figures below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
