@@ -36,12 +36,15 @@ CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_p
 GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
-# The top runs three rounds of the routed ECO (eco_rounds in its settings)
-ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),3,1)
-ROUTED_DB := $(word $(ECO_ROUNDS),5_3_eco.odb 5_4_eco.odb 5_5_eco.odb)
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/eco_blocks.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
+# The top runs five rounds of the routed ECO, revision B's slice two, and
+# revision A's slice one (eco_rounds in their settings)
+ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),5,$(if $(filter b,$(REV)),2,1))
+ROUTED_DB := $(word $(ECO_ROUNDS),5_3_eco.odb 5_4_eco.odb 5_5_eco.odb 5_6_eco.odb 5_7_eco.odb)
 ECO2_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO3_INPUTS := $(BUILD_DIR)/5_4_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+ECO4_INPUTS := $(BUILD_DIR)/5_5_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+ECO5_INPUTS := $(BUILD_DIR)/5_6_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 FINISH_INPUTS := $(BUILD_DIR)/$(ROUTED_DB) flow/scripts/finish.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/gds.py
 # Block views come from the final layout, or from the placed database for
@@ -59,6 +62,9 @@ ifeq ($(LEVEL),sfs_top)
 BLOCK_DIR := build/sfs_slice-$(REV)
 BLOCK_LEF := $(BLOCK_DIR)/sfs_slice.lef
 BLOCK_VIEWS := $(BLOCK_DIR)/sfs_slice.lef $(BLOCK_DIR)/sfs_slice_SS.lib $(BLOCK_DIR)/sfs_slice_TT.lib $(BLOCK_DIR)/sfs_slice_FF.lib
+# The slices' mean register latency at SS, which the top's last ECO round
+# aligns its own registers with
+BLOCK_LATENCY := $(BLOCK_DIR)/sfs_slice_SS.latency
 SYNTH_INPUTS += $(BLOCK_VIEWS)
 FLOORPLAN_INPUTS += $(BLOCK_VIEWS)
 PDN_INPUTS += $(BLOCK_VIEWS)
@@ -70,6 +76,8 @@ DETAIL_ROUTE_INPUTS += $(BLOCK_VIEWS)
 ECO_INPUTS += $(BLOCK_VIEWS)
 ECO2_INPUTS += $(BLOCK_VIEWS)
 ECO3_INPUTS += $(BLOCK_VIEWS)
+ECO4_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
+ECO5_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 FINISH_INPUTS += $(BLOCK_VIEWS)
 GDS_INPUTS += $(BLOCK_DIR)/6_final.gds
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
@@ -78,14 +86,14 @@ BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
 BLOCK_MAKE := $(MAKE) LEVEL=sfs_slice REV=$(REV) SDC_FILE=constraints/sfs_slice.sdc BUILD_DIR=$(BLOCK_DIR) \
   RTL_FILES="$(shell jq -r '.files | join(" ")' designs/sfs_slice-$(REV).json)"
 
-$(BLOCK_VIEWS): FORCE
+$(BLOCK_VIEWS) $(BLOCK_LATENCY): FORCE
 	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) abstract)
 
 $(BLOCK_GDS): FORCE
 	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) gds)
 endif
 
-.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 eco3 finish gds abstract FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 eco3 eco4 eco5 finish gds abstract FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
@@ -97,6 +105,8 @@ detail_route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 eco2: $(BUILD_DIR)/5_4_eco.odb
 eco3: $(BUILD_DIR)/5_5_eco.odb
+eco4: $(BUILD_DIR)/5_6_eco.odb
+eco5: $(BUILD_DIR)/5_7_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
@@ -144,6 +154,12 @@ $(BUILD_DIR)/eco2.stamp: $(ECO2_INPUTS) FORCE
 
 $(BUILD_DIR)/eco3.stamp: $(ECO3_INPUTS) FORCE
 	$(call update_stamp,$(ECO3_INPUTS))
+
+$(BUILD_DIR)/eco4.stamp: $(ECO4_INPUTS) FORCE
+	$(call update_stamp,$(ECO4_INPUTS))
+
+$(BUILD_DIR)/eco5.stamp: $(ECO5_INPUTS) FORCE
+	$(call update_stamp,$(ECO5_INPUTS))
 
 $(BUILD_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$(FINISH_INPUTS))
@@ -218,6 +234,8 @@ endif
 endef
 $(eval $(call eco_round,2,4,3))
 $(eval $(call eco_round,3,5,4))
+$(eval $(call eco_round,4,6,5))
+$(eval $(call eco_round,5,7,6))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
 	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log
@@ -235,18 +253,23 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/gds.stamp
 
 # Write each corner's timing view in its own session, since a session with
 # several corners gives the fast view the slow clock-to-output.
-$(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib &: $(BUILD_DIR)/abstract.stamp
+# Each session also records its corner's mean register latency
+# (LEVEL_CORNER.latency).
+$(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_SS.latency &: $(BUILD_DIR)/abstract.stamp
 	CORNER=SS $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_abstract_SS.log
 	mv $(BUILD_DIR)/$(LEVEL).lef.tmp $(BUILD_DIR)/$(LEVEL).lef
 	mv $(BUILD_DIR)/$(LEVEL)_SS.lib.tmp $(BUILD_DIR)/$(LEVEL)_SS.lib
+	mv $(BUILD_DIR)/$(LEVEL)_SS.latency.tmp $(BUILD_DIR)/$(LEVEL)_SS.latency
 
 $(BUILD_DIR)/$(LEVEL)_FF.lib: $(BUILD_DIR)/abstract.stamp
 	CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_abstract_FF.log
 	mv $@.tmp $@
+	mv $(BUILD_DIR)/$(LEVEL)_FF.latency.tmp $(BUILD_DIR)/$(LEVEL)_FF.latency
 
 $(BUILD_DIR)/$(LEVEL)_TT.lib: $(BUILD_DIR)/abstract.stamp
 	CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_abstract_TT.log
 	mv $@.tmp $@
+	mv $(BUILD_DIR)/$(LEVEL)_TT.latency.tmp $(BUILD_DIR)/$(LEVEL)_TT.latency
 
 # Own checks and continuous integration
 include scripts/checks.mk

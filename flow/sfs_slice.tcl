@@ -89,6 +89,29 @@ set eco_hold_margin 5
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   set eco_global_route_first 1
 }
+# Revision B's slice runs a second round of the routed ECO on the first
+# round's routed database, which corrects the port leaves as the top does
+# (flow/scripts/eco_ports.tcl): in run slice-b-route-1 out_valid_reg hung on
+# a split buffer of the tree and clocked 81.9 ps before the mean of the
+# slice's register sinks at SS, against the sign-off's 46.3 ps. A port
+# register that stands over eco_port_window (ps) from that mean gets delay
+# buffers (BUFx12f, about eco_port_step ps each) in front of its leaf, or in
+# front of itself where its driver also feeds other clock cells; a late one
+# has no string repeater to lose in the slice's tree.
+if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
+  set eco_rounds 2
+  set eco_round2_settings {
+    eco_port_balance 1
+    eco_port_reference sinks
+    eco_port_window 36
+    eco_port_tolerance 15
+    eco_port_step 20
+    eco_port_stack 10
+    eco_port_skip {^(clk|rst_n|scan_en|scan_mode)$}
+    cts_port_skew 0
+    cts_rehang_buffer BUFx12f_ASAP7_75t_R
+  }
+}
 # The platform's HB delay cells are on the dont-use list, so SRAM inputs
 # take the same buffer as hold repair
 set sram_hold_margin 20

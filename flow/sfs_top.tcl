@@ -210,7 +210,6 @@ set eco_round2_settings {
 #    eco_upper_length (um) on paths under eco_upper_slack (ps) of setup
 #    slack, or with a load over eco_upper_slew (ps), about 90% of the 320 ps
 #    limit, while each load keeps over eco_upper_hold (ps) of hold slack.
-set eco_rounds 3
 set eco_round3_settings [concat $eco_round2_settings {
   eco_port_skip {^(clk|pclk|rst_n|presetn|scan_en|scan_mode)$}
   eco_upper_layers {M4 M7}
@@ -218,4 +217,35 @@ set eco_round3_settings [concat $eco_round2_settings {
   eco_upper_slack 20
   eco_upper_slew 290
   eco_upper_hold 40
+}]
+# A fourth round with the third round's settings on its routed database:
+# the third round left top-a-25 at -28.0 ps setup and -25.3 ps hold at SS
+# in sign-off, the hold miss on a net that it took to the upper layers for
+# its slew once its hold repair had run, and revision B's slices 70.7 to
+# 76.7 ps after the top's registers (top-b-10). The fourth round adds:
+#  - the slice clock alignment (flow/scripts/eco_blocks.tcl): a slice whose
+#    registers stand over eco_block_tolerance (ps) from the top's mean loses
+#    string repeaters, or gets delay buffers, at eco_block_step (ps) each;
+#    a BUFx12f string repeater takes about 25 ps at SS on 12.8 um of wire
+#    (run top-b-10), and its neighbour then drives twice the wire;
+#  - a hold guard of eco_upper_hold (ps) for the nets taken to the upper
+#    layers, since the slew-taken net of top-a-25 lost 88.5 ps of hold there;
+#  - a hold margin of 10 ps, since top-a-25 missed hold by 9.3 ps at TT,
+#    which the ECO does not time, against 6.1 ps at FF.
+set eco_round4_settings [concat $eco_round3_settings {
+  eco_block_tolerance 15
+  eco_block_step 20
+  eco_upper_hold 100
+  eco_hold_margin 10
+}]
+# A fifth round with the fourth round's settings, which keeps the routed
+# wires of every net that it does not change (eco_keep_routed_wires) and
+# times them on the fourth round's extraction; and moves a late port
+# register whose clock gate has no string repeater to lose onto an
+# equivalent gate within eco_port_rehang_distance (um)
+# (flow/scripts/eco_ports.tcl).
+set eco_rounds 5
+set eco_round5_settings [concat $eco_round4_settings {
+  eco_keep_routed_wires 1
+  eco_port_rehang_distance 30
 }]

@@ -20,6 +20,27 @@ if {$::env(ABSTRACT_SOURCE) eq "place"} {
 
 # Write the timing model of this corner, with the tree's insertion delay
 report_clock_latency -digits 1 > $build/reports/abstract_latency_$corner.txt
+
+# Write the mean insertion delay of the block's registers at this corner
+# (ps), counted as the sign-off counts a clock's mean: over the register
+# sinks, each midway between its early and late arrival. The Liberty view
+# gives only the shortest and longest clock-tree paths, and the top's routed
+# ECO aligns the slices' registers with its own by this mean
+# (flow/scripts/eco_blocks.tcl). Views from the placed database (the early
+# checks) have no clock tree and record none.
+set handle [open $build/${top_module}_$corner.latency.tmp w]
+if {$::env(ABSTRACT_SOURCE) eq "place"} {
+  puts $handle "no_clock_tree placed database"
+} else {
+  lassign [::clock_arrival::measure $clock_port] clock_name clock_pins clock_means
+  if {[dict size $clock_means] != 1} {
+    close $handle
+    error "abstract: no single mean arrival of $clock_port (corners [dict keys $clock_means])"
+  }
+  puts $handle [format "mean_register_latency_ps %.1f" [expr {[lindex [dict values $clock_means] 0] * 1e12}]]
+  puts $handle [format "register_sinks %d" [dict size $clock_pins]]
+}
+close $handle
 write_timing_model -library_name ${top_module}_$corner $build/${top_module}_$corner.lib.tmp
 
 # Write the abstract once, from the slow session

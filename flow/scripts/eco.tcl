@@ -1,8 +1,9 @@
 # Timing ECO on the routed database
 # ECO_ROUND 1 repairs the routed database (5_2_route) into 5_3_eco; where a
 # level asks for more rounds (eco_rounds), ECO_ROUND 2 repairs 5_3_eco into
-# 5_4_eco, round 3 5_4_eco into 5_5_eco, each on its own extraction and with
-# the settings that the level lists in eco_round<N>_settings.
+# 5_4_eco, round 3 5_4_eco into 5_5_eco, round 4 5_5_eco into 5_6_eco, each
+# on its own extraction and with the settings that the level lists in
+# eco_round<N>_settings.
 source flow/scripts/load.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_out 5_[expr {$eco_round + 2}]_eco
@@ -35,13 +36,31 @@ set_propagated_clock [all_clocks]
 
 # Time the routed wires
 # The extraction annotates one corner only, so its SPEF is read back into
-# each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_in_spef
+# each corner. A later round that keeps the routed wires
+# (eco_keep_routed_wires) reads the last round's extraction of the same
+# wires instead: extraction drops the detailed router's patches from the
+# session's database (each round saves its routed database before it for
+# that reason), and the detailed router then has to repair the kept wires
+# too.
+if {$eco_round > 1 && [info exists eco_keep_routed_wires] && $eco_keep_routed_wires} {
+  set eco_in_spef $build/$eco_in.spef
+  puts "eco: the routed wires timed on $eco_in_spef, the last round's extraction"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco_in_spef
+}
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $eco_in_spef
 }
+# Read the constraints again on the extracted wires. The port budgets count
+# from the register nearest the clock's mean (at_mean_arrival), which the SDC
+# picks as it is read; read before any parasitics, it picked a register
+# 17.6 ps from the extracted mean at SS, and on top-a-25's routed database
+# the ECO timed west_data[86] into u_input.east_data_q[22]_reg at -7.7 ps of
+# hold and the west_tag[6] path at -43.4 ps of setup, where the sign-off,
+# and this session with the SDC read after the SPEF, read -25.3 and -28.0 ps.
+read_sdc $::env(SDC_FILE)
 report_summary "${eco_prefix}routed"
 report_worst_paths $build/reports/routed_paths$eco_suffix.txt 20
 
@@ -322,6 +341,16 @@ if {[info exists eco_port_balance] && $eco_port_balance} {
   source flow/scripts/eco_ports.tcl
 }
 
+# Align the slices' registers with the top's on the extracted wires, where a
+# round sets eco_block_step (flow/scripts/eco_blocks.tcl), with the port
+# leaves' sign-off reference
+if {[info exists eco_block_step]} {
+  if {!([info exists eco_port_balance] && $eco_port_balance)} {
+    error "eco: the slice alignment needs the port-leaf procedures (eco_port_balance)"
+  }
+  source flow/scripts/eco_blocks.tcl
+}
+
 # Put repeaters along the way round a slice on the nets that run round one
 # with too much slew, where a level sets eco_path_slew
 # (flow/scripts/eco_paths.tcl); before any estimate, like the clock edits
@@ -561,12 +590,14 @@ if {[info exists sram_hold_margin]} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_sram$eco_suffix.rpt
 }
 
-# Where a level sets eco_keep_routed_wires (with eco_drop_wires_first
+# Where a round sets eco_keep_routed_wires (with eco_drop_wires_first
 # changed), only the nets that the ECO changed are routed again and every
-# other net keeps its wires. No level sets it: on top-a-20's routed
-# database the detailed router's first pass was still at 90% after 14
-# minutes with 1,327,776 violations (run top-a-21). Otherwise every signal
-# net is routed again from its guides.
+# other net keeps its wires. On top-a-20's routed database, extracted in the
+# same session, the detailed router's first pass was still at 90% after 14
+# minutes with 1,327,776 violations (run top-a-21); the top's fifth round,
+# which reads the fourth round's extraction instead, started from 1,669
+# violations and was clean in 27 minutes (run top-b-12). Otherwise every
+# signal net is routed again from its guides.
 if {[info exists eco_keep_routed_wires] && $eco_keep_routed_wires && $drop_first eq "changed"} {
   puts "eco: every net that the ECO did not change keeps its routed wires"
 } elseif {$drop_first ne "1"} {
@@ -583,4 +614,6 @@ write_spef $build/$eco_out.spef
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $build/$eco_out.spef
 }
+# The port budgets' reference register again, on the new wires (see above)
+read_sdc $::env(SDC_FILE)
 report_summary "${eco_prefix}routed after ECO"

@@ -161,6 +161,44 @@ proc port_arrival {iterm} {
   return [expr {[eco_sink_mode] ? [sink_arrival $iterm] : [arrival $iterm]}]
 }
 
+# A string of count delay buffers (the master given) from a clock net,
+# 1.5 um apart and ending 1.5 um west of x, y (dbu); returns its last net
+proc eco_delay_string {block master net count x y} {
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::eco_port_count
+    lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_port_$::eco_port_count" \
+      "clknet_${::eco_tag}_port_$::eco_port_count" $net \
+      [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer output
+    set net $output
+  }
+  return $net
+}
+
+# Take a one-load repeater out of its string: its load moves to its feed
+proc eco_remove_repeater {repeater} {
+  set feed [[$repeater findITerm A] getNet]
+  set output [[$repeater findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+}
+
+# Whether a clock net feeds anything but registers: another clock buffer or
+# gate, or a dummy load
+proc eco_drives_branches {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_balance_port_leaves {} {
   global cts_port_skip cts_port_skew cts_rehang_buffer eco_port_tolerance eco_port_step eco_port_stack \
     clock_port
@@ -206,6 +244,7 @@ proc eco_balance_port_leaves {} {
   set master [[ord::get_db] findMaster $cts_rehang_buffer]
   set added 0
   set removed 0
+  set moved 0
   set left {}
   dict for {leaf leaf_pins} $groups {
     set leaf_values [lmap pin $leaf_pins {port_arrival $pin}]
@@ -221,46 +260,169 @@ proc eco_balance_port_leaves {} {
       continue
     }
     set count [expr {int(round(abs($error) / double($eco_port_step)))}]
-    if {$error < 0} {
+    if {$error < 0 && [eco_drives_branches [[lindex $leaf_pins 0] getNet]]} {
+      # Early on a driver that also feeds other clock cells: delay buffers in
+      # front of these registers alone, a step apart, ending beside the first
+      # of them. In run slice-b-route-1 out_valid_reg hung on the split
+      # buffer clkbuf_split_1 beside a leaf buffer and a dummy load, and
+      # clocked 82 ps before the slice's mean at SS.
+      lassign [[[lindex $leaf_pins 0] getInst] getLocation] x y
+      set net [[lindex $leaf_pins 0] getNet]
+      foreach pin $leaf_pins {
+        $pin disconnect
+      }
+      set net [eco_delay_string $block $master $net $count $x $y]
+      foreach pin $leaf_pins {
+        $pin connect $net
+      }
+      incr added $count
+      puts [format "eco: %d registers on %s at %+.1f ps, %d delay buffers added in front of them" \
+        [llength $leaf_pins] [$leaf getName] $error $count]
+    } elseif {$error < 0} {
       # Early: delay buffers in front of the leaf driver, a step apart
       set input [eco_clock_input $leaf]
       lassign [$leaf getLocation] x y
       set net [$input getNet]
       $input disconnect
-      for {set index 0} {$index < $count} {incr index} {
-        incr ::eco_port_count
-        lassign [add_clock_buffer $block $master "clkbuf_${::eco_tag}_port_$::eco_port_count" \
-          "clknet_${::eco_tag}_port_$::eco_port_count" $net \
-          [expr {$x - ($count - $index) * [ord::microns_to_dbu 1.5]}] $y] buffer output
-        set net $output
-      }
-      $input connect $net
+      $input connect [eco_delay_string $block $master $net $count $x $y]
       incr added $count
       puts [format "eco: %s at %+.1f ps, %d delay buffers added" [$leaf getName] $error $count]
     } else {
       # Late: string repeaters out, where the string feeds this leaf alone
       set repeaters [lrange [eco_removable_repeaters $leaf $eco_port_stack] 0 [expr {$count - 1}]]
       foreach repeater $repeaters {
-        set feed [[$repeater findITerm A] getNet]
-        set output [[$repeater findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $feed
-          }
-        }
-        odb::dbInst_destroy $repeater
-        odb::dbNet_destroy $output
+        eco_remove_repeater $repeater
       }
       incr removed [llength $repeaters]
       puts [format "eco: %s at %+.1f ps, %d of %d repeaters taken out" [$leaf getName] $error \
         [llength $repeaters] $count]
       if {[llength $repeaters] < $count} {
+        if {[info exists ::eco_port_rehang_distance]} {
+          incr moved [eco_rehang_late_registers $leaf $leaf_pins $mean]
+        }
         lappend left [$leaf getName]
       }
     }
   }
-  puts "eco: port leaves: $added delay buffers added, $removed repeaters taken out, [llength $left] late leaves not fully corrected"
+  puts "eco: port leaves: $added delay buffers added, $removed repeaters taken out, $moved registers moved\
+    to an equivalent gate, [llength $left] late leaves not fully corrected"
+}
+
+# A net's source through buffers: the port that drives it, "low" for a tie
+# cell, or the first driver that is no buffer
+proc eco_net_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return "port [$bterm getName]"
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+      return low
+    }
+    if {![string match BUF* $master]} {
+      return "cell [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Move the late port registers of a clock gate whose string has no repeater
+# to lose onto an equivalent gate: one with the same enable net, its test
+# enable from the same source through buffers, its clock from the same
+# clock, standing within eco_port_rehang_distance (um) of the register, and
+# whose registers land nearest the mean and earlier than this one, by at
+# least eco_port_step (ps); at most 23 registers each. The clock tree clones a
+# clock gate for its fanout, and the clones' registers spread with their
+# strings: in run top-a-25
+# u_target.g_slice[1].g_buffer[0].g_half[0].u_ram.wd_in[0]_reg, the first
+# register of scan chain 13, stood 55.6 ps after the sign-off's mean at SS
+# behind u_loader.u_assembly_gate.u_icg_clone_2, whose registers' mean stood
+# 66 ps after that of u_icg_clone_1, 6.4 um away, on the same enable.
+# Returns the number of registers moved.
+proc eco_rehang_late_registers {leaf leaf_pins mean} {
+  global clock_port
+  set master_name [[$leaf getMaster] getName]
+  if {![string match ICG* $master_name]} {
+    return 0
+  }
+  set enable [[$leaf findITerm ENA] getNet]
+  set test [eco_net_source [[$leaf findITerm SE] getNet]]
+  if {$enable eq "NULL" || $test eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  # Equivalent gates and their registers' mean arrival
+  set candidates {}
+  foreach iterm [$enable getITerms] {
+    set gate [$iterm getInst]
+    if {$gate eq $leaf || [[$iterm getMTerm] getName] ne "ENA" || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    if {[eco_net_source [[$gate findITerm SE] getNet]] ne $test} {
+      continue
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [clock_root $clock_net] ne $clock_port} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set values {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] || [[$load getMTerm] getName] eq "CLK"} {
+        if {[is_register [$load getInst]]} {
+          lappend values [port_arrival $load]
+        }
+      }
+    }
+    if {[llength $values] == 0 || [llength $values] >= 24} {
+      continue
+    }
+    lappend candidates [list $gate $output [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+  }
+  set moved 0
+  foreach pin $leaf_pins {
+    set arrival [port_arrival $pin]
+    set error [expr {$arrival - $mean}]
+    set limit [expr {[eco_sink_mode] ? $::eco_port_window : $::eco_port_tolerance}]
+    if {$error <= $limit} {
+      continue
+    }
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate gate output landed
+      if {[eco_distance $gate [$pin getInst]] > $::eco_port_rehang_distance || $landed >= $arrival - $::eco_port_step} {
+        continue
+      }
+      if {$best eq "" || abs($landed - $mean) < abs([lindex $best 2] - $mean)} {
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s at %+.1f ps, no equivalent gate within %.1f um" [pin_name $pin] $error \
+        $::eco_port_rehang_distance]
+      continue
+    }
+    lassign $best gate output landed
+    $pin disconnect
+    $pin connect $output
+    incr moved
+    puts [format "eco: %s at %+.1f ps moved from %s to %s, whose registers land at %+.1f ps" [pin_name $pin] \
+      $error [$leaf getName] [$gate getName] [expr {$landed - $mean}]]
+  }
+  return $moved
 }
 
 # Spread stacked clock repeaters

@@ -37,6 +37,10 @@ write_spef $build/6_final.spef
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $build/6_final.spef
 }
+# Read the constraints again on the extracted wires, so that the port
+# budgets count from the register nearest the extracted mean
+# (at_mean_arrival picks it as the SDC is read; flow/scripts/eco.tcl)
+read_sdc $::env(SDC_FILE)
 report_summary "final"
 report_worst_paths $build/reports/final_paths.txt 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt

@@ -15,6 +15,10 @@ foreach {layer adjustment} $route_adjustments {
 # Route and map congestion
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Read the constraints again on the routed estimate, so that the port
+# budgets count from the register nearest its mean (at_mean_arrival picks
+# it as the SDC is read; flow/scripts/eco.tcl)
+read_sdc $::env(SDC_FILE)
 report_summary "global route"
 
 # Repair antennas, then timing on the routed estimates
