@@ -511,6 +511,60 @@ one.
      - 0 at global route
      - 0 (router), sign-off drc and lvs pass
      - 4,538.5
+   * - slice-b-route-2
+     - slice-b-route-1's routed database, second ECO round (port leaves) of the working copy that became commit 68e6fa8
+     - GDS, full sign-off: SIGNOFF PASS (27 passed)
+     - +4.6 after the reroute (round 2 routed +6.4)
+     - 0
+     - +5.0 after the reroute (round 2 routed +1.6)
+     - 0 at global route
+     - 0 (router)
+     - 3,823.7
+   * - top-a-26
+     - top-a-25's routed database, fourth ECO round (SDC on the extracted wires, slice alignment) of the working copy that became commit 68e6fa8
+     - GDS with four ECO rounds in a working build, ``--only slack,clocks,electrical`` (see ``top-routed-eco.rst``)
+     - -21.2 after the reroute (round 4 routed -24.1)
+     - -103.5
+     - -0.0 after the reroute (round 4 routed -20.5)
+     - 0 at global route
+     - 0 (router)
+     - 4,380.4
+   * - top-b-11
+     - top-b-10's routed database, fourth ECO round of the working copy that became commit 68e6fa8 on the slice-b-route-1 views, finished and timed with the slice-b-route-2 views
+     - GDS with four ECO rounds in a working build, ``--only slack,clocks,electrical``, own clock report (see ``top-routed-eco.rst``)
+     - -85.1 after the reroute (round 4 routed -50.0)
+     - -1,599.1
+     - +0.5 after the reroute (round 4 routed -1.6)
+     - 0 at global route
+     - 0 (router)
+     - 4,555.4
+   * - top-a-27
+     - top-a-26's routed database, fifth ECO round (kept wires, gate-clone moves) of the working copy that became commit 68e6fa8
+     - GDS with five ECO rounds, full sign-off (see ``top-routed-eco.rst``)
+     - -19.4 after the route (round 5 routed -21.2)
+     - -97.1
+     - +3.2 after the route (round 5 routed -0.0)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,385.4
+   * - top-b-12
+     - top-b-11's routed database, fifth ECO round of the working copy that became commit 68e6fa8, on the slice-b-route-2 views
+     - GDS with five ECO rounds, full sign-off (see ``top-routed-eco.rst``)
+     - -86.1 after the route (round 5 routed -85.1)
+     - -1,621.8
+     - +0.4 after the route (round 5 routed +0.5)
+     - 0 at global route
+     - 0 (router), sign-off drc and lvs pass
+     - 4,558.6
+   * - top-b-13 (trial)
+     - top-b-10's routed database, fourth ECO round of the working copy that became commit 68e6fa8 with kept wires, on the slice-b-route-2 views
+     - routed ECO only, not finished or signed off (see ``top-routed-eco.rst``)
+     - -81.8 after the route (round 4 routed -50.0)
+     - -1,506.4
+     - -0.4 after the route (round 4 routed -1.6)
+     - 0 at global route
+     - 0 (router)
+     - n/a
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -541,7 +595,8 @@ feeds (runs top-a-7 to top-a-13).
 ``top-routed-eco.rst`` records the routed ECO of the top (runs top-a-13,
 top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
 top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22,
-top-b-7, top-a-23, top-a-24, top-b-8, top-b-9, top-a-25 and top-b-10).
+top-b-7, top-a-23, top-a-24, top-b-8, top-b-9, top-a-25, top-b-10,
+top-a-26, top-b-11, top-a-27, top-b-12 and top-b-13).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

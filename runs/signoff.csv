@@ -17,47 +17,47 @@ sfs_slice-a,wire_length_um,198194
 sfs_slice-b,bench_latency_max_cycles,48
 sfs_slice-b,bench_latency_min_cycles,48
 sfs_slice-b,bench_subframe_cycles,363184
-sfs_slice-b,cell_area_um2,3804.05
+sfs_slice-b,cell_area_um2,3823.71
 sfs_slice-b,core_area_um2,20923.1
 sfs_slice-b,die_area_um2,21242.7
 sfs_slice-b,excepted_endpoints,0
 sfs_slice-b,exceptions,1
-sfs_slice-b,hold_slack_ns,0.001591
+sfs_slice-b,hold_slack_ns,0.005022
 sfs_slice-b,period_ns,0.9259
-sfs_slice-b,power_mw,51.2564
-sfs_slice-b,setup_slack_ns,0.006389
+sfs_slice-b,power_mw,51.2996
+sfs_slice-b,setup_slack_ns,0.004609
 sfs_slice-b,synth_cells,22529
 sfs_slice-b,timed_endpoints,17244
-sfs_slice-b,wire_length_um,205290
+sfs_slice-b,wire_length_um,205697
 sfs_top-a,bench_latency_max_cycles,48
 sfs_top-a,bench_latency_min_cycles,48
 sfs_top-a,bench_subframe_cycles,363184
-sfs_top-a,cell_area_um2,4362.34
+sfs_top-a,cell_area_um2,4385.4
 sfs_top-a,core_area_um2,216036
 sfs_top-a,die_area_um2,217056
 sfs_top-a,excepted_endpoints,2924
 sfs_top-a,exceptions,7
-sfs_top-a,hold_slack_ns,-0.025299
+sfs_top-a,hold_slack_ns,0.000777
 sfs_top-a,max_delays_ns,10.9259
 sfs_top-a,period_ns,0.9259
-sfs_top-a,power_mw,315.989
-sfs_top-a,setup_slack_ns,-0.027998
+sfs_top-a,power_mw,316.023
+sfs_top-a,setup_slack_ns,-0.026636
 sfs_top-a,synth_cells,20309
 sfs_top-a,timed_endpoints,29474
-sfs_top-a,wire_length_um,855998
+sfs_top-a,wire_length_um,856067
 sfs_top-b,bench_latency_max_cycles,48
 sfs_top-b,bench_latency_min_cycles,48
 sfs_top-b,bench_subframe_cycles,363184
-sfs_top-b,cell_area_um2,4538.52
+sfs_top-b,cell_area_um2,4558.61
 sfs_top-b,core_area_um2,216036
 sfs_top-b,die_area_um2,217056
 sfs_top-b,excepted_endpoints,3850
 sfs_top-b,exceptions,7
-sfs_top-b,hold_slack_ns,-0.001599
+sfs_top-b,hold_slack_ns,0.000411
 sfs_top-b,max_delays_ns,10.9259
 sfs_top-b,period_ns,0.9259
-sfs_top-b,power_mw,320.559
-sfs_top-b,setup_slack_ns,-0.055855
+sfs_top-b,power_mw,320.682
+sfs_top-b,setup_slack_ns,-0.092134
 sfs_top-b,synth_cells,21512
 sfs_top-b,timed_endpoints,30904
-sfs_top-b,wire_length_um,871796
+sfs_top-b,wire_length_um,872184

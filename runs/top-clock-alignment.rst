@@ -116,3 +116,31 @@ before. That takes out the midpoint's 25 ps and leaves the estimate's
 drift of about 45 ps, so the alignment also needs timing on the clock
 wires' own resistance or a correction on the extracted wires. Each means
 a rebuild of the top from its clock tree.
+
+The routed ECO aligns the slices (runs top-b-11 and top-b-12)
+--------------------------------------------------------------
+
+Commit 68e6fa8 keeps the clock-tree stage as it was and corrects the
+alignment on the routed database: the slice views record their mean
+register latency at each corner (``sfs_slice_<corner>.latency``, 293.9 ps
+for slice-b-route-1 and 294.3 ps for slice-b-route-2 at SS, 301.3 ps for
+revision A), and the top's fourth ECO round counts each slice's registers
+at the clock's midway arrival at the slice pin plus that latency, against
+the mean of the top's register sinks, on the extracted wires
+(``flow/scripts/eco_blocks.tcl``). A slice over 15 ps late loses string
+repeaters, one for each 20 ps, never two neighbours and never the first;
+an early one gets delay buffers in front of its pin.
+
+On top-b-10's routed database the round read the slices at +63.4 to
++69.1 ps and took 3 of the 8 repeaters out of each string; on top-a-25's it
+read u_slice2 and u_slice3 at -20.2 and -20.3 ps and gave each one delay
+buffer. The flat clock report of the own checks on top-b-11 (the fourth
+round, rerouted and extracted by the sign-off) put the slices' registers
++14.6 to +23.1 ps from the top registers' mean at SS and +14.4 to +18.7 ps
+at FF, within the 30 ps bar. The fifth round read them at +7.3 to +16.3 ps
+and took one more repeater from u_slice0's string (run top-b-12).
+
+The own checks on the final databases: top-b-12's clock report puts the
+slices' registers +4.6 to +17.0 ps from the top registers' mean at SS and
++10.3 to +14.4 ps at FF; top-a-27's, -3.7 to +5.7 ps at SS and +0.9 to
++3.4 ps at FF. Both pass the 30 ps bar.

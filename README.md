@@ -22,64 +22,53 @@ west edge (run slice-a-route-4 in `runs/`).*
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-25).*
+SRAMs in four spine columns between them (run top-a-27).*
 
-**The design is not signed off.** Revision A of the slice has been carried to
-GDS and passes a full `signoff run` (SIGNOFF PASS, run slice-a-route-4,
-`runs/slice-signoff-misses.rst`, passed again in the clean rebuilds of
-commits 2e5c59d and 17e020d, and in the build folder of run top-a-19 with
-28 checks passed). Revision B of the slice has been carried to
-GDS (run slice-b-route-1) and its sign-off fails on one item, the port skew
-of one register (81.9 ps against 46.3 ps).
+**The design is not signed off.** Both slices pass a full `signoff run`:
+revision A (SIGNOFF PASS, run slice-a-route-4, `runs/slice-signoff-misses.rst`,
+passed again in the clean rebuilds of commits 2e5c59d and 17e020d) and
+revision B (SIGNOFF PASS, 27 passed, run slice-b-route-2: a second routed
+ECO round balanced the port leaves, and out_valid_reg, which clocked
+81.9 ps before the mean in slice-b-route-1, now has its own delay string).
 
 `make signoff` from a fresh clone (run top-a-15, commit 17e020d, see
-`runs/top-routed-eco.rst` for how the clone was advanced from 14d6c8a
-during the top's detailed route) rebuilt both levels of revision A: the
-slice passed again with the same netlist and views, byte for byte, and the
-top repeated top-a-13 to the routed database, went through the routed ECO
-to GDS and passed 24 checks of a full `signoff run`. The routed ECO of the
-top has changed since (commits 2f2aab2 to d257c43, `runs/top-routed-eco.rst`):
-its first round gives new guides only to the nets that it changes, a tie
-cell to each load of a constant, and a larger driver to each register leaf
-whose clock slew is over 70 ps at SS; a second and a third round, each on
-the last round's routed database, put repeaters along the way round a
-slice on nets that run round one, clock port registers that miss setup
-later within the port-skew limit, and repair again. Commit 3349980 makes the second and third rounds count the port leaves and
-the useful skew from the sign-off's own reference, the mean of all the
-core clock's register sinks, and keeps path repeaters off the port
-registers' clock paths. Commit 87d54a7 makes the third round count the
-scan chains' first and last registers as port registers, as the sign-off
-does, and give the long nets of the setup-critical paths and of the
-slowest slews new guides on M4 to M7, whose resistance per um is a half to
-a quarter of M2's and M3's (`flow/README.rst`). Run top-a-25 (working copy
-of 87d54a7: the first round on top-a-13's routed database, which the clean
-rebuild repeats to the last figure, gave top-a-19, the second round
-top-a-23 and the third top-a-25) reads SIGNOFF OPEN in a full `signoff
-run`, with 26 checks passed, drc, lvs, levels, IR drop (1.332% VDD,
-1.626% VSS) and clock slew (57.0 ps) among them; it is open on setup at
-SS (-28.0 ps on 9 endpoints; top-a-24 -60.3 ps on 25), output setup
-(-5.8 ps on 6 endpoints), hold (-25.3 ps at SS on 4 endpoints, the worst on
-a net that the upper layers made faster: its hold slack at SS fell by
-88.5 ps), port skew (55.6 ps at SS,
-48.5 ps at TT, 47.3 ps at FF against 46.3 ps) and signal slew (368.4 ps on
-5 pins at SS), each in `signoff/pending` with its cause. Revision B of the
-top (run top-b-10, the same rounds on top-b-5's routed database, full
-`signoff run`) passes 25 checks, port skew (38.2, 38.5 and 41.8 ps at SS,
-TT and FF; top-b-9: 46.5 ps at SS),
-output setup, IR drop (1.004% VDD, 0.899% VSS), drc and lvs among them;
-it is open on setup at SS (-55.9 ps; top-b-9 -98.7 ps), hold (-1.6 ps at
-FF on one scan-shift endpoint), signal slew (354.3 ps on 6 pins at SS),
-clock slew (65.3 ps on 4 pins at TT) and levels (the slice's port-skew
-row). Both revisions' setup misses are the west-tag input paths
-(`runs/top-routed-eco.rst`). The project's own checks on top-a-25 pass
-but flat timing (-52.6 ps setup at SS, -25.2 ps hold at SS and -14.7 ps
-at FF; top nets into slice pins that the slice views time with a bounded
-slew; `signoff/pending`). Revision B's own checks on top-b-10 fail the
-clock report (the slices' registers stand 71 to 77 ps after the top
-registers' mean at SS, against 30 ps; the cause is read in
-`runs/top-clock-alignment.rst`) and flat timing (-113.1 ps setup at SS,
--1.6 ps hold at FF). No clean `make signoff` has
-run on 87d54a7. Figures below name the run that gave them.
+`runs/top-routed-eco.rst`) rebuilt both levels of revision A: the slice
+passed again with the same netlist and views, byte for byte, and the top
+went through the routed ECO to GDS and passed 24 checks. The top's routed
+ECO has grown since into five rounds (`flow/README.rst`,
+`runs/top-routed-eco.rst`). Commit 68e6fa8 makes every stage that times on
+parasitics read the SDC again once they are loaded (the port budgets'
+reference register was picked without parasitics, 17.6 ps off, so the ECO
+saw the worst input hold 17.6 ps better and the west-tag setup 15 ps worse
+than the sign-off), aligns each slice's registers with the top's in a
+fourth round (`runs/top-clock-alignment.rst`), and keeps the routed wires of
+unchanged nets in a fifth round, which also moves late port registers onto
+an equivalent clock-gate clone.
+
+Run top-a-27 (working copy of 68e6fa8, rounds 4 and 5 on top-a-25's routed
+database) reads SIGNOFF OPEN in a full `signoff run` with 26 checks passed,
+hold and output setup at every corner, port skew at SS and TT, clock slew
+(57.5 ps), IR drop (1.332% VDD, 1.626% VSS), drc, lvs and levels among them.
+It is open on setup at SS (-26.6 ps on 8 endpoints, the west-tag input
+paths), port skew at FF (47.8 ps against 46.3 ps) and signal slew (372.9 ps
+on 3 pins at SS, 1 pin at TT and FF), each in `signoff/pending` with its
+cause. Revision B's top (run top-b-12, the same rounds on top-b-10's routed
+database and the slice-b-route-2 views) reads SIGNOFF OPEN with 26 checks
+passed, hold, output setup, port skew (36.6, 38.5 and 41.8 ps at SS, TT and
+FF), IR drop (1.005% VDD, 0.900% VSS), drc, lvs and levels among them. It
+is open on setup at SS (-92.1 ps on 27 endpoints; top-b-10 -55.9 ps, since
+the fourth round's changes lengthened the west-tag path by 33 ps), clock
+slew (65.6 ps on 7 pins at TT) and signal slew (346.0 ps on 2 pins at SS).
+Both revisions' setup misses are the west-tag input paths: about 270 ps of
+repeated wire from the west pin to the first gate near the spine, already
+on M4 to M7, ahead of the pass-start decision (`runs/top-routed-eco.rst`).
+The project's own checks pass on both revisions but flat timing: the clock report now passes on revision B too
+(its slices' registers +4.6 to +17.0 ps from the top's at SS; 71 to 77 ps
+in top-b-10), and flat timing fails on setup at SS (A -54.0 ps inside a
+slice behind a top net into its pin, B -99.7 ps on the west-tag paths) and
+on hold at FF in A (-5.6 ps at the east output registers;
+`signoff/pending`). No clean `make signoff` has run on 68e6fa8. Figures
+below name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -98,22 +87,22 @@ RTL changes need a reason from a report, a review or a failing test.
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | -28.0 ps setup at SS (9 endpoints), -5.8 ps output setup (6), -25.3 ps hold at SS (4), -9.3 at TT, -6.1 at FF | top-a-25, sign-off |
-| Top port skew, every corner | within 46 ps of the mean | 55.6 ps at SS, 48.5 at TT, 47.3 at FF | top-a-25, sign-off |
-| Top clock slew at TT | at most 60 ps | 57.0 ps | top-a-25, sign-off |
-| Top signal slew | at most 320 ps | 368.4 ps on 5 pins at SS; TT and FF pass | top-a-25, sign-off |
-| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-25, sign-off |
-| Slice B setup and hold, routed | no violation | +6.4 ps setup at SS, +1.6 ps hold at FF; sign-off slack passes | slice-b-route-1 |
-| Slice B port skew | within 46 ps of the mean | 81.9 ps at SS, one of 140 registers | slice-b-route-1, sign-off |
-| Top B setup and hold, routed, every mode and corner | no violation | -55.9 ps setup at SS (40 endpoints), -1.6 ps hold at FF (1); output setup passes | top-b-10, sign-off |
-| Top B port skew, every corner | within 46 ps of the mean | 38.2 ps at SS, 38.5 at TT, 41.8 at FF | top-b-10, sign-off |
-| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 65.3 ps on 4 pins; 354.3 ps on 6 pins at SS | top-b-10, sign-off |
-| Top B static IR drop | 2.0% per rail | 1.004% VDD, 0.899% VSS | top-b-10, sign-off |
+| Top setup and hold, routed, every mode and corner | no violation | -26.6 ps setup at SS (8 endpoints); output setup and hold pass | top-a-27, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 39.9 ps at SS, 39.5 at TT, 47.8 at FF (11 registers) | top-a-27, sign-off |
+| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-27, sign-off |
+| Top signal slew | at most 320 ps | 372.9 ps on 3 pins at SS, 329.0 ps on 1 pin at TT, 326.9 ps on 1 pin at FF | top-a-27, sign-off |
+| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-27, sign-off |
+| Slice B setup and hold, routed | no violation | +4.6 ps setup at SS, +5.0 ps hold at FF; sign-off slack passes | slice-b-route-2 |
+| Slice B port skew | within 46 ps of the mean | 44.8 ps at SS, 43.4 at TT, 41.3 at FF | slice-b-route-2, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | -92.1 ps setup at SS (27 endpoints); hold and output setup pass | top-b-12, sign-off |
+| Top B port skew, every corner | within 46 ps of the mean | 36.6 ps at SS, 38.5 at TT, 41.8 at FF | top-b-12, sign-off |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 65.6 ps on 7 pins; 346.0 ps on 2 pins at SS | top-b-12, sign-off |
+| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-12, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
 | Top outline | rectangle, 1.4:1 east-west | 554.040 x 391.770 um, 1.41 | floorplan |
-| Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A), 26,600 (B), final, without fill | slice-a-route-4, slice-b-route-1 |
+| Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A), 26,854 (B), final, without fill | slice-a-route-4, slice-b-route-2 |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.72% VDD, 0.68% VSS | slice-a-route-4 |
 | Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6, top on M2 to M7 | slice-a-route-4, top-a-13 |
 
