@@ -565,6 +565,15 @@ one.
      - 0 at global route
      - 0 (router)
      - n/a
+   * - top-b-14 (trial)
+     - top-b-10's routed database, fourth ECO round of the working copy that became commit 68e6fa8 with kept wires and no upper-layer guides, on the slice-b-route-2 views
+     - finished and streamed by hand, ``--only slack,clocks,electrical``: setup -56.9 ps, hold and slew pass (see ``top-routed-eco.rst``)
+     - -51.9 after the route (round 4 routed -50.0)
+     - -815.7
+     - +3.7 after the route (round 4 routed -1.6)
+     - 0 at global route
+     - 0 (router)
+     - n/a
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -596,7 +605,7 @@ feeds (runs top-a-7 to top-a-13).
 top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
 top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22,
 top-b-7, top-a-23, top-a-24, top-b-8, top-b-9, top-a-25, top-b-10,
-top-a-26, top-b-11, top-a-27, top-b-12 and top-b-13).
+top-a-26, top-b-11, top-a-27, top-b-12, top-b-13 and top-b-14).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

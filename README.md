@@ -59,6 +59,9 @@ FF), IR drop (1.005% VDD, 0.900% VSS), drc, lvs and levels among them. It
 is open on setup at SS (-92.1 ps on 27 endpoints; top-b-10 -55.9 ps, since
 the fourth round's changes lengthened the west-tag path by 33 ps), clock
 slew (65.6 ps on 7 pins at TT) and signal slew (346.0 ps on 2 pins at SS).
+A trial of the fourth round that keeps the routed wires and gives no new
+upper-layer guides (top-b-14, not signed off in full) read -56.9 ps setup
+with hold and signal slew passing.
 Both revisions' setup misses are the west-tag input paths: about 270 ps of
 repeated wire from the west pin to the first gate near the spine, already
 on M4 to M7, ahead of the pass-start decision (`runs/top-routed-eco.rst`).
