@@ -28,15 +28,7 @@
 proc eco_block_string {pin} {
   set found {}
   set net [$pin getNet]
-  while {$net ne "NULL" && [eco_single_load $net]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set repeater [$driver getInst]
-    if {![string match clkbuf_rehang_* [$repeater getName]]} {
-      break
-    }
+  while {[set repeater [eco_string_repeater $net]] ne ""} {
     lappend found $repeater
     set net [[$repeater findITerm A] getNet]
   }

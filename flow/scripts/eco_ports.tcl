@@ -61,6 +61,18 @@ proc eco_single_load {net} {
   return [expr {$loads == 1 && [llength [$net getBTerms]] == 0}]
 }
 
+# The string repeater (clkbuf_rehang_*) that drives a net of one load, or ""
+proc eco_string_repeater {net} {
+  if {$net eq "NULL" || ![eco_single_load $net]} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_rehang_* [[$driver getInst] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
 # Repeaters that can come out ahead of a leaf driver: up its path, while each
 # net has the one load, the string repeaters (clkbuf_rehang_*) that stand
 # within the stack distance of their own driver
@@ -68,18 +80,7 @@ proc eco_removable_repeaters {leaf stack} {
   set found {}
   set input [eco_clock_input $leaf]
   set net [$input getNet]
-  while {$net ne "NULL"} {
-    if {![eco_single_load $net]} {
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set repeater [$driver getInst]
-    if {![string match clkbuf_rehang_* [$repeater getName]]} {
-      break
-    }
+  while {[set repeater [eco_string_repeater $net]] ne ""} {
     set feed [[$repeater findITerm A] getNet]
     if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL"} {
       break
