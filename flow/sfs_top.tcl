@@ -274,7 +274,16 @@ set eco_round5_settings [concat $eco_round4_settings {
 #    (no eco_block_step);
 #  - gives the upper layers' guides only to long nets that it changes
 #    (eco_upper_changed_only).
-set eco_round6_settings {
+# The upper-layer guides of the sixth and later rounds
+set eco_upper_settings {
+  eco_upper_layers {M4 M7}
+  eco_upper_length 40
+  eco_upper_slack 20
+  eco_upper_slew 290
+  eco_upper_hold 100
+  eco_upper_changed_only 1
+}
+set eco_round6_settings [concat $eco_upper_settings {
   eco_keep_routed_wires 1
   eco_port_keep_head 1
   eco_port_reference sinks
@@ -294,13 +303,7 @@ set eco_round6_settings {
   eco_route_report 1
   eco_tie_fanout 0
   eco_hold_margin 10
-  eco_upper_layers {M4 M7}
-  eco_upper_length 40
-  eco_upper_slack 20
-  eco_upper_slew 290
-  eco_upper_hold 100
-  eco_upper_changed_only 1
-}
+}]
 set eco_rounds 6
 # Revision B's sixth round also splits a register leaf that is over
 # eco_clock_slew at its largest size (eco_split_leaves), and takes a
@@ -317,26 +320,97 @@ set eco_rounds 6
 # last hold misses (top-b-16: -3.3 ps at FF on a scan path) and signal
 # slews. Its port leaves are corrected only beyond the sign-off's 46 ps at
 # SS and FF, and no useful skew, port ways or upper-layer guides are added.
-# Revision A stops after six rounds: the same round on top-a-28's database
-# (trial top-a-29, with a repeater midway in a clock string segment over
-# eco_string_slew) read -1.4 ps of hold at FF and 56.6 ps of port skew,
-# where top-a-28 passes both.
+# Revision A's seventh round on the sixth round's routed database keeps the
+# routed wires of every net that it does not change and repairs the last two
+# signal slews of top-a-28 (333.9 and 333.1 ps at SS against 320 ps):
+#  - repeaters every eco_path_spacing (um) along the way round a slice on
+#    nets whose load sees over eco_path_slew (ps), clock string segments
+#    on the port registers' clock paths among them
+#    (flow/scripts/eco_paths.tcl): the segment from clkbuf_rehang_112_0
+#    runs 309 um round the north-west slice, through the channel of the
+#    west slices, to clkbuf_rehang_112_3. The same round with the repeater
+#    midway on the straight line instead, where the slice stands, left
+#    332.6 ps and read -1.4 ps of hold at FF and 56.6 ps of port skew
+#    (trial top-a-29);
+#  - the next drive strengths for drivers of signal nets over
+#    eco_driver_slew (ps), the slices' pins counted, since the flat timing
+#    of top-a-28 missed 49.6 ps behind a BUFx2 that drove a slice pin at
+#    397.2 ps (flow/scripts/eco_drivers.tcl);
+#  - changed clock nets timed on the wire of eco_clock_wire_layer;
+#  - upper-layer guides, as in the sixth round, for the long nets that it
+#    changes and for the nets of the upsized drivers;
+#  - port leaves corrected only beyond the sign-off's 46 ps at SS and FF,
+#    and no useful skew or port ways.
+# The last round of each revision (A's seventh, B's eighth) shares these
+# settings as well: the drivers of slow nets upsized, changed clock nets
+# timed on M5's wire, and upper-layer guides for the long nets that it
+# changes.
+# The rounds after the sixth keep the routed wires and correct the port
+# leaves only beyond the sign-off's bar
+set eco_late_port_settings {
+  eco_keep_routed_wires 1
+  eco_port_keep_head 1
+  eco_port_reference sinks
+  eco_port_window 46
+  eco_port_window_fast 46
+  eco_port_skip {^(clk|pclk|rst_n|presetn|scan_en|scan_mode)$}
+  eco_stack_count 1000
+}
+set eco_last_round_settings [concat $eco_late_port_settings $eco_upper_settings {
+  eco_driver_slew 300
+  eco_driver_block_pins 1
+  eco_clock_wire_layer M5
+  eco_estimate_changed_nets 1
+  eco_route_report 1
+  eco_tie_fanout 0
+  eco_hold_margin 10
+}]
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   lappend eco_round6_settings eco_split_leaves 1 eco_unskew_guard 40
   set eco_rounds 7
-  set eco_round7_settings {
-    eco_keep_routed_wires 1
-    eco_port_keep_head 1
-    eco_port_reference sinks
-    eco_port_window 46
-    eco_port_window_fast 46
-    eco_port_skip {^(clk|pclk|rst_n|presetn|scan_en|scan_mode)$}
-    eco_stack_count 1000
+  set eco_round7_settings [concat $eco_late_port_settings {
     eco_string_slew 300
     eco_unskew_guard 40
     eco_estimate_changed_nets 1
     eco_route_report 1
     eco_tie_fanout 0
     eco_hold_margin 10
-  }
+  }]
+  # An eighth round on the seventh round's routed database, with kept wires,
+  # for the last setup misses and signal slew of top-b-17 (setup -9.6 ps on
+  # 5 endpoints at SS, 328.5 ps at _21512_/Y):
+  #  - takes the divider's launch register u_gain.tsum_q[1]_reg off the
+  #    port delay buffer in front of clkbuf_leaf_41_clk_regs, as the seventh
+  #    round did for tsum_q[0] (eco_unskew_guard);
+  #  - moves the port registers that miss eco_skew_goal (ps) to a later
+  #    clock leaf within eco_skew_leaf_distance (um), behind the same gate,
+  #    that clocks them within eco_skew_late (ps) of the sign-off's mean at
+  #    SS and eco_skew_late_fast at FF, against the 46.3 ps bar
+  #    (flow/scripts/eco_ports.tcl): seq_err_reg and pass_running_reg
+  #    capture west_tag[0] some 14 ps after the mean at SS, and their
+  #    outputs keep over 500 ps. A delay buffer in front of them instead
+  #    took 32.0 ps at SS and put them 46.6 ps after the mean;
+  #  - upsizes the drivers of signal nets over eco_driver_slew (ps), the
+  #    slices' pins counted (eco_driver_block_pins,
+  #    flow/scripts/eco_drivers.tcl), for the flat timing into the slices;
+  #  - times changed clock nets on the wire of eco_clock_wire_layer;
+  #  - gives upper-layer guides, as the sixth round does, to the long nets
+  #    that it changes and to the nets of the upsized drivers.
+  set eco_rounds 8
+  set eco_round8_settings [concat $eco_last_round_settings {
+    eco_unskew_guard 40
+    eco_skew_goal 5
+    eco_skew_late 40
+    eco_skew_late_fast 40
+    eco_skew_guard 30
+    eco_skew_leaf_distance 30
+  }]
+} else {
+  set eco_rounds 7
+  set eco_round7_settings [concat $eco_last_round_settings {
+    eco_path_slew 300
+    eco_path_spacing 160
+    eco_path_buffer BUFx6f_ASAP7_75t_L
+    eco_path_clock_buffer BUFx16f_ASAP7_75t_R
+  }]
 }

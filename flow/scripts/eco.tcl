@@ -436,6 +436,13 @@ if {[info exists eco_port_way_ports]} {
   source flow/scripts/eco_port_ways.tcl
 }
 
+# Upsize the drivers of signal nets over eco_driver_slew (ps), where a round
+# sets it (flow/scripts/eco_drivers.tcl); before any estimate, like the
+# edits above
+if {[info exists eco_driver_slew]} {
+  source flow/scripts/eco_drivers.tcl
+}
+
 # Give each load of a tie cell a tie cell of its own, where a level asks for
 # it (eco_tie_fanout). Synthesis maps every constant of the level to one
 # TIELO and one TIEHI cell; at the top the TIELO net ran 84 fF of wire to 22
@@ -474,6 +481,18 @@ if {[info exists eco_global_route_first] && $eco_global_route_first} {
 # Where a level sets eco_estimate_changed_nets, the nets that the port-leaf
 # edits changed keep their estimate as well (eco_time_changed_nets).
 set estimate_changed [expr {[info exists eco_estimate_changed_nets] && $eco_estimate_changed_nets}]
+# The placement estimate gives a clock net the platform's clock wire, whose
+# resistance per um is 2.5 times that of M4 and M5, where the top's clock
+# nets run. A trial on top-a-28's database put a repeater into a 309 um
+# clock string segment (on M4 and M5 round the north-west slice) and timed
+# the two new nets on the estimate: with the platform's clock wire the two
+# registers behind it came 113 ps later than before at SS, and with M5's
+# wire 4 ps later at SS and 8 ps earlier at FF. Where a round sets
+# eco_clock_wire_layer, changed clock nets are estimated on that layer's
+# resistance and capacitance.
+if {[info exists eco_clock_wire_layer]} {
+  set_wire_rc -clock -layer $eco_clock_wire_layer
+}
 if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
   if {$estimate_changed} {
     eco_time_changed_nets placement $block $cells_before $pins_before
@@ -544,6 +563,24 @@ if {[info exists eco_upper_layers]} {
     }]
     puts "eco: [expr {$all_upper - [llength $upper_nets]}] long nets keep their routed wires,\
       since the round does not change them"
+  }
+  # The nets whose drivers the round upsized for their slew
+  # (flow/scripts/eco_drivers.tcl) are long by their slew, and lose their
+  # wires with the new master: routed again on every layer they fell to
+  # M2 and M3, and the global route of revision A's seventh round read
+  # -51.6 ps into u_slice2's in_exp[2] behind such a net, where the
+  # extracted wires before it read +0.2 ps.
+  if {[info exists ::eco_driver_nets]} {
+    set driver_upper 0
+    set upper_names [lmap net $upper_nets {$net getName}]
+    foreach name $::eco_driver_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $name ni $upper_names} {
+        lappend upper_nets $net
+        incr driver_upper
+      }
+    }
+    puts "eco: $driver_upper more nets of upsized drivers for the upper layers"
   }
   foreach net $upper_nets {
     dict set ::eco_upper_names [$net getName] 1

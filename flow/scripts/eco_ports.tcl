@@ -825,6 +825,12 @@ proc eco_skew_port_registers {goal late guard step} {
     if {[llength $out_slack] > 0} {
       set room [expr {min($room, [tcl::mathfunc::min {*}$out_slack] - $guard)}]
     }
+    # Where a round sets eco_skew_leaf_distance, the register moves to a
+    # later clock leaf nearby instead (eco_skew_to_leaf)
+    if {[info exists ::eco_skew_leaf_distance]} {
+      eco_skew_to_leaf $pin [expr {$goal - $worst}] [expr {$mean + $late}] $room
+      continue
+    }
     set shift [expr {min($goal - $worst, $room)}]
     set count [expr {int(floor($shift / double($step)))}]
     if {$count < 1} {
@@ -900,6 +906,104 @@ proc eco_skew_port_registers {goal late guard step} {
     }
   }
   puts "eco: useful skew: [dict size $groups] groups of port registers, $added delay buffers"
+}
+
+# The clock gate on a clock net's way up to the clock port, or "" where
+# there is none
+proc eco_clock_gate {net} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Useful skew by a later clock leaf
+# A delay buffer in front of a port register takes more than its nominal
+# eco_port_step at SS: in a trial of revision B's eighth round the BUFx12f
+# in front of seq_err_reg and pass_running_reg took 32.0 ps at SS (13.7 ps
+# at FF), with 42.8 ps of slew at its input, where the session that placed
+# it, without the new net's wire, counted about 20 ps; the two registers
+# came 46.6 ps after the mean against 46.3 ps, and port skew failed. Where a
+# round sets eco_skew_leaf_distance (um), a port register that misses
+# eco_skew_goal moves instead to the clock net of another leaf buffer within
+# that distance, behind the same clock gate (or none), whose registers stand
+# at least the shift that it needs later than it, and at most at
+# eco_skew_late after the mean at SS and eco_skew_late_fast (ps) after the
+# mean at FF; of those, the earliest. Each leaf's registers are timed on the
+# extracted wires.
+proc eco_skew_to_leaf {pin need latest room} {
+  set block [ord::get_db_block]
+  set inst [$pin getInst]
+  set name [$inst getName]
+  if {$room < $need} {
+    puts [format "eco: %s misses setup by %.1f ps, no room to clock it later (%.1f ps)" $name $need $room]
+    return 0
+  }
+  set own_net [$pin getNet]
+  set gate [eco_clock_gate $own_net]
+  set arrival [sink_arrival $pin]
+  lassign [$inst getLocation] x y
+  set reach [ord::microns_to_dbu $::eco_skew_leaf_distance]
+  set best ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $own_net} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach} {
+      continue
+    }
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        set sink $iterm
+        break
+      }
+    }
+    if {$sink eq "" || [clock_root $net] ne [clock_root $own_net] || [eco_clock_gate $net] ne $gate} {
+      continue
+    }
+    set value [sink_arrival $sink]
+    if {$value < $arrival + $need || $value > $latest} {
+      continue
+    }
+    set fast [dict get [eco_fast_arrivals [list $sink]] $sink]
+    if {$fast > $::eco_skew_late_fast} {
+      continue
+    }
+    if {$best eq "" || $value < [lindex $best 1]} {
+      set best [list $net $value $fast]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: %s misses setup by %.1f ps, no leaf within %.0f um clocks it %.1f to %.1f ps" $name \
+      $need $::eco_skew_leaf_distance [expr {$arrival + $need}] $latest]
+    return 0
+  }
+  lassign $best net value fast
+  $pin disconnect
+  $pin connect $net
+  puts [format "eco: %s misses setup by %.1f ps, moved to %s (%+.1f ps at SS, %+.1f ps at FF about the means)" \
+    $name $need [$net getName] [expr {$value - $::eco_reference_mean}] $fast]
+  return 1
 }
 
 # The port leaves first, since a string repeater that moves off its stack no
