@@ -619,6 +619,33 @@ one.
      - 0 at global route
      - 0 (router)
      - 4,568.4
+   * - top-a-30
+     - top-a-28's routed database, seventh ECO round (driver upsizing, a clock repeater along its way round a slice, kept wires) of the working copy that became commit 9029f4e
+     - GDS with seven ECO rounds, finished again and signed off in full in the main build: SIGNOFF PASS, 29 passed (see ``top-routed-eco.rst``)
+     - +0.2 after the route
+     - 0.0
+     - +3.3 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,388.9
+   * - top-b-18 (trial)
+     - top-b-17's routed database, an eighth ECO round with a delay buffer for useful skew (working copy; not in the flow)
+     - GDS in a working build, ``--only slack,clocks,electrical``: setup and slew pass, port skew 46.6 ps at SS (see ``top-routed-eco.rst``)
+     - +6.0 after the route
+     - 0.0
+     - +2.9 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,571.0
+   * - top-b-19
+     - top-b-17's routed database, eighth ECO round (launch move, useful skew by a later leaf, driver upsizing, kept wires) of the working copy that became commit 9029f4e
+     - GDS with eight ECO rounds, finished again and signed off in full in the main build: SIGNOFF PASS, 29 passed (see ``top-routed-eco.rst``)
+     - +6.3 after the route
+     - 0.0
+     - +2.1 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,571.2
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -651,7 +678,8 @@ top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
 top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22,
 top-b-7, top-a-23, top-a-24, top-b-8, top-b-9, top-a-25, top-b-10,
 top-a-26, top-b-11, top-a-27, top-b-12, top-b-13, top-b-14, top-a-28,
-top-b-15, top-b-16, top-a-29 and top-b-17).
+top-b-15, top-b-16, top-a-29, top-b-17, top-a-30, top-b-18 and
+top-b-19).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

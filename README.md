@@ -22,59 +22,64 @@ west edge (run slice-a-route-4 in `runs/`).*
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-28).*
+SRAMs in four spine columns between them (run top-a-30; the picture is the
+finish stage's `reports/final.png`, drawn by `flow/scripts/layout_image.py`).*
 
-**The design is not signed off.** Both slices pass a full `signoff run`:
-revision A (SIGNOFF PASS, run slice-a-route-4, `runs/slice-signoff-misses.rst`,
-passed again in the clean rebuilds of commits 2e5c59d and 17e020d) and
-revision B (SIGNOFF PASS, 27 passed, run slice-b-route-2: a second routed
-ECO round balanced the port leaves, and out_valid_reg, which clocked
-81.9 ps before the mean in slice-b-route-1, now has its own delay string).
+**Both revisions pass the sign-off command at both levels.** The tops pass
+a full `signoff run` (SIGNOFF PASS, 29 passed: run top-a-30 for revision A,
+top-b-19 for B), and so do the slices (SIGNOFF PASS: run slice-a-route-4,
+`runs/slice-signoff-misses.rst`, passed again in the clean rebuilds of
+commits 2e5c59d and 17e020d; run slice-b-route-2, 27 passed). The
+project's own flat timing check still fails on both revisions (see below).
+Both tops were brought there by routed ECO rounds on working copies of the
+flow, each round on the last one's routed database; no clean `make
+signoff` has run on the flow that made them (commit 9029f4e), so a
+rebuild from a fresh clone is not yet shown to repeat these results.
 
 `make signoff` from a fresh clone (run top-a-15, commit 17e020d, see
 `runs/top-routed-eco.rst`) rebuilt both levels of revision A: the slice
 passed again with the same netlist and views, byte for byte, and the top
 went through the routed ECO to GDS and passed 24 checks. The top's routed
-ECO has grown since into six rounds for revision A and seven for B
+ECO has grown since into seven rounds for revision A and eight for B
 (`flow/README.rst`, `runs/top-routed-eco.rst`). Commit 68e6fa8 made every
 stage that times on parasitics read the SDC again once they are loaded,
 aligned each slice's registers with the top's in a fourth round
 (`runs/top-clock-alignment.rst`) and kept the routed wires of unchanged
-nets in a fifth. Commit fd83ef7 adds a sixth round that lays the west
-ports' repeater strings along their shortest way round the slices (the
-strings of west_tag[3], [6] and [7] started 75 to 90 um the wrong way),
-corrects the port leaves at FF too, and fixes the ECO's timing of changed
-nets, which had dropped the extraction of every other net; revision B's
-sixth round also splits clock leaves over the slew limit and takes launch
-registers off port delay buffers, and its seventh repeats that and repairs
-the last hold and slew misses.
+nets in a fifth. Commit fd83ef7 added a sixth round that lays the west
+ports' repeater strings along their shortest way round the slices, corrects
+the port leaves at FF too, and fixes the ECO's timing of changed nets;
+revision B's sixth round also splits clock leaves over the slew limit and
+takes launch registers off port delay buffers, and its seventh repeats
+that. Commit 9029f4e adds the last round of each revision: it upsizes the
+drivers of signal nets over 300 ps, the slices' pins counted, gives a
+clock string segment that runs round the north-west slice a repeater along
+its way, and, in B, moves the port registers that miss setup to a later
+clock leaf nearby.
 
-Run top-a-28 (sixth round of fd83ef7's working copy on top-a-27's routed
-database, finished in the main build) reads SIGNOFF OPEN in a full `signoff
-run` with 28 checks passed and electrical open. Setup passes at every
-corner (+0.2 ps at SS; top-a-27 -26.6 ps on the west-tag paths), as do hold
-(+3.2 ps at FF), port skew (40.7, 37.3 and 43.8 ps at SS, TT and FF), clock
-slew (57.5 ps), drc, lvs, IR (1.332% VDD, 1.626% VSS) and levels. It is
-open on signal slew at 2 pins (333.9 ps at SS at a clock-string repeater's
-input whose 126 um segment runs round the north-west slice, and 333.1 ps at
-an inverter that drives a slice pin across the spine; `signoff/pending`).
+Run top-a-30 (revision A's seventh round on top-a-28's routed database,
+finished and signed off in the main build) passes every check: setup
++0.2 ps at SS, hold +3.8, +6.1 and +3.3 ps at SS, TT and FF, port skew
+41.1, 32.0 and 41.2 ps, clock slew 57.5 ps, signal slew 287.5 ps at worst
+(top-a-28: 333.9 ps on 2 pins), drc, lvs, IR (1.332% VDD, 1.626% VSS) and
+levels.
 
-Revision B's top, run top-b-17 (sixth and seventh rounds on top-b-12's
-routed database and the slice-b-route-2 views), reads SIGNOFF OPEN with 27
-checks passed: hold (+1.7 ps at FF), output setup, port skew (36.7, 38.5
-and 41.9 ps at SS, TT and FF), clock slew (51.3 ps at TT; top-b-12 65.6 ps
-on 7 pins), IR drop (1.005% VDD, 0.900% VSS), drc, lvs and levels among
-them. It is open on setup at SS (-9.6 ps on 5 endpoints; top-b-12 -92.1 ps
-on 27): the index compare behind west_tag[0] and the divider's carry chain,
-and on signal slew at 1 pin (328.5 ps at SS).
+Run top-b-19 (revision B's eighth round on top-b-17's routed database and
+the slice-b-route-2 views) passes every check too: setup +4.8 ps at SS
+(top-b-17: -9.6 ps on 5 endpoints), hold +3.0, +16.8 and +2.1 ps at SS,
+TT and FF, port skew 39.9, 38.6 and 41.9 ps, clock slew 51.3 ps, signal
+slew 286.9 ps at worst (top-b-17: 328.5 ps on 1 pin), drc, lvs, IR
+(1.005% VDD, 0.900% VSS) and levels.
 
 The project's own checks pass on both revisions but flat timing (scan
 shift, four-state simulations, floorplan targets, the clock report and the
-IR split: A 2.341%, B 1.860% together). Flat timing fails on setup at SS,
-on top nets into the west slices' pins, which the slices' views time with a
-bounded input slew (A -49.6 ps on 4 endpoints, B -63.0 ps on 23), and on
-hold at FF in A (-1.2 ps on 1 endpoint; `signoff/pending`). No clean `make
-signoff` has run on fd83ef7. Figures below name the run that gave them.
+IR split: A 2.341%, B 1.860% together). Flat timing fails on setup at SS on
+top nets into the slices' pins (A -7.8 ps on 1 endpoint, top-a-28
+-49.6 ps on 4, behind a 692.7 ps slew at the slice pins that the slices'
+views do not see; B -36.1 ps on 10, top-b-17 -63.0 ps on 23, whose worst
+path reaches its slice pin at 127.9 ps, so that slew does not explain it,
+and its cause was not found), and on hold at FF in A
+(-0.7 ps on 1 endpoint; `signoff/pending`). Figures below name the run
+that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -93,17 +98,17 @@ RTL changes need a reason from a report, a review or a failing test.
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | +0.2 ps setup at SS, +3.2 ps hold at FF; output setup and hold pass | top-a-28, sign-off |
-| Top port skew, every corner | within 46 ps of the mean | 40.7 ps at SS, 37.3 at TT, 43.8 at FF | top-a-28, sign-off |
-| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-28, sign-off |
-| Top signal slew | at most 320 ps | 333.9 ps and 333.1 ps on 2 pins at SS, 328.1 ps on 1 pin at TT, 327.2 ps on 1 pin at FF | top-a-28, sign-off |
-| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-28, sign-off |
+| Top setup and hold, routed, every mode and corner | no violation | +0.2 ps setup at SS, +3.3 ps hold at FF; output setup and hold pass | top-a-30, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 41.1 ps at SS, 32.0 at TT, 41.2 at FF | top-a-30, sign-off |
+| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-30, sign-off |
+| Top signal slew | at most 320 ps | 287.5 ps at SS, 270.3 at TT, 262.1 at FF | top-a-30, sign-off |
+| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-30, sign-off |
 | Slice B setup and hold, routed | no violation | +4.6 ps setup at SS, +5.0 ps hold at FF; sign-off slack passes | slice-b-route-2 |
 | Slice B port skew | within 46 ps of the mean | 44.8 ps at SS, 43.4 at TT, 41.3 at FF | slice-b-route-2, sign-off |
-| Top B setup and hold, routed, every mode and corner | no violation | -9.6 ps setup at SS (5 endpoints); hold (+1.7 ps at FF) and output setup pass | top-b-17, sign-off |
-| Top B port skew, every corner | within 46 ps of the mean | 36.7 ps at SS, 38.5 at TT, 41.9 at FF | top-b-17, sign-off |
-| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 51.3 ps; 328.5 ps on 1 pin at SS | top-b-17, sign-off |
-| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-17, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | +4.8 ps setup at SS, +2.1 ps hold at FF; output setup and hold pass | top-b-19, sign-off |
+| Top B port skew, every corner | within 46 ps of the mean | 39.9 ps at SS, 38.6 at TT, 41.9 at FF | top-b-19, sign-off |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 51.3 ps; 286.9 ps at SS | top-b-19, sign-off |
+| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-19, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
