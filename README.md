@@ -76,8 +76,9 @@ IR split: A 2.341%, B 1.860% together). Flat timing fails on setup at SS on
 top nets into the slices' pins (A -7.8 ps on 1 endpoint, top-a-28
 -49.6 ps on 4, behind a 692.7 ps slew at the slice pins that the slices'
 views do not see; B -36.1 ps on 10, top-b-17 -63.0 ps on 23, whose worst
-path reaches its slice pin at 127.9 ps, so that slew does not explain it,
-and its cause was not found), and on hold at FF in A
+path meets its slice pin at 127.9 ps of slew and 17.6 ps of slack in the
+slice's view: the view asks for the data there 53.5 ps later than the flat
+path does, for a cause not yet found), and on hold at FF in A
 (-0.7 ps on 1 endpoint; `signoff/pending`). Figures below name the run
 that gave them.
 
