@@ -7,15 +7,21 @@ SIGNOFF ?= signoff
 SLICE_PLACED := build/sfs_slice-$(CI_REV)/3_place.odb
 TOP_SYNTH := build/sfs_top-$(CI_REV)/1_synth.v
 
-.PHONY: ci ci-model ci-function ci-coverage ci-mutants ci-slice-place ci-early ci-targets
+.PHONY: ci ci-model ci-function ci-coverage ci-mutants ci-slice-place ci-early ci-targets ci-view-checks
 
-ci: ci-model ci-function ci-coverage ci-mutants ci-early ci-targets
+ci: ci-model ci-view-checks ci-function ci-coverage ci-mutants ci-early ci-targets
 	@echo "ci: all steps passed"
 
 # Reference model self-tests
 ci-model:
 	@echo "ci: reference model"
 	OMP_NUM_THREADS=1 python3 -m pytest -q model
+
+# The block views' check-arc patch on a good view and on bad ones
+# (tests/flow/view_checks_test.tcl)
+ci-view-checks:
+	@echo "ci: block view check arcs"
+	openroad -no_init -no_splash -exit tests/flow/view_checks_test.tcl
 
 # Design files and bench at both levels
 ci-function:

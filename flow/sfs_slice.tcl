@@ -117,3 +117,9 @@ if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
 set sram_hold_margin 20
 set sram_setup_guard 100
 set sram_hold_buffer BUFx2_ASAP7_75t_R
+
+# Block views
+# Slew limit (ps) that the views give each input pin, the kit's max_transition
+# on its cells' inputs and the specification's signal slew limit, so that the
+# top repairs and checks the slew at the slice's pins (flow/scripts/view_checks.tcl)
+set view_slew_limit 320

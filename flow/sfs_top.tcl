@@ -365,6 +365,29 @@ set eco_last_round_settings [concat $eco_late_port_settings $eco_upper_settings 
   eco_tie_fanout 0
   eco_hold_margin 10
 }]
+# A further round on the last one's routed database, with kept wires, once
+# the slices' views carry their derated check arcs over the input's slew and
+# a slew limit at each input (flow/scripts/view_checks.tcl). Timed through
+# those views, top-a-30 read -11.6 ps of setup at SS into u_slice3/in_exp[3]
+# and top-b-19 -42.0 ps into u_slice0/in_phase[5], as the flat timing had
+# found, and 25 and 21 slice pins over the 320 ps slew limit (trials
+# top-a-30-v and top-b-19-v). With the last round's settings, it also
+#  - lays repeaters along the way round a slice on the nets whose load
+#    sees over eco_path_slew (ps), a net whose loads all lie at the end of
+#    one shared way among them (eco_path_shared_loads,
+#    flow/scripts/eco_paths.tcl), but not on the port registers' clock
+#    paths;
+#  - lets repair_design buffer the other nets into the slices' pins, which
+#    now carry a limit: the east slices' in_exp nets run straight from the
+#    spine to the slices' edge, 400 um of wire to two pins at up to 709 ps.
+set eco_view_round_settings [concat $eco_last_round_settings {
+  eco_path_slew 250
+  eco_path_spacing 120
+  eco_path_shared_loads 1
+  eco_path_skip_port_clocks 1
+  eco_path_buffer BUFx6f_ASAP7_75t_L
+  eco_path_clock_buffer BUFx16f_ASAP7_75t_R
+}]
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   lappend eco_round6_settings eco_split_leaves 1 eco_unskew_guard 40
   set eco_rounds 7
@@ -396,21 +419,33 @@ if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   #  - times changed clock nets on the wire of eco_clock_wire_layer;
   #  - gives upper-layer guides, as the sixth round does, to the long nets
   #    that it changes and to the nets of the upsized drivers.
-  set eco_rounds 8
-  set eco_round8_settings [concat $eco_last_round_settings {
+  set eco_skew_settings {
     eco_unskew_guard 40
     eco_skew_goal 5
     eco_skew_late 40
     eco_skew_late_fast 40
     eco_skew_guard 30
     eco_skew_leaf_distance 30
-  }]
+  }
+  set eco_round8_settings [concat $eco_last_round_settings $eco_skew_settings]
+  # The ninth round: the view round, with the eighth round's useful skew and
+  # launch moves, since u_random.advance_q_reg, which starts the worst path
+  # into u_slice0/in_phase[5], stands behind a port delay buffer
+  set eco_rounds 9
+  set eco_round9_settings [concat $eco_view_round_settings $eco_skew_settings]
 } else {
-  set eco_rounds 7
   set eco_round7_settings [concat $eco_last_round_settings {
     eco_path_slew 300
     eco_path_spacing 160
     eco_path_buffer BUFx6f_ASAP7_75t_L
     eco_path_clock_buffer BUFx16f_ASAP7_75t_R
   }]
+  # The eighth round: the view round
+  set eco_rounds 8
+  set eco_round8_settings $eco_view_round_settings
 }
+
+# Block views
+# Slew limit (ps) that the hand-off views give each input pin, as in the
+# slice's settings (flow/scripts/view_checks.tcl)
+set view_slew_limit 320

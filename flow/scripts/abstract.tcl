@@ -43,6 +43,37 @@ if {$::env(ABSTRACT_SOURCE) eq "place"} {
 close $handle
 write_timing_model -library_name ${top_module}_$corner $build/${top_module}_$corner.lib.tmp
 
+# Measure the inputs' check arcs again with the SDC's derates and over the
+# input's slew, and write them into the view with a slew limit on every
+# input (flow/scripts/view_checks.tcl). This changes the session's input
+# delays, so it comes after the model.
+source flow/scripts/view_checks.tcl
+set handle [open $build/${top_module}_$corner.lib.tmp r]
+set view [read $handle]
+close $handle
+# Each clock port with its inputs, as the model relates their arcs
+lassign [view_checks::related_ports $view] related kept
+set measured {}
+foreach port [lsort -unique [dict values $related]] {
+  set check_clocks [lmap clock [all_clocks] {
+    expr {[get_full_name [get_property $clock sources]] eq $port ? [get_name $clock] : [continue]}
+  }]
+  if {[llength $check_clocks] != 1} {
+    error "abstract: [llength $check_clocks] clocks on $port"
+  }
+  set check_inputs [get_ports [lsort [dict keys [dict filter $related value $port]]]]
+  set measured [dict merge $measured [view_checks::measure [lindex $check_clocks 0] $check_inputs]]
+}
+lassign [view_checks::patch $view $measured $related $kept $view_slew_limit] view patched
+set handle [open $build/${top_module}_$corner.lib.tmp w]
+puts -nonewline $handle $view
+close $handle
+puts "abstract: $patched inputs with setup and hold over [llength $view_checks::slews] input slews, limit $view_slew_limit ps"
+puts "abstract: [llength $kept] inputs keep the model's arcs: [join $kept {, }]"
+foreach name [lrange [lsort [dict keys $measured]] 0 2] {
+  puts "abstract: $name [dict get $measured $name]"
+}
+
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$top_module.lef.tmp

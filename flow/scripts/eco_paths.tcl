@@ -20,6 +20,15 @@
 # where that is a buffer, else eco_path_buffer (eco_path_clock_buffer on a
 # clock net).
 
+# Where a round sets eco_path_shared_loads, a net with several loads gets
+# the same repeaters when the ways to all its loads run through one lane to
+# one slice edge: along the shared way up to the point where the lane meets
+# that edge, the last repeater there driving every load. Once the slices'
+# views limited the slew at their pins, the sign-off of top-a-30 read 334.9
+# to 365.8 ps at the in_tag[0] and in_tag[7] pins of both west slices, each
+# pair on one net from the spine round to the slices' west edge (trial
+# top-a-30-v).
+
 # Where a level sets eco_path_skip_port_clocks, the clock nets on the way
 # from the clock port to a port register keep no repeaters: the port leaves
 # are balanced on their own (flow/scripts/eco_ports.tcl), which can take
@@ -191,6 +200,7 @@ proc eco_path_repeaters {limit spacing signal_buffer clock_buffer} {
   set added 0
   set candidates {}
   set skipped {}
+  set shared [expr {[info exists ::eco_path_shared_loads] && $::eco_path_shared_loads}]
   if {[info exists ::eco_path_skip_port_clocks] && $::eco_path_skip_port_clocks} {
     set skipped [eco_port_clock_nets]
     puts "eco: [dict size $skipped] nets on the port registers' clock paths keep no path repeaters"
@@ -211,29 +221,65 @@ proc eco_path_repeaters {limit spacing signal_buffer clock_buffer} {
         lappend loads $iterm
       }
     }
-    if {[llength $driver] != 1 || [llength $loads] != 1} {
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] > 1 && !$shared} {
       continue
     }
     lassign [$driver getAvgXY] found px py
-    lassign [[lindex $loads 0] getAvgXY] found qx qy
-    set way [eco_path_way $px $py $qx $qy $columns]
-    if {[llength $way] == 2} {
-      continue
+    if {[llength $loads] == 1} {
+      lassign [[lindex $loads 0] getAvgXY] found qx qy
+      set way [eco_path_way $px $py $qx $qy $columns]
+      if {[llength $way] == 2} {
+        continue
+      }
+    } else {
+      # The shared way: every load's way round a slice through the same
+      # lane to the same edge (x within 2 um), cut where it meets the edge
+      set ways {}
+      foreach load $loads {
+        lassign [$load getAvgXY] found qx qy
+        lappend ways [eco_path_way $px $py $qx $qy $columns]
+      }
+      set first [lindex $ways 0]
+      if {[llength $first] != 4} {
+        continue
+      }
+      set same 1
+      foreach way $ways {
+        if {[llength $way] != 4 || [lindex $way 1 1] != [lindex $first 1 1] ||
+            abs([lindex $way 2 0] - [lindex $first 2 0]) > [ord::microns_to_dbu 2]} {
+          set same 0
+        }
+      }
+      if {!$same} {
+        continue
+      }
+      set way [lrange $first 0 2]
     }
     set length [eco_way_length $way]
     if {$length <= $step} {
       continue
     }
-    lappend candidates [list $net $driver [lindex $loads 0] $way $length]
+    lappend candidates [list $net $driver $loads $way $length]
   }
   foreach candidate $candidates {
-    lassign $candidate net driver load way length
-    set pin [eco_sta_pin $load]
-    if {$pin eq ""} {
-      continue
+    lassign $candidate net driver loads way length
+    set slew ""
+    set pin ""
+    foreach load $loads {
+      set load_pin [eco_sta_pin $load]
+      if {$load_pin eq ""} {
+        continue
+      }
+      set load_slew [get_property $load_pin slew_max]
+      if {[string is double -strict $load_slew] && ($slew eq "" || $load_slew > $slew)} {
+        set slew $load_slew
+        set pin $load_pin
+      }
     }
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $limit} {
+    if {$slew eq "" || $slew <= $limit} {
       continue
     }
     set driver_master [[$driver getInst] getMaster]
@@ -245,9 +291,30 @@ proc eco_path_repeaters {limit spacing signal_buffer clock_buffer} {
       set master_name $signal_buffer
     }
     set master [[ord::get_db] findMaster $master_name]
-    set count [expr {int(ceil(double($length) / $step)) - 1}]
+    if {[llength $loads] == 1} {
+      set count [expr {int(ceil(double($length) / $step)) - 1}]
+      set target [lindex $loads 0]
+    } else {
+      # The last repeater at the end of the shared way drives every load
+      set count [expr {int(ceil(double($length) / $step))}]
+      lassign [lindex $way end] x y
+      incr ::eco_path_count
+      set buffer [odb::dbInst_create $block $master "${::eco_tag}_path_$::eco_path_count"]
+      set output [odb::dbNet_create $block "${::eco_tag}_path_net_$::eco_path_count"]
+      $output setSigType [$net getSigType]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set target [$buffer findITerm A]
+      incr added
+      incr count -1
+    }
     # From the load back to the driver, each repeater driving the last
-    set target $load
     for {set k $count} {$k >= 1} {incr k -1} {
       lassign [eco_way_point $way [expr {$length * $k / ($count + 1)}]] x y
       incr ::eco_path_count
@@ -265,8 +332,9 @@ proc eco_path_repeaters {limit spacing signal_buffer clock_buffer} {
       incr added
     }
     incr nets
-    puts [format "eco: %s, %.1f ps at %s, %.0f um round a slice: %d repeaters (%s)" [$net getName] $slew \
-      [get_full_name $pin] [ord::dbu_to_microns $length] $count $master_name]
+    set shared_count [expr {[llength $loads] > 1 ? $count + 1 : $count}]
+    puts [format "eco: %s, %.1f ps at %s, %.0f um round a slice to %d loads: %d repeaters (%s)" [$net getName] $slew \
+      [get_full_name $pin] [ord::dbu_to_microns $length] [llength $loads] $shared_count $master_name]
   }
   puts "eco: [llength $candidates] nets run round a slice, $nets over $limit ps got $added repeaters"
 }

@@ -1,0 +1,123 @@
+# Tests of the block views' check-arc patch (flow/scripts/view_checks.tcl)
+#
+# Runs in any Tcl shell (make test-view-checks runs it in OpenROAD's). Each
+# case patches a small view; the good one must come out with tables and a
+# slew limit, and each bad one must stop with its error.
+source flow/scripts/view_checks.tcl
+
+set failures 0
+proc expect {name ok message} {
+  global failures
+  if {$ok} {
+    puts "view_checks_test: PASS $name"
+  } else {
+    puts "view_checks_test: FAIL $name: $message"
+    incr failures
+  }
+}
+
+# A view as write_timing_model writes it: a clock, one input with scalar
+# setup and hold, one input without checks and one output
+proc view {{extra ""}} {
+  return "library (b_SS) {
+  time_unit : \"1ps\";
+  nom_voltage : 0.63;
+
+  cell (\"b\") {
+    pin(\"clk\") {
+      direction : input;
+      capacitance : 1.0;
+    }
+    pin(\"d\") {
+      direction : input;
+      capacitance : 1.7695;
+      timing() {
+        related_pin : \"clk\";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values(\"169.40166\");
+        }
+        fall_constraint(scalar) {
+          values(\"169.76656\");
+        }
+      }
+      timing() {
+        related_pin : \"clk\";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values(\"-122.22829\");
+        }
+        fall_constraint(scalar) {
+          values(\"-116.47073\");
+        }
+      }
+    }
+    pin(\"en\") {
+      direction : input;
+      capacitance : 3.0;$extra
+    }
+    pin(\"q\") {
+      direction : output;
+      capacitance : 2.0;
+    }
+  }
+}
+"
+}
+
+set five {1 2 3 4 5}
+set measured [dict create d [dict create setup.rise $five setup.fall $five hold.rise $five hold.fall $five]]
+
+# The good case
+set status [catch {view_checks::patch [view] $measured [dict create d clk] {} 320} result]
+if {$status} {
+  expect good 0 $result
+} else {
+  lassign $result text patched
+  expect good/count [expr {$patched == 1}] "patched $patched inputs"
+  expect good/template [regexp {lu_table_template\(view_check_slew\) \{\s*variable_1 : constrained_pin_transition;} $text] "no template"
+  expect good/limit_d [regexp {pin\("d"\) \{\s*direction : input;\s*capacitance : 1.7695;\s*max_transition : 320;} $text] "no limit on d"
+  expect good/table [regexp {setup_rising;\s*rise_constraint\(view_check_slew\) \{\s*values\("1.00000, 2.00000, 3.00000, 4.00000, 5.00000"\)} $text] "no table on d"
+  expect good/scalar_gone [expr {[string first "-122.22829" $text] < 0}] "the old arc stands"
+  expect good/limit_en [regexp {pin\("en"\) \{\s*direction : input;\s*capacitance : 3.0;\s*max_transition : 320;} $text] "no limit on en"
+  expect good/clock_free [regexp {pin\("clk"\) \{\s*direction : input;\s*capacitance : 1.0;\s*\}} $text] "the clock pin changed"
+  expect good/output_free [regexp {pin\("q"\) \{\s*direction : output;\s*capacitance : 2.0;\s*\}} $text] "the output changed"
+}
+
+# Bad cases: each must stop with its own error
+proc expect_error {name pattern args} {
+  set status [catch {view_checks::patch {*}$args} result]
+  expect $name [expr {$status == 1 && [regexp $pattern $result]}] "status $status: $result"
+}
+expect_error bad/measured_without_arcs {measured but its view has arcs \{\}} [view] \
+  [dict set measured en [dict get $measured d]] [dict create d clk en clk] {} 320
+set measured [dict create d [dict create setup.rise $five setup.fall $five hold.rise $five hold.fall $five]]
+expect_error bad/arcs_not_measured {has arcs \{hold setup\} in the view but none measured} [view] {} [dict create d clk] {} 320
+expect_error bad/short_table {lacks setup.fall at some slew} [view] \
+  [dict create d [dict create setup.rise $five setup.fall {1 2} hold.rise $five hold.fall $five]] [dict create d clk] {} 320
+expect_error bad/unknown_input {measured inputs missing from the view} [view] \
+  [dict set measured x [dict get $measured d]] [dict create d clk x clk] {} 320
+set measured [dict create d [dict create setup.rise $five setup.fall $five hold.rise $five hold.fall $five]]
+expect_error bad/no_header {no nom_voltage} [string map {nom_voltage nominal} [view]] $measured [dict create d clk] {} 320
+expect_error bad/dropped_attribute {attributes that the patch would drop} \
+  [string map {{capacitance : 1.7695;} {capacitance : 1.7695;
+      fanout_load : 1;}} [view]] $measured [dict create d clk] {} 320
+expect_error bad/other_related_pin {related to another pin} [string map {{related_pin : "clk";
+        timing_type : setup_rising;} {related_pin : "clk2";
+        timing_type : setup_rising;}} [view]] $measured [dict create d clk] {} 320
+
+# An input whose arcs the model wrote in another shape stands, with a limit
+set status [catch {view_checks::patch [view] {} {} {d} 320} result]
+expect kept [expr {$status == 0 && [string first "-122.22829" [lindex $result 0]] >= 0 &&
+  [regexp {capacitance : 1.7695;\s*max_transition : 320;} [lindex $result 0]]}] "status $status: $result"
+lassign [view_checks::related_ports [view]] related kept
+expect related [expr {$related eq {d clk} && $kept eq {}}] "related {$related} kept {$kept}"
+lassign [view_checks::related_ports [string map {hold_rising setup_rising} [view]]] related kept
+expect related/setup_only [expr {$related eq {} && $kept eq {d}}] "related {$related} kept {$kept}"
+
+if {$failures} {
+  puts "view_checks_test: FAILED, $failures case(s)"
+  exit 1
+}
+puts "view_checks_test: all cases passed"
+exit 0
