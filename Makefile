@@ -37,11 +37,11 @@ GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/eco_blocks.tcl flow/scripts/eco_port_ways.tcl flow/scripts/eco_drivers.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
-# Revision B's top runs nine rounds of the routed ECO and revision A's eight,
+# Revision B's top runs ten rounds of the routed ECO and revision A's nine,
 # revision B's slice two and revision A's slice one (eco_rounds in their
 # settings)
-ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),$(if $(filter b,$(REV)),9,8),$(if $(filter b,$(REV)),2,1))
-ROUTED_DB := $(word $(ECO_ROUNDS),5_3_eco.odb 5_4_eco.odb 5_5_eco.odb 5_6_eco.odb 5_7_eco.odb 5_8_eco.odb 5_9_eco.odb 5_10_eco.odb 5_11_eco.odb)
+ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),$(if $(filter b,$(REV)),10,9),$(if $(filter b,$(REV)),2,1))
+ROUTED_DB := $(word $(ECO_ROUNDS),5_3_eco.odb 5_4_eco.odb 5_5_eco.odb 5_6_eco.odb 5_7_eco.odb 5_8_eco.odb 5_9_eco.odb 5_10_eco.odb 5_11_eco.odb 5_12_eco.odb)
 ECO2_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO3_INPUTS := $(BUILD_DIR)/5_4_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO4_INPUTS := $(BUILD_DIR)/5_5_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
@@ -50,6 +50,7 @@ ECO6_INPUTS := $(BUILD_DIR)/5_7_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_
 ECO7_INPUTS := $(BUILD_DIR)/5_8_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO8_INPUTS := $(BUILD_DIR)/5_9_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO9_INPUTS := $(BUILD_DIR)/5_10_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+ECO10_INPUTS := $(BUILD_DIR)/5_11_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 FINISH_INPUTS := $(BUILD_DIR)/$(ROUTED_DB) flow/scripts/finish.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/gds.py
 # Block views come from the final layout, or from the placed database for
@@ -87,6 +88,7 @@ ECO6_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 ECO7_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 ECO8_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 ECO9_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
+ECO10_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 FINISH_INPUTS += $(BLOCK_VIEWS)
 GDS_INPUTS += $(BLOCK_DIR)/6_final.gds
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
@@ -102,7 +104,7 @@ $(BLOCK_GDS): FORCE
 	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) gds)
 endif
 
-.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 finish gds abstract FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 finish gds abstract FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
@@ -120,6 +122,7 @@ eco6: $(BUILD_DIR)/5_8_eco.odb
 eco7: $(BUILD_DIR)/5_9_eco.odb
 eco8: $(BUILD_DIR)/5_10_eco.odb
 eco9: $(BUILD_DIR)/5_11_eco.odb
+eco10: $(BUILD_DIR)/5_12_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
@@ -185,6 +188,9 @@ $(BUILD_DIR)/eco8.stamp: $(ECO8_INPUTS) FORCE
 
 $(BUILD_DIR)/eco9.stamp: $(ECO9_INPUTS) FORCE
 	$(call update_stamp,$(ECO9_INPUTS))
+
+$(BUILD_DIR)/eco10.stamp: $(ECO10_INPUTS) FORCE
+	$(call update_stamp,$(ECO10_INPUTS))
 
 $(BUILD_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$(FINISH_INPUTS))
@@ -265,6 +271,7 @@ $(eval $(call eco_round,6,8,7))
 $(eval $(call eco_round,7,9,8))
 $(eval $(call eco_round,8,10,9))
 $(eval $(call eco_round,9,11,10))
+$(eval $(call eco_round,10,12,11))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
 	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log

@@ -15,6 +15,10 @@ registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). Source the file
 only once after the tree is built, because an input delay with a reference pin
 can't be replaced in OpenSTA. When you write the Liberty views of the slice,
 set ``::block_views`` to 1 so that no driving cell is folded into the arcs.
+The views' input setup and hold arcs are measured again with the 5% derates
+of this file and tabled over the input's slew, and every input pin carries a
+320 ps slew limit (``flow/scripts/view_checks.tcl``), since
+``write_timing_model`` applies no derates and times an ideal input edge.
 
 Clocks and modes
 ----------------
@@ -150,7 +154,9 @@ margins. The first 40 um after an output pin count inside the slice, since the
 
 Each budget is at least the estimate, so a slice that meets its own SDC
 leaves the top the time that its wires need. The top times the slice pins
-by the slice's Liberty views, which is where a longer wire would show.
+by the slice's Liberty views, which is where a longer wire would show: the
+views' setup and hold at each input follow the slew that the top drives
+into it, up to the 320 ps limit that they set there.
 
 Exceptions
 ----------

@@ -388,6 +388,24 @@ set eco_view_round_settings [concat $eco_last_round_settings {
   eco_path_buffer BUFx6f_ASAP7_75t_L
   eco_path_clock_buffer BUFx16f_ASAP7_75t_R
 }]
+# The last round of each revision, on the view round's routed database with
+# kept wires: the repairs on its extracted wires, and upper-layer guides for
+# the long nets of the paths under eco_upper_slack (ps) where at least
+# eco_upper_low_share of the routed wire lies below M4 (flow/scripts/eco.tcl),
+# whether the round changes them or not
+set eco_repair_round_settings [concat $eco_late_port_settings {
+  eco_upper_layers {M4 M7}
+  eco_upper_length 40
+  eco_upper_slack 5
+  eco_upper_slew 1000
+  eco_upper_hold 50
+  eco_upper_low_share 0.5
+  eco_clock_wire_layer M5
+  eco_estimate_changed_nets 1
+  eco_route_report 1
+  eco_tie_fanout 0
+  eco_hold_margin 10
+}]
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   lappend eco_round6_settings eco_split_leaves 1 eco_unskew_guard 40
   set eco_rounds 7
@@ -431,8 +449,12 @@ if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   # The ninth round: the view round, with the eighth round's useful skew and
   # launch moves, since u_random.advance_q_reg, which starts the worst path
   # into u_slice0/in_phase[5], stands behind a port delay buffer
-  set eco_rounds 9
   set eco_round9_settings [concat $eco_view_round_settings $eco_skew_settings]
+  # The tenth round: the repair round, with the launch moves. The view round
+  # left top-b-20 at -17.0 ps of setup into u_slice1/in_tag[2], -2.2 ps of
+  # hold at FF and one port register 50.8 ps from the mean at FF.
+  set eco_rounds 10
+  set eco_round10_settings [concat $eco_repair_round_settings {eco_unskew_guard 40}]
 } else {
   set eco_round7_settings [concat $eco_last_round_settings {
     eco_path_slew 300
@@ -441,8 +463,16 @@ if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
     eco_path_clock_buffer BUFx16f_ASAP7_75t_R
   }]
   # The eighth round: the view round
-  set eco_rounds 8
   set eco_round8_settings $eco_view_round_settings
+  # A ninth round on the eighth round's routed database, with kept wires:
+  # the view round left top-a-31 at -5.2 ps of setup from beat_valid_reg
+  # into u_slice1/in_valid, behind unchanged nets of 63 to 133 um on M2
+  # and M3 round the west slices. It gives upper-layer guides to the long
+  # nets of the paths under eco_upper_slack (ps) where at least
+  # eco_upper_low_share of the routed wire lies below M4
+  # (flow/scripts/eco.tcl), and changes nothing else but the repairs.
+  set eco_rounds 9
+  set eco_round9_settings $eco_repair_round_settings
 }
 
 # Block views

@@ -278,6 +278,45 @@ proc eco_time_changed_nets {source block cells_before pins_before} {
 # eco_upper_slew (ps), and where the hold slack at each of its loads stays
 # over eco_upper_hold (ps), since the faster wire takes from hold what it
 # gives to setup. Clock nets keep their own layers.
+# The share of a net's routed wire length on routing layers below the
+# routing level lowest; a net without wires counts as all below
+proc eco_wire_share_below {net lowest} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 1.0
+  }
+  set below 0
+  set total 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                 $odb::dbWireDecoder_VWIRE]} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set last ""
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set level [[[$decoder getVia] getTopLayer] getRoutingLevel]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        incr total $length
+        if {$level < $lowest} {
+          incr below $length
+        }
+      }
+      set last $point
+    }
+  }
+  return [expr {$total > 0 ? double($below) / $total : 1.0}]
+}
+
 proc eco_upper_nets {length slack slew hold} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -563,6 +602,32 @@ if {[info exists eco_upper_layers]} {
     }]
     puts "eco: [expr {$all_upper - [llength $upper_nets]}] long nets keep their routed wires,\
       since the round does not change them"
+  }
+  # Where a round sets eco_upper_low_share instead, a net that it does not
+  # change gets the guides only where at least that share of its routed
+  # wire lies below the upper layers: in run top-a-31 the path from
+  # beat_valid_reg into u_slice1/in_valid missed setup by 5.2 ps behind
+  # three unchanged nets of 133, 63 and 112 um that ran on M2 and M3, while
+  # re-guiding nets already on M4 to M7 lost time in trial top-b-13.
+  if {[info exists eco_upper_low_share]} {
+    set changed_names [dict create]
+    foreach net [eco_changed_nets $block $cells_before $pins_before] {
+      dict set changed_names [$net getName] 1
+    }
+    set lowest [[[ord::get_db_tech] findLayer [lindex $eco_upper_layers 0]] getRoutingLevel]
+    set all_upper [llength $upper_nets]
+    set upper_nets [lmap net $upper_nets {
+      if {[dict exists $changed_names [$net getName]]} {
+        set net
+      } else {
+        set share [eco_wire_share_below $net $lowest]
+        puts [format "eco: %s, %.0f%% of its routed wire below %s" [$net getName] [expr {100.0 * $share}] \
+          [lindex $eco_upper_layers 0]]
+        expr {$share >= $eco_upper_low_share ? $net : [continue]}
+      }
+    }]
+    puts "eco: [expr {$all_upper - [llength $upper_nets]}] long nets keep their routed wires,\
+      since under [expr {round(100 * $eco_upper_low_share)}]% of them lies below the upper layers"
   }
   # The nets whose drivers the round upsized for their slew
   # (flow/scripts/eco_drivers.tcl) are long by their slew, and lose their
