@@ -646,6 +646,69 @@ one.
      - 0 at global route
      - 0 (router)
      - 4,571.2
+   * - top-a-30-v (trial)
+     - top-a-30's layout timed through the slice views of commit 2136d4b (derated check arcs over the input's slew, a 320 ps slew limit at each input)
+     - ``signoff run --only slack,electrical`` in a working build: setup misses into u_slice3/in_exp[3] on 3 endpoints, 25 slice pins over 320 ps at SS, 709.3 ps at worst (see ``top-routed-eco.rst``)
+     - -11.6
+     - -15.6
+     - +3.3
+     - n/a
+     - n/a
+     - 4,388.9
+   * - top-b-19-v (trial)
+     - top-b-19's layout timed through the slice views of commit 2136d4b
+     - ``signoff run --only slack,electrical`` in a working build: setup misses into u_slice0/in_phase[5] on 6 endpoints, 21 slice pins over 320 ps at SS, 656.5 ps at worst
+     - -42.0
+     - -108.7
+     - +2.1
+     - n/a
+     - n/a
+     - 4,571.2
+   * - top-a-31
+     - top-a-30's routed database, the view round (eighth round of commit 2136d4b, kept wires) with the new slice views (working copy)
+     - GDS in a working build, ``--only slack,clocks,electrical``: setup -5.2 ps on 2 endpoints (beat_valid_reg into u_slice1/in_valid), hold +3.0 ps, electrical and clocks pass
+     - -5.2 after the route
+     - -5.6
+     - +2.4 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,397.4
+   * - top-a-32
+     - top-a-31's routed database, ninth round (repairs on kept wires, upper-layer guides for the long nets of near-failing paths that run mostly on M2 and M3) of the working copy that became the commit after 2136d4b
+     - GDS with nine ECO rounds, full sign-off in the main build: 28 passed, open on slack alone (setup -2.9 ps at SS into u_slice1/in_phase[3]; see ``top-routed-eco.rst``)
+     - -2.9 after the route
+     - -2.9
+     - +2.5 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,398.1
+   * - top-a-33 (trial)
+     - top-a-32's routed database, a tenth round repeating the ninth (working copy; not in the flow)
+     - stopped in ``repair_timing`` (setup) with a segmentation fault, before its global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-b-20
+     - top-b-19's routed database, the view round (ninth round of commit 2136d4b, with the eighth round's launch moves and useful skew, kept wires) with the new slice views (working copy)
+     - GDS in a working build, ``--only slack,clocks,electrical``: setup -17.0 ps on 2 endpoints (u_input.west_tag_q[2]_reg into u_slice1/in_tag[2], 306.8 ps of slew at the pin), hold -2.2 ps at FF on 2, port skew 48.8 and 50.8 ps at TT and FF (u_input.west_lane_data[0][11]_reg), electrical passes
+     - -17.0 after the route
+     - -33.2
+     - -2.2 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,582.6
+   * - top-b-21
+     - top-b-20's routed database, tenth round (repairs on kept wires with the launch moves, upper-layer guides as top-a-32's) of the working copy that became the commit after 2136d4b
+     - GDS with ten ECO rounds, full sign-off in the main build: 28 passed, open on slack alone (setup -19.7 ps at SS into u_slice0/in_phase[5], hold -0.2 ps at SS into beat_tag[0]_reg; see ``top-routed-eco.rst``)
+     - -19.7 after the route
+     - -19.7
+     - +3.3 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,585.0
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -678,8 +741,9 @@ top-b-1, top-a-14, top-b-2, top-a-15, top-a-16, top-b-3, top-a-17,
 top-a-18, top-b-5, top-a-19, top-a-20, top-b-6, top-a-21, top-a-22,
 top-b-7, top-a-23, top-a-24, top-b-8, top-b-9, top-a-25, top-b-10,
 top-a-26, top-b-11, top-a-27, top-b-12, top-b-13, top-b-14, top-a-28,
-top-b-15, top-b-16, top-a-29, top-b-17, top-a-30, top-b-18 and
-top-b-19).
+top-b-15, top-b-16, top-a-29, top-b-17, top-a-30, top-b-18,
+top-b-19, top-a-30-v, top-b-19-v, top-a-31, top-a-32, top-a-33, top-b-20
+and top-b-21).
 
 ``make signoff THREADS=6 SIGNOFF_THREADS=6`` in a fresh clone of commit
 2e5c59d (no build folder, no lock beside it) rebuilt revision A of both

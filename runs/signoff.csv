@@ -32,32 +32,32 @@ sfs_slice-b,wire_length_um,205697
 sfs_top-a,bench_latency_max_cycles,48
 sfs_top-a,bench_latency_min_cycles,48
 sfs_top-a,bench_subframe_cycles,363184
-sfs_top-a,cell_area_um2,4388.9
+sfs_top-a,cell_area_um2,4398.09
 sfs_top-a,core_area_um2,216036
 sfs_top-a,die_area_um2,217056
 sfs_top-a,excepted_endpoints,2924
 sfs_top-a,exceptions,7
-sfs_top-a,hold_slack_ns,0.00333
+sfs_top-a,hold_slack_ns,0.003064
 sfs_top-a,max_delays_ns,10.9259
 sfs_top-a,period_ns,0.9259
 sfs_top-a,power_mw,316.02
-sfs_top-a,setup_slack_ns,0.000226
+sfs_top-a,setup_slack_ns,-0.002934
 sfs_top-a,synth_cells,20309
 sfs_top-a,timed_endpoints,29474
 sfs_top-a,wire_length_um,855970
 sfs_top-b,bench_latency_max_cycles,48
 sfs_top-b,bench_latency_min_cycles,48
 sfs_top-b,bench_subframe_cycles,363184
-sfs_top-b,cell_area_um2,4571.24
+sfs_top-b,cell_area_um2,4584.99
 sfs_top-b,core_area_um2,216036
 sfs_top-b,die_area_um2,217056
 sfs_top-b,excepted_endpoints,3850
 sfs_top-b,exceptions,7
-sfs_top-b,hold_slack_ns,0.0021
+sfs_top-b,hold_slack_ns,-0.000162
 sfs_top-b,max_delays_ns,10.9259
 sfs_top-b,period_ns,0.9259
-sfs_top-b,power_mw,320.734
-sfs_top-b,setup_slack_ns,0.004784
+sfs_top-b,power_mw,320.74
+sfs_top-b,setup_slack_ns,-0.019674
 sfs_top-b,synth_cells,21512
 sfs_top-b,timed_endpoints,30904
-sfs_top-b,wire_length_um,872424
+sfs_top-b,wire_length_um,872421

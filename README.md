@@ -22,25 +22,35 @@ west edge (run slice-a-route-4 in `runs/`).*
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-30; the picture is the
+SRAMs in four spine columns between them (run top-a-32; the picture is the
 finish stage's `reports/final.png`, drawn by `flow/scripts/layout_image.py`).*
 
-**Both revisions pass the sign-off command at both levels.** The tops pass
-a full `signoff run` (SIGNOFF PASS, 29 passed: run top-a-30 for revision A,
-top-b-19 for B), and so do the slices (SIGNOFF PASS: run slice-a-route-4,
+**The slices pass the sign-off command; the tops are open on setup, and B
+also on 0.2 ps of hold, since the slices' views were corrected.** The
+slices pass a full `signoff run` (SIGNOFF PASS: run slice-a-route-4,
 `runs/slice-signoff-misses.rst`, passed again in the clean rebuilds of
-commits 2e5c59d and 17e020d; run slice-b-route-2, 27 passed). The
-project's own flat timing check still fails on both revisions (see below).
-Both tops were brought there by routed ECO rounds on working copies of the
-flow, each round on the last one's routed database; no clean `make
-signoff` has run on the flow that made them (commit 9029f4e), so a
-rebuild from a fresh clone is not yet shown to repeat these results.
+commits 2e5c59d and 17e020d; run slice-b-route-2, 27 passed). The tops had
+passed (top-a-30 and top-b-19, SIGNOFF PASS) through slice views whose
+input checks `write_timing_model` wrote without the derates and for an
+ideal input edge, and which set no slew limit at the slices' pins. The
+views now carry each input's setup and hold measured with the derates, as
+tables over the input's slew, and a 320 ps limit at each input (commit
+2136d4b, `flow/README.rst`). Through them, two more routed ECO rounds
+(commits 2136d4b and f9a1959) brought revision A's top to 28 passed checks
+and a miss of slack (run top-a-32: setup -2.9 ps at SS on 1 endpoint into a
+slice pin) and revision B's to 28 passed checks and misses of slack (run
+top-b-21: setup -19.7 ps on 1 endpoint into a slice pin, hold -0.2 ps at SS
+on 1 input path); the misses are rows of `signoff/pending`. Both tops were
+brought there by routed ECO rounds on working copies of the flow, each
+round on the last one's routed database; no clean `make signoff` has run on
+the flow that made them, so a rebuild from a fresh clone is not yet shown
+to repeat these results.
 
 `make signoff` from a fresh clone (run top-a-15, commit 17e020d, see
 `runs/top-routed-eco.rst`) rebuilt both levels of revision A: the slice
 passed again with the same netlist and views, byte for byte, and the top
 went through the routed ECO to GDS and passed 24 checks. The top's routed
-ECO has grown since into seven rounds for revision A and eight for B
+ECO has grown since into nine rounds for revision A and ten for B
 (`flow/README.rst`, `runs/top-routed-eco.rst`). Commit 68e6fa8 made every
 stage that times on parasitics read the SDC again once they are loaded,
 aligned each slice's registers with the top's in a fourth round
@@ -50,37 +60,47 @@ ports' repeater strings along their shortest way round the slices, corrects
 the port leaves at FF too, and fixes the ECO's timing of changed nets;
 revision B's sixth round also splits clock leaves over the slew limit and
 takes launch registers off port delay buffers, and its seventh repeats
-that. Commit 9029f4e adds the last round of each revision: it upsizes the
-drivers of signal nets over 300 ps, the slices' pins counted, gives a
-clock string segment that runs round the north-west slice a repeater along
-its way, and, in B, moves the port registers that miss setup to a later
-clock leaf nearby.
+that. Commit 9029f4e added a round that upsizes the drivers of signal nets
+over 300 ps, gives a clock string segment that runs round the north-west
+slice a repeater along its way, and, in B, moves the port registers that
+miss setup to a later clock leaf nearby. Commit 2136d4b corrected the
+slices' views and added the view round, which buffers the nets into the
+slices' pins under their new slew limit and lays repeaters along the way
+round a slice for nets with several loads too; the last round repairs on
+the routed wires and gives upper-layer guides to the long nets of
+near-failing paths that run mostly on M2 and M3.
 
-Run top-a-30 (revision A's seventh round on top-a-28's routed database,
-finished and signed off in the main build) passes every check: setup
-+0.2 ps at SS, hold +3.8, +6.1 and +3.3 ps at SS, TT and FF, port skew
-41.1, 32.0 and 41.2 ps, clock slew 57.5 ps, signal slew 287.5 ps at worst
-(top-a-28: 333.9 ps on 2 pins), drc, lvs, IR (1.332% VDD, 1.626% VSS) and
-levels.
+Run top-a-32 (revision A's view and repair rounds on top-a-30's routed
+database, finished and signed off in the main build) passes 28 checks and
+fails slack alone: setup -2.9 ps at SS on 1 endpoint, u_random.advance_q_reg
+into u_slice1/in_phase[3]. Hold +3.2, +3.1 and +4.2 ps at SS, TT and FF,
+port skew 43.4, 43.5 and 45.6 ps, clock slew 57.5 ps, signal slew 286.7 ps
+at worst with the slices' pins now checked (top-a-30 left them unchecked,
+up to 709.3 ps), drc, lvs, IR (1.332% VDD, 1.626% VSS) and levels pass.
 
-Run top-b-19 (revision B's eighth round on top-b-17's routed database and
-the slice-b-route-2 views) passes every check too: setup +4.8 ps at SS
-(top-b-17: -9.6 ps on 5 endpoints), hold +3.0, +16.8 and +2.1 ps at SS,
-TT and FF, port skew 39.9, 38.6 and 41.9 ps, clock slew 51.3 ps, signal
-slew 286.9 ps at worst (top-b-17: 328.5 ps on 1 pin), drc, lvs, IR
-(1.005% VDD, 0.900% VSS) and levels.
+Run top-b-21 (revision B's view and repair rounds on top-b-19's routed
+database and the slice-b-route-2 views) passes 28 checks and fails slack:
+setup -19.7 ps at SS on 1 endpoint, u_random.advance_q_reg into
+u_slice0/in_phase[5] (the path that flat timing of top-b-19 failed by
+36.1 ps), and hold -0.2 ps at SS on 1 endpoint, west_tag[0] into
+beat_tag[0]_reg; TT and FF pass both. Hold +17.5 and +3.3 ps at TT and FF,
+port skew 40.1, 38.6 and 41.8 ps, clock slew 51.3 ps, signal slew
+288.3 ps at worst, drc, lvs, IR (1.005% VDD, 0.900% VSS) and levels pass.
+Both full runs read SIGNOFF FAIL because their pending rows were written
+after they had started; `--only slack` with the rows reads the misses as
+open.
 
 The project's own checks pass on both revisions but flat timing (scan
 shift, four-state simulations, floorplan targets, the clock report and the
-IR split: A 2.341%, B 1.860% together). Flat timing fails on setup at SS on
-top nets into the slices' pins (A -7.8 ps on 1 endpoint, top-a-28
--49.6 ps on 4, behind a 692.7 ps slew at the slice pins that the slices'
-views do not see; B -36.1 ps on 10, top-b-17 -63.0 ps on 23, whose worst
-path meets its slice pin at 127.9 ps of slew and 17.6 ps of slack in the
-slice's view: the view asks for the data there 53.5 ps later than the flat
-path does, for a cause not yet found), and on hold at FF in A
-(-0.7 ps on 1 endpoint; `signoff/pending`). Figures below name the run
-that gave them.
+IR split: A 2.341%, B 1.860% together). Flat timing now agrees with the
+sign-off into the slices' pins to within about 6 ps, on the safe side
+(A: u_slice1 +2.5 ps flat against -2.9 ps; B: -13.9 ps flat against
+-19.7 ps), where the earlier views read up to 53.5 ps better than flat.
+It fails on setup at SS in A by 0.5 ps on a top path that only flat timing
+fails (the port budgets count from the clock's mean, which is later with
+the slices' registers in it), in B by 13.9 ps on 6 endpoints, and on hold
+at FF in A by 2.0 ps from a slice output (`signoff/pending`). Figures below
+name the run that gave them.
 
 The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
 RTL changes need a reason from a report, a review or a failing test.
@@ -99,17 +119,17 @@ RTL changes need a reason from a report, a review or a failing test.
 | Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
 | Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | +0.2 ps setup at SS, +3.3 ps hold at FF; output setup and hold pass | top-a-30, sign-off |
-| Top port skew, every corner | within 46 ps of the mean | 41.1 ps at SS, 32.0 at TT, 41.2 at FF | top-a-30, sign-off |
-| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-30, sign-off |
-| Top signal slew | at most 320 ps | 287.5 ps at SS, 270.3 at TT, 262.1 at FF | top-a-30, sign-off |
-| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-30, sign-off |
+| Top setup and hold, routed, every mode and corner | no violation | -2.9 ps setup at SS on 1 endpoint (pending), +3.1 ps hold at TT; output setup and hold pass | top-a-32, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 43.4 ps at SS, 43.5 at TT, 45.6 at FF | top-a-32, sign-off |
+| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-32, sign-off |
+| Top signal slew | at most 320 ps, the slices' pins included | 286.7 ps at SS, 272.6 at TT, 269.5 at FF | top-a-32, sign-off |
+| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-32, sign-off |
 | Slice B setup and hold, routed | no violation | +4.6 ps setup at SS, +5.0 ps hold at FF; sign-off slack passes | slice-b-route-2 |
 | Slice B port skew | within 46 ps of the mean | 44.8 ps at SS, 43.4 at TT, 41.3 at FF | slice-b-route-2, sign-off |
-| Top B setup and hold, routed, every mode and corner | no violation | +4.8 ps setup at SS, +2.1 ps hold at FF; output setup and hold pass | top-b-19, sign-off |
-| Top B port skew, every corner | within 46 ps of the mean | 39.9 ps at SS, 38.6 at TT, 41.9 at FF | top-b-19, sign-off |
-| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps | 51.3 ps; 286.9 ps at SS | top-b-19, sign-off |
-| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-19, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | -19.7 ps setup at SS on 1 endpoint, -0.2 ps hold at SS on 1 endpoint (pending), +3.3 ps hold at FF; output setup and hold pass | top-b-21, sign-off |
+| Top B port skew, every corner | within 46 ps of the mean | 40.1 ps at SS, 38.6 at TT, 41.8 at FF | top-b-21, sign-off |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps, the slices' pins included | 51.3 ps; 288.3 ps at SS | top-b-21, sign-off |
+| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-21, sign-off |
 | SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
