@@ -34,9 +34,9 @@ GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scripts/global_place.tcl flow
 PLACE_INPUTS := $(BUILD_DIR)/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/eco_blocks.tcl flow/scripts/eco_port_ways.tcl flow/scripts/eco_drivers.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 # Revision B's top runs ten rounds of the routed ECO and revision A's nine,
 # revision B's slice two and revision A's slice one (eco_rounds in their
 # settings)
@@ -127,11 +127,21 @@ finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
 
-# Rewrite a stage's stamp only when the hash of its inputs changes, so that
-# stages rerun on content rather than on dates.
+# ECO=0 passes the routed database through unrepaired, and CTS_REPAIR=0 and
+# GR_REPAIR=0 leave out the timing repair after the clock tree and after
+# global routing. Each switch is written into the stamps of the stages that
+# it changes.
+ECO ?= 1
+GR_REPAIR ?= 1
+CTS_REPAIR ?= 1
+export GR_REPAIR CTS_REPAIR
+
+# Rewrite a stage's stamp only when the hash of its inputs, or a switch that
+# the stage reads (second argument), changes, so that stages rerun on
+# content and settings rather than on dates.
 define update_stamp
 	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
-	@{ echo "$(LEVEL) $(REV) $(SIGNOFF_MODE)"; sha256sum $(1) | cut -d' ' -f1; } > $@.new
+	@{ echo "$(LEVEL) $(REV) $(SIGNOFF_MODE)$(if $(2), $(2))"; sha256sum $(1) | cut -d' ' -f1; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
@@ -154,43 +164,43 @@ $(BUILD_DIR)/abstract.stamp: $(ABSTRACT_INPUTS) FORCE
 	$(call update_stamp,$(ABSTRACT_INPUTS))
 
 $(BUILD_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
-	$(call update_stamp,$(CTS_INPUTS))
+	$(call update_stamp,$(CTS_INPUTS),CTS_REPAIR=$(CTS_REPAIR))
 
 $(BUILD_DIR)/global_route.stamp: $(GLOBAL_ROUTE_INPUTS) FORCE
-	$(call update_stamp,$(GLOBAL_ROUTE_INPUTS))
+	$(call update_stamp,$(GLOBAL_ROUTE_INPUTS),GR_REPAIR=$(GR_REPAIR))
 
 $(BUILD_DIR)/detail_route.stamp: $(DETAIL_ROUTE_INPUTS) FORCE
 	$(call update_stamp,$(DETAIL_ROUTE_INPUTS))
 
 $(BUILD_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
-	$(call update_stamp,$(ECO_INPUTS))
+	$(call update_stamp,$(ECO_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco2.stamp: $(ECO2_INPUTS) FORCE
-	$(call update_stamp,$(ECO2_INPUTS))
+	$(call update_stamp,$(ECO2_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco3.stamp: $(ECO3_INPUTS) FORCE
-	$(call update_stamp,$(ECO3_INPUTS))
+	$(call update_stamp,$(ECO3_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco4.stamp: $(ECO4_INPUTS) FORCE
-	$(call update_stamp,$(ECO4_INPUTS))
+	$(call update_stamp,$(ECO4_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco5.stamp: $(ECO5_INPUTS) FORCE
-	$(call update_stamp,$(ECO5_INPUTS))
+	$(call update_stamp,$(ECO5_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco6.stamp: $(ECO6_INPUTS) FORCE
-	$(call update_stamp,$(ECO6_INPUTS))
+	$(call update_stamp,$(ECO6_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco7.stamp: $(ECO7_INPUTS) FORCE
-	$(call update_stamp,$(ECO7_INPUTS))
+	$(call update_stamp,$(ECO7_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco8.stamp: $(ECO8_INPUTS) FORCE
-	$(call update_stamp,$(ECO8_INPUTS))
+	$(call update_stamp,$(ECO8_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco9.stamp: $(ECO9_INPUTS) FORCE
-	$(call update_stamp,$(ECO9_INPUTS))
+	$(call update_stamp,$(ECO9_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/eco10.stamp: $(ECO10_INPUTS) FORCE
-	$(call update_stamp,$(ECO10_INPUTS))
+	$(call update_stamp,$(ECO10_INPUTS),ECO=$(ECO))
 
 $(BUILD_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
 	$(call update_stamp,$(FINISH_INPUTS))
@@ -236,13 +246,6 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
 	mv $@.tmp $@
 
-# ECO=0 passes the routed database through unrepaired, and CTS_REPAIR=0 and
-# GR_REPAIR=0 leave out the timing repair after the clock tree and after
-# global routing
-ECO ?= 1
-GR_REPAIR ?= 1
-CTS_REPAIR ?= 1
-export GR_REPAIR CTS_REPAIR
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
 ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_3_eco.log
