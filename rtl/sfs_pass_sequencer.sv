@@ -27,7 +27,7 @@ module sfs_pass_sequencer (
   logic [13:0] beat_count;
   logic        start_q;
   logic        continue_q;
-  logic [4:0]  expected_index;
+  logic [5:0]  expected_index;
   logic        measure_pass;
   logic        last_beat;
   logic        out_of_order;
@@ -60,12 +60,14 @@ module sfs_pass_sequencer (
   // so the flags of the pass's last beat need no compare on the port.
   assign near_end = (beat_number == SECOND_LAST_BEAT);
   assign measure_pass = (pass_index == MEASURE_INDEX);
-  assign expected_index = measure_pass ? 5'd0 : pass_index + 5'd1;
+  // Form the successor in six bits
+  // After index 31 the successor is 32, which no index matches.
+  assign expected_index = measure_pass ? 6'd0 : {1'b0, pass_index} + 6'd1;
   assign last_beat = continue_pass && near_end;
 
   // Flags of a pass start
   assign field_start = seed_start && west_tag[5];
-  assign out_of_order = (west_tag[4:0] > MEASURE_INDEX) || (pass_running && (west_tag[4:0] != expected_index));
+  assign out_of_order = (west_tag[4:0] > MEASURE_INDEX) || (pass_running && ({1'b0, west_tag[4:0]} != expected_index));
 
   // Note a full pass
   always_ff @(posedge clk) begin
