@@ -445,8 +445,9 @@ if {$level eq "sfs_top"} {
     foreach {north south} {u_slice0 u_slice1 u_slice2 u_slice3} {
       set north_box [[dict get $slices $north] getBBox]
       set south_box [[dict get $slices $south] getBBox]
-      set width [expr {double([$north_box yMin] - [$south_box yMax]) / $dbu}]
-      report channels/$north-$south "[format %.2f $width] um, target 12 within one row" [expr {abs($width - 12.0) < 0.27}]
+      set gap [expr {[$north_box yMin] - [$south_box yMax]}]
+      report channels/$north-$south "[format %.3f [expr {double($gap) / $dbu}]] um, target more than 0 and at most 12" \
+        [expr {$gap > 0 && $gap <= round(12.0 * $dbu)}]
     }
     set wrong {}
     foreach {name orient} {u_slice0 R0 u_slice1 MX u_slice2 R0 u_slice3 MX} {

@@ -30,7 +30,10 @@ set die_height [snap [expr {$north_slice_y + $slice_height + $edge_band + $core_
 set west_slice_x [snap $west_slice_x 0.048]
 set east_slice_x [snap $east_slice_x 0.048]
 set south_slice_y [expr {[snap [expr {$south_slice_y - 0.024}] 0.048] + 0.024}]
-set north_slice_y [snap $north_slice_y 0.048]
+
+# Snap the north row down from the south one, so that the channel between
+# the slices of a pair stays at most slice_channel on the track grid
+set north_slice_y [expr {floor(($south_slice_y + $slice_height + $slice_channel) / 0.048 + 1e-6) * 0.048}]
 
 # Place the slices at the corners, the south ones mirrored so that their
 # south pins face the channel too
