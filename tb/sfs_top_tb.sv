@@ -281,6 +281,22 @@ module sfs_top_tb;
       end
   endfunction
 
+  function automatic string status_names(logic [31:0] mask);
+    string names [STATUS_BITS] = '{"PROTO_ERR", "GAP_ERR", "SEQ_ERR", "NO_TARGET", "STORE_INVALID",
+                                   "GAIN_HOLD", "IMAGE_ERR", "IMAGE_DROPPED", "SUBFRAME_DONE",
+                                   "CORE_RESET"};
+    string text;
+    text = "";
+    for (int b = 0; b < STATUS_BITS; b++)
+      if (mask[b])
+        text = {text, " ", names[b]};
+    if (mask >> STATUS_BITS != 0)
+      text = {text, " reserved bits"};
+    if (text == "")
+      text = " none";
+    return text;
+  endfunction
+
   function automatic void event_now(int index);
     status_event(index, $realtime, $realtime + 4 * period_ns);
   endfunction
@@ -1032,7 +1048,8 @@ module sfs_top_tb;
         must = status_must_mask(when);
         may = status_may_mask();
         if ((data & must) != must || (data & ~(must | may)) != 0)
-          fail($sformatf("STATUS %h, expected %h with %h open", data, must, may & ~must));
+          fail($sformatf("STATUS %h, expected %h with %h open (missing:%s, unexpected:%s)", data, must,
+                         may & ~must, status_names(must & ~data), status_names(data & ~(must | may))));
         return;
       end
       REG_IRQ_ENABLE: value = reg_irq_enable;
@@ -2137,6 +2154,14 @@ module sfs_top_tb;
     apb_write(REG_STATUS, 32'h3FF);
     pclk_wait(3);
     apb_write(REG_IRQ_ENABLE, 32'h3FF);
+
+    note("index 31, then 0, which does not follow it");
+    send_pass(31, 1'b1, 0, 300);
+    west_idle(MIN_GAP);
+    expect_status((1 << ST_SEQ_ERR) | (1 << ST_PROTO_ERR));
+    send_pass(0, 1'b1, 0, 300);
+    west_idle(MIN_GAP);
+    expect_status((1 << ST_SEQ_ERR) | (1 << ST_PROTO_ERR));
 
     note("index above 21, then out of order");
     send_pass(25, 1'b1, 0, 300);
