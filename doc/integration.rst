@@ -58,10 +58,13 @@ Clocks and resets
 
 ``clk`` (1.08 GHz) and ``pclk`` (100 MHz) are asynchronous. Every crossing
 inside the block goes through its own synchronizers. ``rst_n`` and
-``presetn`` may be asserted and released asynchronously. Hold ``rst_n`` low for
-at least 8 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. After
-``rst_n`` is released, wait at least 128 cycles before the first west beat of
-a pass, because the sequencer takes a pass after a reset only at a pass start.
+``presetn`` may be asserted and released asynchronously. At power-up, start
+both clocks before you release either reset. Either clock may be stopped at
+other times. Hold ``rst_n`` low for at least 8 rising ``clk`` edges, and
+``presetn`` for at least 4 ``pclk`` cycles in which ``clk`` runs for at least 8
+cycles. After a core reset, send the first west beat of a pass no earlier than
+133 cycles after the first rising ``clk`` edge that samples ``rst_n`` high,
+because the sequencer takes a pass after a reset only at a pass start.
 
 In scan shift mode, hold ``scan_mode`` and ``scan_en`` high and clock ``clk``
 and ``pclk`` at up to 100 MHz. The 16 chains are listed in the interface

@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      - async
-     - core reset, active low, at least 8 ``clk`` cycles
+     - core reset, active low, at least 8 rising ``clk`` edges
    * - ``west_valid``
      - in
      - 1
@@ -100,7 +100,8 @@ Top-level ports
      - in
      - 1
      - async
-     - APB reset, active low, at least 4 ``pclk`` cycles
+     - APB reset, active low, at least 4 ``pclk`` cycles with 8 ``clk``
+       cycles in them
    * - ``apb_paddr``
      - in
      - 12
@@ -130,7 +131,8 @@ Top-level ports
      - out
      - 1
      - pclk
-     - high in the second cycle of every access phase, low during reset
+     - high in the second cycle of every access phase, low from the third
+       ``pclk`` edge of a reset
    * - ``apb_pslverr``
      - out
      - 1
@@ -211,7 +213,7 @@ every slice output comes straight from a flip-flop.
    * - ``stat_sat``
      - out
      - 1
-     - high with ``out_valid`` of a beat that was saturated in any step
+     - high with ``out_valid`` of a beat marked saturated
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 3, 3
@@ -270,8 +272,8 @@ Registers
 
 All registers are 32 bits wide at word addresses. Fields not listed read 0.
 Writes honour ``apb_pstrb``. An access to an address not in the table returns
-``apb_pslverr`` and read data 0. Revision B's registers exist in revision A's
-map, read 0 and ignore writes there.
+``apb_pslverr`` and read data 0. Revision B's registers and fields exist in
+revision A's map, read 0 and ignore writes there.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +322,10 @@ map, read 0 and ignore writes there.
      - ``STATE``
      - RO
      - see fields
-     - [0] core in reset, [1] configuration pending, [2] store valid,
-       [3] front image valid, [5:4] front color, [6] back image complete,
-       [8:7] back color
+     - [0] core in reset, [1] configuration pending (not part of the
+       snapshot: reads 1 from the access after a configuration write until the
+       core has taken the values), [2] store valid, [3] front image valid,
+       [5:4] front color, [6] back image complete, [8:7] back color
    * - 0x020
      - ``DROP_COUNT``
      - RO
@@ -332,7 +335,8 @@ map, read 0 and ignore writes there.
      - ``SAT_COUNT``
      - RO
      - 0
-     - saturated samples, saturating
+     - saturated samples, saturating. Beats in the pipeline when a core
+       reset acts may or may not be counted.
    * - 0x028
      - ``GAIN``
      - RO
@@ -347,7 +351,7 @@ map, read 0 and ignore writes there.
      - ``ISUM``
      - RO
      - 0
-     - intensity sum of the last complete pass
+     - intensity sum of the last complete pass, a seed pass included
    * - 0x040
      - ``NW_FACTOR``
      - RW (B)
@@ -411,11 +415,12 @@ map, read 0 and ignore writes there.
      - a measure pass received its last beat
    * - 9
      - ``CORE_RESET``
-     - the core was reset
+     - the core was reset (free after power-up with both resets)
 
-The read-only values (``STATE``, counters, ``GAIN``, ``SCALE``, ``ISUM``) and
-the status events reach the APB side by a snapshot that repeats every few
-``pclk`` cycles, so a read returns a value at most 12 ``pclk`` cycles old.
+The read-only values (``STATE`` apart from bit 1, counters, ``GAIN``,
+``SCALE``, ``ISUM``) and the status events reach the APB side by a snapshot
+that repeats every few ``pclk`` cycles, so a read returns a value at most 12
+``pclk`` cycles old.
 
 Where requests meet
 -------------------
@@ -434,6 +439,8 @@ Where requests meet
      - the gain words go first
    * - An image completing in the cycle a field starts
      - the field start does not see it; it waits for the next field start
+   * - An APB access when ``presetn`` falls
+     - it may still complete on the first two ``pclk`` edges
    * - A west beat in the cycle after the core reset ends
      - dropped and counted; the first acceptable beat is at edge *k0* + 5
    * - An AXI beat with ``tgt_tready`` low

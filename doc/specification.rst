@@ -106,8 +106,9 @@ Pass starts
 
 A beat starts a pass when any of these holds:
 
-* at least 128 cycles with ``west_valid`` low precede it (counted from the end
-  of a core reset, so the first beat after a reset needs 128 idle cycles too),
+* at least 128 cycles with ``west_valid`` low precede it (counted from edge
+  *k0* + 5 after a core reset, so the first beat after a reset needs 128 idle
+  cycles too),
 * its pass index differs from that of the previous beat received, or
 * the previous pass has already had 16,384 beats.
 
@@ -122,7 +123,9 @@ fewer than 128 idle cycles sets ``STATUS.GAP_ERR``; the following pass is then
 processed, but its gain and scale may still change while it is in the
 pipeline, so its output is not specified. A pass index that is not the
 previous index plus one (or 0 after 21), or above 21, sets ``STATUS.SEQ_ERR``;
-indices 22 to 31 are processed as iterations.
+indices 22 to 31 are processed as iterations. The first pass after a core reset
+has no previous pass. It sets neither ``PROTO_ERR`` nor ``SEQ_ERR`` for its
+order (an index above 21 still sets ``SEQ_ERR``).
 
 Arithmetic
 ----------
@@ -132,14 +135,16 @@ right (rounding toward minus infinity), ``sat_n`` clamps to the signed *n*-bit
 range, ``min`` and ``max`` clamp unsigned values. N is
 ``CORDIC_ITERATIONS`` (16). ``T[i] = round(65536 x atan(2^-i) / 2pi)`` is the
 arctangent table in sixteenths of a turn's 16-bit fraction (8192, 4836, 2555,
-1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0).
+1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0). Four clamps mark the
+beat saturated: the alignment clamp, the clamp of A, the output's ``sat16``
+and the new error's ``sat10``. No other clamp does.
 
 Alignment and quadrant fold
   For each of I and Q: ``v = m << e`` for ``e >= 0`` and ``v = m >>> -e`` for
   ``e < 0``, then clamped to -131071 to 131071 (the symmetric 18-bit range).
-  Clamping marks the beat saturated. If ``vI < 0`` then ``x0 = -vI``,
-  ``y0 = -vQ``, ``z0 = 0x8000``; otherwise ``x0 = vI``, ``y0 = vQ``,
-  ``z0 = 0``. x and y are 20-bit signed, z is 16-bit modulo 2^16.
+  If ``vI < 0`` then ``x0 = -vI``, ``y0 = -vQ``, ``z0 = 0x8000``; otherwise
+  ``x0 = vI``, ``y0 = vQ``, ``z0 = 0``. x and y are 20-bit signed, z is 16-bit
+  modulo 2^16.
 
 Vectoring CORDIC
   For i = 0 to N-1: if ``y >= 0`` then ``x += y >>> i``, ``y -= x >>> i``,
@@ -158,7 +163,7 @@ Target plus error and square root
 Gain multiply
   ``g`` is ``INIT_GAIN`` for passes 0 and 1 of a first subframe and the
   computed ``GAIN`` otherwise (16 bits, 8 fraction bits).
-  ``A = min((r x g) >> 8, 65535)``. Clamping marks the beat saturated.
+  ``A = min((r x g) >> 8, 65535)``.
 
 Amplitude select
   In revision A, and in revision B with ``CTRL.NW_ENABLE`` clear or color 3,
@@ -183,11 +188,11 @@ Rotating CORDIC
 
 Output
   If ``flip``, x and y are negated. ``I = sat16((x + 1) >>> 1)`` and
-  ``Q = sat16((y + 1) >>> 1)``. Clamping marks the beat saturated.
+  ``Q = sat16((y + 1) >>> 1)``.
 
 New error (measure pass)
   ``Inorm = min((int x SCALE) >> 12, 4095)`` and
-  ``err_new = sat10(err + t - Inorm)``. Clamping marks the beat saturated.
+  ``err_new = sat10(err + t - Inorm)``.
   The pixel's store entry is ``{err_new, phase_m[15:10]}``.
 
 Intensity sum
@@ -195,12 +200,12 @@ Intensity sum
   the total after the pass's last beat.
 
 Gain and scale
-  After a pass with index 1 or more, the top adds the four partial sums
-  (``Isum``, 32 bits) and takes ``Tsum``, the sum of the target image in use
-  (0 when none). If either is 0, ``GAIN`` and ``SCALE`` are kept and
-  ``STATUS.GAIN_HOLD`` is set. Otherwise
+  After every complete pass the top adds the four partial sums (``Isum``,
+  32 bits). After a pass with index 1 or more it also takes ``Tsum``, the sum
+  of the target image in use (0 when none). If either is 0, ``GAIN`` and
+  ``SCALE`` are kept and ``STATUS.GAIN_HOLD`` is set. Otherwise
   ``GAIN = floor(sqrt(min(floor(Isum x 2^16 / Tsum), 2^32 - 1)))`` and
-  ``SCALE = min(floor(Tsum x 2^12 / Isum), 65535)``. After a seed pass nothing
+  ``SCALE = min(floor(Tsum x 2^12 / Isum), 65535)``. After a seed pass no gain
   is computed, so iteration 1 runs with the gain that the seed pass used.
   ``GAIN`` and ``SCALE`` are 0 after a core reset.
 
@@ -279,8 +284,9 @@ Error and phase store
   phase in the lower six. The slice reads macro *m* when the beat of slice
   column ``8m`` is in S0, unless the pass runs as a first subframe. A measure
   pass writes the whole word once its eighth pixel is known, about 24 cycles
-  later. The next read of the same macro is at least 56 beats later, so a read
-  and a write never meet on one macro.
+  later. When a measure pass ends early, the word of its last incomplete eight
+  beats is free. The next read of the same macro is at least 56 beats later, so
+  a read and a write never meet on one macro.
 
 Target image
   The top has sixteen ``fakeram7_256x256`` macros: for each slice two buffers,
@@ -297,13 +303,14 @@ An image is 8,192 beats of ``tgt_tdata`` in raster order, eight pixels a beat
 Bytes *k* and *k* + 4 of a beat go to slice *k*. Every 16 beats the loader
 writes one 256-bit word into each slice's back buffer. The image is complete
 when ``tgt_tlast`` comes with its 8,192nd beat, and its color is ``tgt_tuser``
-of that beat. A ``tgt_tlast`` on an earlier beat, or an 8,192nd beat without
-it, discards the image, sets ``STATUS.IMAGE_ERR``, and loading starts again at
-beat 0 after the next ``tgt_tlast``. The loader also sums the image's pixels
-(``Tsum``, 24 bits) and keeps the sum with the buffer.
+of that beat. A ``tgt_tlast`` on an earlier beat discards the image, and the
+next beat is beat 0. An 8,192nd beat without it discards the image, and loading
+starts again at beat 0 after the next ``tgt_tlast``. Both set
+``STATUS.IMAGE_ERR``. The loader also sums the image's pixels (``Tsum``, 24
+bits) and keeps the sum with the buffer.
 
 ``tgt_tready`` is low while a complete image waits in the back buffer and while
-the core is in reset.
+the loader is held in reset (see Core reset).
 
 A field starts at the first beat of a pass with index 0 and ``west_tag[5]``
 set (as received). At a field start of color C, decided on the flags as they
@@ -344,34 +351,41 @@ Core reset (``rst_n``)
   lanes. If the first rising edge that samples ``rst_n`` high is edge *k0*, the
   first west beat that can be accepted is the one sampled at edge *k0* + 5, and
   ``tgt_tready`` is first high after edge *k0* + 5. The sequencer then drops
-  beats until a pass start. Minimum length: 8 ``clk`` cycles.
+  beats until a pass start. Minimum length: 8 rising ``clk`` edges.
 
-  During the reset and until that pass start, west beats are dropped and
-  counted in ``DROP_COUNT``, ``east_valid`` and ``tgt_tready`` are low, the
-  target buffers become empty, ``GAIN`` and ``SCALE`` return to 0 and the
-  store-valid flag clears. The APB registers keep their values. After the
-  reset the core asks for the configuration again, and the APB side resends
-  it. The core takes it in the first window of 48 idle cycles, which comes
-  before the first accepted pass when that pass follows the 128 idle cycles
-  that a pass start after a reset normally needs. A pass accepted earlier (by
-  a pass index change) runs on the reset values.
+  ``rst_n`` acts on the third rising ``clk`` edge after it falls. Until then
+  the top runs on, and at power-up its outputs are undefined, so keep the AXI
+  source idle and ignore ``east_valid``. From then until that pass start, west
+  beats are dropped and counted in ``DROP_COUNT`` and ``east_valid`` is low.
+  The target buffers become empty, ``GAIN``, ``SCALE`` and ``ISUM`` return to 0
+  and the store-valid flag clears. The read-write registers keep their values.
+  After the reset the core asks for the configuration again, and the APB side
+  resends it. The core takes it in the first window of 48 idle cycles, which
+  comes before the first accepted pass when that pass follows the 128 idle
+  cycles that a pass start after a reset normally needs. A pass accepted
+  earlier (by a pass index change) runs on the reset values.
 
 APB reset (``presetn``)
   Resets the register file to its reset values and sends that configuration to
-  the core, as any change of a register does. It also clears ``DROP_COUNT`` and
+  the core, as a configuration write does. It also clears ``DROP_COUNT`` and
   ``SAT_COUNT``, which run in the core clock on a synchronized copy of
-  ``presetn``. ``pready`` is low during the reset. Minimum length: 4 ``pclk``
-  cycles.
+  ``presetn``. ``presetn`` acts on the third rising ``pclk`` edge after it
+  falls, and on ``DROP_COUNT`` and ``SAT_COUNT`` on the third rising ``clk``
+  edge. Until then an access in progress can still complete, and at power-up
+  ``apb_pready``, ``apb_prdata`` and ``irq`` are undefined. Minimum length: 4
+  ``pclk`` cycles, in which ``clk`` runs for at least 8 cycles.
 
 Configuration transfer
-  A write to a configuration register makes the APB side send all
-  configuration registers to the core by a four-phase request and acknowledge.
-  The core takes them when the west stream has been idle for 48 cycles, and
-  sends them to the slices over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``,
-  one word a cycle (address 0 in revision A, addresses 0 and 3 to 11 in
-  revision B), starting three cycles after it takes them. Every beat that enters the west port from the first word on
-  uses the new values. ``STATE.CFG_PENDING`` is high until the core has taken
-  them. Change the configuration between fields.
+  Every write to ``CTRL``, ``INIT_GAIN``, ``OUT_EXP`` or ``RNG_SEED``, and in
+  revision B to ``NW_FACTOR``, ``NW_BAND`` or a window register, whatever its
+  strobes and value, makes the APB side send all configuration registers to
+  the core by a four-phase request and acknowledge. The core takes them when
+  the west stream has been idle for 48 cycles, and sends them to the slices
+  over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, one word a cycle (address
+  0 in revision A, addresses 0 and 3 to 11 in revision B), starting three
+  cycles after it takes them. Every beat that enters the west port from the
+  first word on uses the new values. ``STATE.CFG_PENDING`` is high until the
+  core has taken them. Change the configuration between fields.
 
 Clocks and modes
 ----------------
