@@ -19,6 +19,9 @@ The views' input setup and hold arcs are measured again with the 5% derates
 of this file and tabled over the input's slew, and every input pin carries a
 320 ps slew limit (``flow/scripts/view_checks.tcl``), since
 ``write_timing_model`` applies no derates and times an ideal input edge.
+Each output also gets an early clock-to-output arc, measured with the
+derates and divided by the early cell derate of 0.95 that the top applies
+to it, beside the model's late arc.
 
 Clocks and modes
 ----------------

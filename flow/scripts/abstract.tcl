@@ -65,11 +65,46 @@ foreach port [lsort -unique [dict values $related]] {
   set measured [dict merge $measured [view_checks::measure [lindex $check_clocks 0] $check_inputs]]
 }
 lassign [view_checks::patch $view $measured $related $kept $view_slew_limit] view patched
+
+# Add each output's early arc, measured with the derates at the loads of the
+# model's table and divided by the SDC's early cell derate, which the top
+# applies to the view's arcs again
+set handle [open $::env(SDC_FILE) r]
+set derates [regexp -all -inline -line {^set_timing_derate -early -cell_delay ([0-9.]+)\s*$} [read $handle]]
+close $handle
+if {[llength $derates] != 2} {
+  error "abstract: [expr {[llength $derates] / 2}] global early cell derates in $::env(SDC_FILE)"
+}
+set early_derate [lindex $derates 1]
+set output_arcs [view_checks::output_arcs $view]
+set loads [lsort -unique [lmap {name arc} $output_arcs {lindex $arc 1}]]
+if {[llength $loads] != 1} {
+  error "abstract: the outputs' arcs have [llength $loads] load indices"
+}
+set loads [lindex $loads 0]
+set measured_outputs {}
+set refresh [expr {$::env(ABSTRACT_SOURCE) eq "place" ? "estimate_parasitics -placement" : "read_spef $build/6_final.spef"}]
+foreach port [lsort -unique [lmap {name arc} $output_arcs {lindex $arc 0}]] {
+  set check_clocks [lmap clock [all_clocks] {
+    expr {[get_full_name [get_property $clock sources]] eq $port ? [get_name $clock] : [continue]}
+  }]
+  if {[llength $check_clocks] != 1} {
+    error "abstract: [llength $check_clocks] clocks on $port"
+  }
+  set outputs [get_ports [lsort [lmap {name arc} $output_arcs {expr {[lindex $arc 0] eq $port ? $name : [continue]}}]]]
+  set measured_outputs [dict merge $measured_outputs \
+    [view_checks::measure_outputs [lindex $check_clocks 0] $outputs $loads $early_derate $refresh]]
+}
+lassign [view_checks::patch_outputs $view $measured_outputs] view patched_outputs
 set handle [open $build/${top_module}_$corner.lib.tmp w]
 puts -nonewline $handle $view
 close $handle
 puts "abstract: $patched inputs with setup and hold over [llength $view_checks::slews] input slews, limit $view_slew_limit ps"
 puts "abstract: [llength $kept] inputs keep the model's arcs: [join $kept {, }]"
+puts "abstract: $patched_outputs outputs with an early arc over [llength $loads] loads, early cell derate $early_derate"
+foreach name [lrange [lsort [dict keys $measured_outputs]] 0 2] {
+  puts "abstract: $name early [dict get $measured_outputs $name]"
+}
 foreach name [lrange [lsort [dict keys $measured]] 0 2] {
   puts "abstract: $name [dict get $measured $name]"
 }

@@ -18,6 +18,17 @@
 # check arc as a table over the input's slew, and gives each input a slew
 # limit, so that the top repairs and checks the slew at the block's pins as
 # it does at any cell's.
+#
+# The model's clock-to-output arcs follow the late path alone. On
+# slice-a-route-4 at FF, clk to out_data[18] took 229.3 ps on the early
+# path with the derates and 268.0 ps on the late one, and the view gave
+# 265.1 ps, so the top's hold through the view was optimistic.
+# measure_outputs times every output's early path with the derates at each
+# load of the model's table, and patch_outputs adds it to the view as a
+# second rising_edge arc beside the model's. An STA takes the smaller of
+# two conditional arcs for the early path and the larger for the late one. The
+# early arc is written divided by the early cell derate, because the top
+# applies that derate to the block's arcs as to any cell's.
 namespace eval view_checks {
   # Input slews of the check tables (ps)
   variable slews {5 40 80 160 320}
@@ -213,6 +224,138 @@ namespace eval view_checks {
     set missing [lmap name [dict keys $measured] {expr {$name in $patched ? [continue] : $name}}]
     if {[llength $missing]} {
       error "view_checks: measured inputs missing from the view: [lrange $missing 0 4]"
+    }
+    return [list $text [llength $patched]]
+  }
+  # Early clock-to-output delay of each output from the clock's rising
+  # edge, with the SDC's derates and divided by derate: a dict of pin name
+  # -> edge (rise or fall) -> list of values, one per load (fF). Changes
+  # the outputs' load. refresh runs after each load is set and loads the
+  # parasitics again: with parasitics loaded, OpenSTA's delay below a port
+  # does not follow a later set_load that is smaller than the load at which
+  # they were loaded. Each delay must rise with the load.
+  proc measure_outputs {clock_name outputs loads derate {refresh ""}} {
+    set clock [get_clocks $clock_name]
+    if {[llength $clock] != 1} {
+      error "view_checks: no clock $clock_name"
+    }
+    set result {}
+    foreach load $loads {
+      set_load $load $outputs
+      uplevel #0 $refresh
+      foreach edge {rise fall} {
+        foreach end [find_timing_paths -from $clock -path_delay min -${edge}_to $outputs -group_path_count 100000 \
+                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
+          if {![$end is_output_delay]} {
+            continue
+          }
+          set name [get_full_name [[$end path] pin]]
+          set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] / $derate}]
+          dict update result $name pin {
+            dict lappend pin $edge $arrival
+          }
+        }
+      }
+    }
+    foreach name [dict keys $result] {
+      foreach edge {rise fall} {
+        if {![dict exists $result $name $edge] || [llength [dict get $result $name $edge]] != [llength $loads]} {
+          error "view_checks: $name has no early $edge path at some load"
+        }
+        set values [dict get $result $name $edge]
+        foreach low [lrange $values 0 end-1] high [lrange $values 1 end] {
+          if {$high <= $low} {
+            error "view_checks: the early $edge delay of $name does not rise with the load: $values"
+          }
+        }
+      }
+    }
+    return $result
+  }
+
+  # The outputs of the view with one rising_edge arc on one related pin and
+  # the load index of that arc: a dict of output name -> {port loads}
+  proc output_arcs {text} {
+    set result {}
+    set position 0
+    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
+      set name [string range $text {*}$name_at]
+      set open [lindex $whole 1]
+      set close [group_end $text $open]
+      set body [string range $text $open $close]
+      set position [expr {$close + 1}]
+      if {![regexp {direction : output;} $body]} {
+        continue
+      }
+      set arcs [regexp -all -inline {timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : rising_edge;} $body]
+      if {[llength $arcs] == 0} {
+        continue
+      }
+      if {[llength $arcs] != 2} {
+        error "view_checks: $name has [expr {[llength $arcs] / 2}] rising_edge arcs"
+      }
+      if {![regexp {cell_rise\([^)]*\) \{\s*index_1\("([^"]+)"\);} $body -> index]} {
+        error "view_checks: $name has no load index on its cell_rise table"
+      }
+      dict set result $name [list [lindex $arcs 1] [lmap value [split $index ,] {string trim $value}]]
+    }
+    return $result
+  }
+
+  # The Liberty text with an early rising_edge arc beside each measured
+  # output's model arc: the same tables but the delays, which are the
+  # measured ones. Every output with a rising_edge arc must be measured.
+  proc patch_outputs {text measured} {
+    set patched {}
+    set position 0
+    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
+      set name [string range $text {*}$name_at]
+      set open [lindex $whole 1]
+      set close [group_end $text $open]
+      set body [string range $text $open $close]
+      set position [expr {$close + 1}]
+      if {![regexp {direction : output;} $body]} {
+        continue
+      }
+      if {![regexp -indices {timing\(\) \{\s*related_pin : "[^"]+";\s*timing_type : rising_edge;} $body arc_at]} {
+        if {[dict exists $measured $name]} {
+          error "view_checks: $name is measured but its view has no rising_edge arc"
+        }
+        continue
+      }
+      if {![dict exists $measured $name]} {
+        error "view_checks: $name has a rising_edge arc in the view but no early path measured"
+      }
+      set arc_open [expr {$open + [string first "\{" $body [lindex $arc_at 0]]}]
+      set arc_close [group_end $text $arc_open]
+      set arc [string range $text [expr {$open + [lindex $arc_at 0]}] $arc_close]
+      set early $arc
+      foreach edge {rise fall} {
+        set values [dict get $measured $name $edge]
+        set pattern [string map [list EDGE $edge] {cell_EDGE\([^)]*\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);}]
+        if {![regexp -indices $pattern $early -> index_at values_at]} {
+          error "view_checks: $name has no cell_$edge table"
+        }
+        set count [llength [split [string range $early {*}$index_at] ,]]
+        if {[llength $values] != $count} {
+          error "view_checks: $name has $count loads in its cell_$edge table and [llength $values] early values"
+        }
+        set early [string replace $early {*}$values_at [join [lmap value $values {format %.5f $value}] ","]]
+      }
+      # Give the two arcs complementary conditions on the clock pin, which no
+      # case analysis sets: an STA then keeps both, where it would keep one
+      # of two unconditional arcs between the same pins
+      regexp {\n(\s*)timing\(\) \{\s*related_pin} "\n$body" -> indent
+      set late [regsub {(related_pin : "([^"]+)";)} $arc "\\1\n$indent  when : \"\\2\";"]
+      set early [regsub {(related_pin : "([^"]+)";)} $early "\\1\n$indent  when : \"!\\2\";"]
+      set arc_start [expr {$open + [lindex $arc_at 0]}]
+      set text [string replace $text $arc_start $arc_close "$late\n$indent$early"]
+      set position [expr {$arc_start + [string length $late] + 1 + [string length $indent] + [string length $early]}]
+      lappend patched $name
+    }
+    set missing [lmap name [dict keys $measured] {expr {$name in $patched ? [continue] : $name}}]
+    if {[llength $missing]} {
+      error "view_checks: measured outputs missing from the view: [lrange $missing 0 4]"
     }
     return [list $text [llength $patched]]
   }

@@ -1,4 +1,5 @@
-# Tests of the block views' check-arc patch (flow/scripts/view_checks.tcl)
+# Tests of the block views' check-arc and output-arc patches
+# (flow/scripts/view_checks.tcl)
 #
 # Runs in any Tcl shell (make test-view-checks runs it in OpenROAD's). Each
 # case patches a small view; the good one must come out with tables and a
@@ -114,6 +115,68 @@ lassign [view_checks::related_ports [view]] related kept
 expect related [expr {$related eq {d clk} && $kept eq {}}] "related {$related} kept {$kept}"
 lassign [view_checks::related_ports [string map {hold_rising setup_rising} [view]]] related kept
 expect related/setup_only [expr {$related eq {} && $kept eq {d}}] "related {$related} kept {$kept}"
+
+# Outputs: a view with a clock-to-output arc on q over three loads
+proc output_view {} {
+  return [string map {{pin("q") {
+      direction : output;
+      capacitance : 2.0;
+    }} {pin("q") {
+      direction : output;
+      capacitance : 2.0;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("2.88000,  5.76000,  11.52000");
+          values("110.66703,113.35481,117.86652");
+        }
+        rise_transition(template_1) {
+          index_1("2.88000,  5.76000,  11.52000");
+          values("9.89047,14.12418,22.50635");
+        }
+        cell_fall(template_1) {
+          index_1("2.88000,  5.76000,  11.52000");
+          values("109.69135,112.29768,116.57106");
+        }
+        fall_transition(template_1) {
+          index_1("2.88000,  5.76000,  11.52000");
+          values("9.39720,12.97782,19.91740");
+        }
+      }
+    }}} [view]]
+}
+set early [dict create q [dict create rise {98 101 106} fall {97 100 105}]]
+set arcs [view_checks::output_arcs [output_view]]
+expect outputs/arcs [expr {$arcs eq {q {clk {2.88000 5.76000 11.52000}}}}] "arcs {$arcs}"
+set status [catch {view_checks::patch_outputs [output_view] $early} result]
+if {$status} {
+  expect outputs/good 0 $result
+} else {
+  lassign $result text patched
+  expect outputs/count [expr {$patched == 1}] "patched $patched outputs"
+  expect outputs/late [regexp {related_pin : "clk";\s*when : "clk";\s*timing_type : rising_edge;\s*cell_rise\(template_1\) \{\s*index_1\([^)]*\);\s*values\("110.66703,113.35481,117.86652"\)} $text] "no conditional model arc"
+  expect outputs/early [regexp {related_pin : "clk";\s*when : "!clk";\s*timing_type : rising_edge;\s*cell_rise\(template_1\) \{\s*index_1\([^)]*\);\s*values\("98.00000,101.00000,106.00000"\)} $text] "no early arc"
+  expect outputs/early_fall [regexp {when : "!clk";(?:[^\}]*\}){2}\s*cell_fall\(template_1\) \{\s*index_1\([^)]*\);\s*values\("97.00000,100.00000,105.00000"\)} $text] "no early fall table"
+  expect outputs/transition [expr {[regexp -all {values\("9.89047,14.12418,22.50635"\)} $text] == 2}] "the early arc lacks the model's transition"
+  expect outputs/two_arcs [expr {[regexp -all {timing_type : rising_edge;} $text] == 2}] "not two arcs"
+  # The patched view must still read as Liberty with both arcs
+  expect outputs/inputs_unchanged [expr {[string first {-122.22829} $text] >= 0}] "the input arcs changed"
+}
+proc expect_output_error {name pattern args} {
+  set status [catch {view_checks::patch_outputs {*}$args} result]
+  expect $name [expr {$status == 1 && [regexp $pattern $result]}] "status $status: $result"
+}
+expect_output_error outputs/bad/not_measured {no early path measured} [output_view] {}
+expect_output_error outputs/bad/no_arc {measured but its view has no rising_edge arc} [view] $early
+expect_output_error outputs/bad/count {3 loads in its cell_rise table and 2 early values} [output_view] \
+  [dict create q [dict create rise {98 101} fall {97 100 105}]]
+expect_output_error outputs/bad/unknown {measured outputs missing from the view} [output_view] \
+  [dict set early x [dict get $early q]]
+set early [dict create q [dict create rise {98 101 106} fall {97 100 105}]]
+set two [regsub -all {\n\s*when : "!?clk";} [lindex [view_checks::patch_outputs [output_view] $early] 0] {}]
+set status [catch {view_checks::output_arcs $two} result]
+expect outputs/bad/two_arcs [expr {$status == 1 && [regexp {2 rising_edge arcs} $result]}] "status $status: $result"
 
 if {$failures} {
   puts "view_checks_test: FAILED, $failures case(s)"
