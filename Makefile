@@ -234,6 +234,11 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 # Clock tree to final views, repaired for setup at SS and hold at FF
 ROUTE_CORNERS := SS FF
 
+# A top's detailed route and each of its ECO rounds peak at 22 to 28 GB, so
+# two tops built side by side take turns at them
+TOP_ROUTE_LOCK ?= build/.top-route.lock
+ROUTE_LOCK := $(if $(filter sfs_top,$(LEVEL)),flock $(TOP_ROUTE_LOCK))
+
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_cts.log
 	mv $@.tmp $@
@@ -243,7 +248,7 @@ $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/global_route.stamp
 	mv $@.tmp $@
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
-	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
+	CORNERS="$(ROUTE_CORNERS)" $(ROUTE_LOCK) $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
 	mv $@.tmp $@
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
@@ -251,7 +256,7 @@ ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_3_eco.log
 	cp $(BUILD_DIR)/5_2_route.odb $@
 else
-	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
+	CORNERS="$(ROUTE_CORNERS)" $(ROUTE_LOCK) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
 	mv $@.tmp $@
 endif
 
@@ -262,7 +267,7 @@ ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
 	cp $(BUILD_DIR)/5_$(3)_eco.odb $$@
 else
-	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
+	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(ROUTE_LOCK) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
 	mv $$@.tmp $$@
 endif
 endef
