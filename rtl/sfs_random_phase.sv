@@ -17,11 +17,8 @@ module sfs_random_phase (
   logic [31:0] stepped;
   logic [31:0] state;
   logic        first_subframe;
-  logic        load_next;
-  logic        advance_next;
   logic        load_q;
   logic        advance_q;
-  logic [11:0] west_phase_q;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] result;
@@ -48,16 +45,14 @@ module sfs_random_phase (
   // formed from them one cycle later, while the beat is in the west input
   // register.
   assign first_subframe = west_tag[5] || !store_valid;
-  assign load_next = seed_start && first_subframe;
-  assign advance_next = continue_pass && (pass_index == 5'd0) && first_subframe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_q <= 1'b0;
       advance_q <= 1'b0;
     end else begin
-      load_q <= load_next;
-      advance_q <= advance_next;
+      load_q <= seed_start && first_subframe;
+      advance_q <= continue_pass && (pass_index == 5'd0) && first_subframe;
     end
   end
 
@@ -73,23 +68,7 @@ module sfs_random_phase (
   end
 
   // Take six bits per lane
-  // The west lanes' phase is formed a cycle ahead, from the flags at the port
-  // and the state, and registered, so that the west slices' phase pins are
-  // driven from a register as the east lanes' are. Its values are those of the
-  // east lanes' form, cycle for cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      west_phase_q <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        west_phase_q[6*k +: 6] <= load_next ? seed_first[8*k +: 6] : (advance_next ? state[8*k +: 6] : 6'd0);
-      end
-    end
-  end
-
-  assign beat_phase[11:0] = west_phase_q;
-
-  for (genvar k = 2; k < 4; k++) begin : g_lane
+  for (genvar k = 0; k < 4; k++) begin : g_lane
     assign beat_phase[6*k +: 6] = load_q ? seed_first_q[8*k +: 6] : (advance_q ? stepped[8*k +: 6] : 6'd0);
   end
 
