@@ -63,9 +63,14 @@ source /opt/signoff/sdc.tcl
 set clk_reference [at_mean_arrival clk]
 
 # Lane input, from the west edge strip or a spine transport register
-set lane_inputs [get_ports {in_valid in_data* in_exp* in_tag* in_phase*}]
+set lane_inputs [get_ports {in_valid in_data* in_exp* in_tag*}]
 set_input_delay {*}$clk_reference -max 160 $lane_inputs
 set_input_delay {*}$clk_reference -min 0 $lane_inputs
+
+# Lane phase, from the random-phase lane mux in the spine for slices 0 and 1
+set phase_inputs [get_ports in_phase*]
+set_input_delay {*}$clk_reference -max 700 $phase_inputs
+set_input_delay {*}$clk_reference -min 0 $phase_inputs
 
 # Lane output, to a spine transport register or the east edge strip
 set lane_outputs [get_ports {out_valid out_data*}]

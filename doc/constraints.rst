@@ -99,7 +99,12 @@ Slice budgets
 Every slice input is captured by a flip-flop with no logic in front of it,
 and every output comes straight from a flip-flop. The top drives and captures
 the slice pins the same way, so each crossing is one wire with repeaters, and
-its budget follows from the wire length in the top floorplan. The figures
+its budget follows from the wire length in the top floorplan. The exception
+is ``in_phase`` of slices 0 and 1: the random-phase unit in the spine drives
+it through its lane mux, whose select comes from ``load_q`` and
+``advance_q``, because the port's pass-start decision drives these two flags
+only (a registered copy of the lane phases would put the mux back behind the
+port). Slices 2 and 3 take it from a spine transport register. The figures
 below were measured in OpenSTA at the slow corner (RVT, M4 resistance and
 capacitance of the platform, placement parasitics):
 
@@ -111,6 +116,8 @@ capacitance of the platform, placement parasitics):
    * - ``SDFHx1`` clock to ``QN`` and its output inverter, driving 40 um
      - 115 ps
    * - each further 40 um with a ``BUFx4`` repeater
+     - 65 ps
+   * - the lane mux of the random-phase unit and its select's fan-out
      - 65 ps
    * - ``SDFHx1`` setup
      - 47 ps
@@ -129,11 +136,16 @@ margins. The first 40 um after an output pin count inside the slice, since the
      - Wire
      - Estimate
      - Budget
-   * - ``in_*``
+   * - ``in_*`` but ``in_phase``
      - west input register or spine transport register
      - 20 to 40 um
      - 151 ps
      - 160 ps input
+   * - ``in_phase``
+     - random-phase lane mux in the spine (slices 0 and 1)
+     - about 310 um, over the slice on M7
+     - 680 ps
+     - 700 ps input
    * - ``out_*``
      - spine transport register or east output register
      - 20 to 40 um
