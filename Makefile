@@ -333,30 +333,78 @@ handoff: $(BUILD_DIR)/6_final.gds abstract
 	cp $(SDC_FILE) $(HANDOFF_DIR)/$(LEVEL).sdc
 	@echo "handoff: views of $(LEVEL)-$(REV) in $(HANDOFF_DIR)"
 
-# Full sign-off of revision A, from a clean checkout
-# The slice is built first; its sign-off then runs beside the top's build.
-# A level that fails sign-off does not stop the other level or the own
-# checks; the target fails at the end if any step failed.
+# Full sign-off of both revisions, from a clean checkout
+# The two slices are built side by side, then the two tops. Each level's
+# sign-off starts as soon as the level is built, and a revision's own checks
+# follow both of its sign-offs. A step whose build failed is not run, the
+# others go on, and the target fails at the end with a list of what failed.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 3
 TOP_THREADS ?= $(THREADS)
-.PHONY: signoff signoff-slice signoff-top
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) handoff LEVEL=sfs_slice REV=a THREADS=$(THREADS)
-	status=0; \
-	signoff run signoff/sfs_slice.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_slice-a -j $(SIGNOFF_THREADS) \
-	  > $(SIGNOFF_OUT)/sfs_slice-a.log 2>&1 & slice=$$!; \
-	top=0; $(MAKE) handoff LEVEL=sfs_top REV=a THREADS=$(TOP_THREADS) || { top=1; status=1; }; \
-	wait $$slice || { status=1; echo "signoff: sfs_slice-a did not pass"; }; \
-	tail -n 5 $(SIGNOFF_OUT)/sfs_slice-a.log; \
-	if [ $$top -eq 0 ]; then \
-	  signoff run signoff/sfs_top.toml -D rev=a --record --out $(SIGNOFF_OUT)/sfs_top-a -j $(SIGNOFF_THREADS) \
-	    || { status=1; echo "signoff: sfs_top-a did not pass"; }; \
+SIGNOFF_REVISIONS := a b
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
+SIGNOFF_STEPS := $(foreach rev,$(SIGNOFF_REVISIONS),slice-$(rev) slice-$(rev)-signoff top-$(rev) top-$(rev)-signoff checks-$(rev))
+
+# Serialize the tops' route-heavy sessions
+# A top's detailed route, each ECO round (each routes again) and its finish
+# peak at 22 to 28 GB, so two of them at once would overrun the machine's
+# 48 GB. Each takes this lock, through the shell of its recipe, because the
+# ECO rounds' recipes hold the OpenROAD command already expanded. A top's
+# sign-off takes it too: two tops' sign-offs in their drc step beside a
+# top's detailed route once ran out of memory.
+TOP_ROUTE_LOCK ?= build/top-route.lock
+TOP_ROUTE_OUTPUTS := 5_2_route.odb $(foreach round,3 4 5 6 7 8 9 10 11 12,5_$(round)_eco.odb) \
+  6_final.odb 6_final.def 6_final.v 6_final.spef
+ifeq ($(LEVEL),sfs_top)
+$(addprefix $(BUILD_DIR)/,$(TOP_ROUTE_OUTPUTS)): private SHELL := flock
+$(addprefix $(BUILD_DIR)/,$(TOP_ROUTE_OUTPUTS)): private .SHELLFLAGS := --verbose $(TOP_ROUTE_LOCK) /bin/bash -o pipefail -c
+endif
+
+# Run one step into its own log once the builds that it needs (second
+# argument) have passed, and record a failure without stopping the others
+define signoff_step
+	@for need in $(2); do \
+	  if [ ! -e $(SIGNOFF_OUT)/$$need.passed ]; then \
+	    echo "$(1): not run, since $$need failed" | tee -a $(SIGNOFF_FAILED); exit 0; \
+	  fi; \
+	done; \
+	echo "signoff: $(1) started at $$(date +%T), log in $(SIGNOFF_OUT)/$(1).log"; \
+	if $(3) > $(SIGNOFF_OUT)/$(1).log 2>&1; then \
+	  touch $(SIGNOFF_OUT)/$(1).passed; echo "signoff: $(1) passed at $$(date +%T)"; \
+	else \
+	  echo "$(1): failed at $$(date +%T), log in $(SIGNOFF_OUT)/$(1).log" | tee -a $(SIGNOFF_FAILED); \
 	fi; \
-	$(MAKE) -k own-checks REV=a THREADS=$(THREADS) || { status=1; echo "signoff: an own check failed"; }; \
-	echo "signoff: both levels and the own checks run, status $$status"; \
-	exit $$status
+	{ grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log || tail -n 1 $(SIGNOFF_OUT)/$(1).log; } | tail -n 1
+endef
+
+.PHONY: signoff signoff-slice signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff:
+	@command -v flock > /dev/null || { echo "signoff: FAIL, flock (util-linux) is not installed"; exit 1; }
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OUT)/*.passed
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_STEPS)) $(addprefix signoff-step-checks-,$(SIGNOFF_REVISIONS))
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: both revisions built, signed off and checked at both levels"
+
+# Build the slices, then the tops once both slices are built
+$(addprefix signoff-step-slice-,$(SIGNOFF_REVISIONS)): signoff-step-slice-%:
+	$(call signoff_step,slice-$*,,$(MAKE) -j1 handoff LEVEL=sfs_slice REV=$* THREADS=$(THREADS))
+
+$(addprefix signoff-step-top-,$(SIGNOFF_REVISIONS)): signoff-step-top-%: $(addprefix signoff-step-slice-,$(SIGNOFF_REVISIONS))
+	$(call signoff_step,top-$*,slice-$*,$(MAKE) -j1 handoff LEVEL=sfs_top REV=$* THREADS=$(TOP_THREADS))
+
+# Sign off each level as soon as it is built
+$(foreach rev,$(SIGNOFF_REVISIONS),signoff-step-slice-$(rev)-signoff): signoff-step-slice-%-signoff: signoff-step-slice-%
+	$(call signoff_step,slice-$*-signoff,slice-$*,signoff run signoff/sfs_slice.toml -D rev=$* --record \
+	  --out $(SIGNOFF_OUT)/sfs_slice-$* -j $(SIGNOFF_THREADS))
+
+$(foreach rev,$(SIGNOFF_REVISIONS),signoff-step-top-$(rev)-signoff): signoff-step-top-%-signoff: signoff-step-top-%
+	$(call signoff_step,top-$*-signoff,top-$*,flock $(TOP_ROUTE_LOCK) signoff run signoff/sfs_top.toml -D rev=$* \
+	  --record --out $(SIGNOFF_OUT)/sfs_top-$* -j $(SIGNOFF_THREADS))
+
+# Run a revision's own checks after both of its sign-offs
+$(addprefix signoff-step-checks-,$(SIGNOFF_REVISIONS)): signoff-step-checks-%: signoff-step-slice-%-signoff signoff-step-top-%-signoff
+	$(call signoff_step,checks-$*,slice-$* top-$*,$(MAKE) -j1 -k own-checks REV=$* THREADS=$(THREADS))
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := scan-slice reset-slice scan-top reset-top targets-slice targets-top flat clocks ir
@@ -386,6 +434,11 @@ signoff-slice:
 	$(MAKE) handoff LEVEL=sfs_slice REV=$(REV) THREADS=$(THREADS)
 	signoff run signoff/sfs_slice.toml -D rev=$(REV) --record --out $(SIGNOFF_OUT)/sfs_slice-$(REV) -j $(SIGNOFF_THREADS)
 
+# The top of one revision after its slice, then the revision's own checks
 signoff-top: signoff-slice
-	$(MAKE) handoff LEVEL=sfs_top REV=$(REV) THREADS=$(THREADS)
-	signoff run signoff/sfs_top.toml -D rev=$(REV) --record --out $(SIGNOFF_OUT)/sfs_top-$(REV) -j $(SIGNOFF_THREADS)
+	$(MAKE) handoff LEVEL=sfs_top REV=$(REV) THREADS=$(TOP_THREADS)
+	status=0; \
+	flock $(TOP_ROUTE_LOCK) signoff run signoff/sfs_top.toml -D rev=$(REV) --record \
+	  --out $(SIGNOFF_OUT)/sfs_top-$(REV) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k own-checks REV=$(REV) THREADS=$(THREADS) || { status=1; echo "signoff-top: an own check of revision $(REV) failed"; }; \
+	exit $$status

@@ -1,6 +1,6 @@
 # Own checks beside the sign-off command
 
-CHECKS_DIR := build/checks
+CHECKS_DIR = build/checks-$(REV)
 SO_DIR_TOP ?= build/signoff/sfs_top-$(REV)
 SO_DIR_SLICE ?= build/signoff/sfs_slice-$(REV)
 DB ?= build/$(LEVEL)-$(REV)/6_final.odb

@@ -156,10 +156,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench`,
-coverage and mutants at both levels, the slice flow through placement,
-`signoff run --early` on the placed slice and on the top's netlist, and the
-project's floorplan and scan target check.
+It runs the reference model's tests, the check that every flow stage's stamp
+holds the scripts that the stage sources and the switches that change it,
+and `signoff run --only lock,design,bench` at both levels of both revisions.
+On revision A it also runs coverage and mutants at both levels, and
+`signoff run --early` on the placed slice and on the top's netlist. Each
+revision's slice is placed and held to the floorplan and scan targets, among
+them revision B's starting utilization. The steps run two at a time with two
+threads each (`CI_THREADS=4`), and each step's output is printed when the
+step ends.
 
 The flow, one stage at a time, with a checkpoint database per stage, and the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
@@ -168,32 +173,48 @@ hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
     make gds LEVEL=sfs_slice REV=a THREADS=4
     make handoff LEVEL=sfs_slice REV=a
 
-The full sign-off of revision A, from a clean checkout to GDS at both levels,
-then `signoff run` on each level and the project's own checks (scan shift
-through every chain, the four-state reset simulation, floorplan targets of
-both levels, flat timing across the hierarchy at SS and FF, clock insertion
-and skew across the hierarchy, and the IR-drop split). It takes hours and
-runs outside CI:
+The full sign-off of both revisions, from a clean checkout to GDS at both
+levels, then `signoff run` on each level and each revision's own checks
+(scan shift through every chain, the four-state reset simulation, floorplan
+targets of both levels, flat timing across the hierarchy at SS and FF, clock
+insertion and skew across the hierarchy, and the IR-drop split), written to
+`build/checks-a` and `build/checks-b`. It takes hours and runs outside CI:
 
-    make signoff THREADS=4 TOP_THREADS=8 SIGNOFF_THREADS=4
+    make signoff THREADS=4 SIGNOFF_THREADS=3
 
-One level of one revision, for instance revision B's slice:
+The two slices are built side by side, then the two tops. Each level's
+sign-off starts as soon as the level is built, and a revision's own checks
+follow both of its sign-offs. A top's detailed route, each of its ECO
+rounds and its finish peak at 22 to 28 GB, against about 9 GB for a slice's
+detailed route, so two tops must never route at once on the machine's
+48 GB. Each of those sessions, and each top's sign-off, therefore takes one
+lock (`build/top-route.lock`, through `flock` from util-linux). Since nearly
+all of a top's five hours lies under the lock, you should expect about 14
+hours in all (an estimate from the stage times of earlier runs, because this
+target has not yet run end to end for two revisions).
+
+Each step writes its log to `build/signoff/STEP.log` (for instance
+`top-b.log` or `slice-a-signoff.log`). A step whose build failed is not run,
+the others go on, and the target fails at the end with the list of what
+failed, which is also kept in `build/signoff/failed.txt`. `THREADS` sets the
+slices' OpenROAD sessions, `TOP_THREADS` the tops' (by default `THREADS`)
+and `SIGNOFF_THREADS` each sign-off run, so that two tops and two slice
+sign-offs together stay within the machine's 15 cores.
+
+One level of one revision, for instance revision B's slice, or revision B's
+top after its slice, followed by revision B's own checks:
 
     make signoff-slice REV=b THREADS=4 SIGNOFF_THREADS=4
+    make signoff-top REV=b THREADS=4 SIGNOFF_THREADS=4
 
-`THREADS` sets the slice's OpenROAD sessions and `TOP_THREADS` the top's;
-the slice's sign-off runs beside the top's build. A level that fails
-sign-off does not stop the other level or the own checks, and the target
-fails at the end if any step failed.
-
-This target ran end to end from a clean checkout of commit 1b4178f (run
-top-a-11), of commit 2e5c59d (which repeated run top-a-13) and of commit
-17e020d (run top-a-15, the clone advanced from 14d6c8a during the top's
-detailed route, as `runs/top-routed-eco.rst` records). It has not run from
-a clean checkout of commit 2f2aab2 or later, whose routed ECO gives new
-guides only to the nets it changes (run top-a-16, a stage-by-stage build).
-Other runs in the tables above come from stage-by-stage builds, recorded in
-`runs/`.
+The earlier form of this target, which signed off revision A alone, ran end
+to end from a clean checkout of commit 1b4178f (run top-a-11), of commit
+2e5c59d (which repeated run top-a-13) and of commit 17e020d (run top-a-15,
+the clone advanced from 14d6c8a during the top's detailed route, as
+`runs/top-routed-eco.rst` records). It has not run from a clean checkout of
+commit 2f2aab2 or later, whose routed ECO gives new guides only to the nets
+it changes (run top-a-16, a stage-by-stage build). Other runs in the tables
+above come from stage-by-stage builds, recorded in `runs/`.
 
 The reference model and its tests:
 
