@@ -17,18 +17,19 @@ CI_STEPS := ci-mutants-sfs_top ci-mutants-sfs_slice ci-early ci-targets-a ci-tar
   $(addprefix ci-function-,$(CI_DESIGNS)) ci-coverage-sfs_slice ci-coverage-sfs_top \
   ci-model ci-view-checks ci-stage-inputs
 
-.PHONY: ci ci-function ci-coverage ci-mutants ci-slice-place ci-targets $(CI_STEPS) ci-slice-place-a ci-slice-place-b
+.PHONY: ci ci-steps ci-function ci-coverage ci-mutants ci-slice-place ci-targets $(CI_STEPS) ci-slice-place-a ci-slice-place-b
 
 # Run the steps side by side, CI_JOBS at a time, each printed as it ends
 ci:
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time with $(CI_JOB_THREADS) threads each"
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS); then \
+	if $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps; then \
 	  echo "ci: all steps passed in $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "ci: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
 
+ci-steps: $(CI_STEPS)
 ci-function: $(addprefix ci-function-,$(CI_DESIGNS))
 ci-coverage: ci-coverage-sfs_slice ci-coverage-sfs_top
 ci-mutants: ci-mutants-sfs_slice ci-mutants-sfs_top

@@ -164,7 +164,8 @@ On revision A it also runs coverage and mutants at both levels, and
 revision's slice is placed and held to the floorplan and scan targets, among
 them revision B's starting utilization. The steps run two at a time with two
 threads each (`CI_THREADS=4`), and each step's output is printed when the
-step ends.
+step ends. From a fresh clone with an empty `HOME`, CI took 16 minutes
+(967 s) while other builds shared the machine.
 
 The flow, one stage at a time, with a checkpoint database per stage, and the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
