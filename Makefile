@@ -90,7 +90,7 @@ ECO8_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 ECO9_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 ECO10_INPUTS += $(BLOCK_VIEWS) $(BLOCK_LATENCY)
 FINISH_INPUTS += $(BLOCK_VIEWS)
-GDS_INPUTS += $(BLOCK_DIR)/6_final.gds
+GDS_INPUTS += $(BLOCK_DIR)/6_final.gds $(BLOCK_LEF)
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
 
 # Set BLOCK_VIEWS_FIXED=1 to use the slice views as they stand
@@ -104,12 +104,13 @@ $(BLOCK_GDS): FORCE
 	$(if $(BLOCK_VIEWS_FIXED),@true,$(BLOCK_MAKE) gds)
 endif
 
-.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 finish gds abstract FORCE
+.PHONY: synth floorplan pdn global_place place place_image cts global_route detail_route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 finish final_image gds abstract FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 global_place: $(BUILD_DIR)/3_1_global_place.odb
 place: $(BUILD_DIR)/3_place.odb
+place_image: $(BUILD_DIR)/reports/place.png
 cts: $(BUILD_DIR)/4_cts.odb
 global_route: $(BUILD_DIR)/5_1_global_route.odb
 detail_route: $(BUILD_DIR)/5_2_route.odb
@@ -124,6 +125,7 @@ eco8: $(BUILD_DIR)/5_10_eco.odb
 eco9: $(BUILD_DIR)/5_11_eco.odb
 eco10: $(BUILD_DIR)/5_12_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
+final_image: $(BUILD_DIR)/reports/final.png
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
 
@@ -227,17 +229,31 @@ $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/global_place.stamp
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place.log
-	$(KLAYOUT) -rd layout_def=$(BUILD_DIR)/3_place.def -rd layout_png=$(BUILD_DIR)/reports/place.png \
-	  -rd "layout_lefs=$(IMAGE_LEFS) $(BLOCK_LEF)" -r flow/scripts/layout_image.py
 	mv $@.tmp $@
+
+# Pictures of the placed and the final layout, stamped apart from the stages
+# so that a change of the drawing redraws them alone
+PLACE_IMAGE_INPUTS := $(BUILD_DIR)/3_place.def flow/scripts/layout_image.py
+FINAL_IMAGE_INPUTS := $(BUILD_DIR)/6_final.def flow/scripts/layout_image.py
+
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/place_image.stamp: $(PLACE_IMAGE_INPUTS) FORCE
+	$(call update_stamp,$(PLACE_IMAGE_INPUTS))
+
+$(BUILD_DIR)/final_image.stamp: $(FINAL_IMAGE_INPUTS) FORCE
+	$(call update_stamp,$(FINAL_IMAGE_INPUTS))
+
+$(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place_image.stamp
+	$(KLAYOUT) -rd layout_def=$(BUILD_DIR)/3_place.def -rd layout_png=$@ \
+	  -rd "layout_lefs=$(IMAGE_LEFS) $(BLOCK_LEF)" -r flow/scripts/layout_image.py
+
+$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final_image.stamp
+	$(KLAYOUT) -rd layout_def=$(BUILD_DIR)/6_final.def -rd layout_png=$@ \
+	  -rd "layout_lefs=$(IMAGE_LEFS) $(BLOCK_LEF)" -r flow/scripts/layout_image.py
 
 # Clock tree to final views, repaired for setup at SS and hold at FF
 ROUTE_CORNERS := SS FF
-
-# A top's detailed route and each of its ECO rounds peak at 22 to 28 GB, so
-# two tops built side by side take turns at them
-TOP_ROUTE_LOCK ?= build/.top-route.lock
-ROUTE_LOCK := $(if $(filter sfs_top,$(LEVEL)),flock $(TOP_ROUTE_LOCK))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_cts.log
@@ -248,7 +264,7 @@ $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/global_route.stamp
 	mv $@.tmp $@
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
-	CORNERS="$(ROUTE_CORNERS)" $(ROUTE_LOCK) $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
 	mv $@.tmp $@
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
@@ -256,7 +272,7 @@ ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_3_eco.log
 	cp $(BUILD_DIR)/5_2_route.odb $@
 else
-	CORNERS="$(ROUTE_CORNERS)" $(ROUTE_LOCK) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
 	mv $@.tmp $@
 endif
 
@@ -267,7 +283,7 @@ ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
 	cp $(BUILD_DIR)/5_$(3)_eco.odb $$@
 else
-	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(ROUTE_LOCK) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
+	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
 	mv $$@.tmp $$@
 endif
 endef
@@ -283,8 +299,6 @@ $(eval $(call eco_round,10,12,11))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
 	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log
-	$(KLAYOUT) -rd layout_def=$(BUILD_DIR)/6_final.def -rd layout_png=$(BUILD_DIR)/reports/final.png \
-	  -rd "layout_lefs=$(IMAGE_LEFS) $(BLOCK_LEF)" -r flow/scripts/layout_image.py
 	mv $(BUILD_DIR)/6_final.odb.tmp $(BUILD_DIR)/6_final.odb
 
 GDS_LEFS := $(IMAGE_LEFS) $(BLOCK_LEF)
@@ -323,7 +337,7 @@ include tb/gate/gate.mk
 # Hand-off views of one level
 HANDOFF_DIR := build/handoff/$(LEVEL)-$(REV)
 .PHONY: handoff
-handoff: $(BUILD_DIR)/6_final.gds abstract
+handoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/place.png $(BUILD_DIR)/reports/final.png abstract
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef

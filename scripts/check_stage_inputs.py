@@ -8,7 +8,8 @@ import subprocess
 import sys
 
 STAGES = ["synth", "floorplan", "pdn", "global_place", "place", "cts", "global_route", "detail_route",
-          "eco"] + [f"eco{round_index}" for round_index in range(2, 11)] + ["finish", "gds", "abstract"]
+          "eco"] + [f"eco{round_index}" for round_index in range(2, 11)] + ["finish", "gds", "abstract", "place_image",
+          "final_image"]
 LEVELS = ["sfs_slice", "sfs_top"]
 REVISIONS = ["a", "b"]
 
@@ -24,10 +25,7 @@ NOT_IN_STAMPS = {
 }
 
 # Misses that stand until the stage's inputs hold the file, printed on every run
-LISTED_MISSES = {
-    ("place", "flow/scripts/layout_image.py"): "it draws reports/place.png and leaves the database alone",
-    ("finish", "flow/scripts/layout_image.py"): "it draws reports/final.png and leaves the database alone",
-}
+LISTED_MISSES = {}
 
 SOURCE_LINE = re.compile(r"(?:^\s*|[;{]\s*)source\s+([^\s;}]+\.tcl)(?=[\s;}]|$)")
 TCL_ENV = re.compile(r"::env\((\w+)\)")
