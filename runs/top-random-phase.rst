@@ -193,3 +193,48 @@ top (revision A) killed 27 of 30, and 18 of 20 in control, and no survivor
 lies in the two changed modules. The top was placed in revision A only, with
 the slice views as they stood. Clock tree, routing and hold have not been
 run.
+
+West lanes registered, and reverted
+-----------------------------------
+
+``in_phase`` of slices 0 and 1 came straight from the lane mux, whose select
+is ``load_q`` and ``advance_q``, while the slice budgets assumed a top
+register over 20 to 40 um. The two tops' only setup misses of sign-off were
+on these pins (top-a-32: -2.9 ps into ``u_slice1/in_phase[3]``, top-b-21:
+-19.7 ps into ``u_slice0/in_phase[5]``, both from ``u_random.advance_q_reg``).
+Commit d9848cb formed lanes 0 and 1 a cycle ahead, from the port's flags and
+the state, and registered them, with the values unchanged cycle for cycle (a
+yosys ``equiv_make``/``equiv_simple``/``equiv_induct`` proof of
+``beat_phase`` between the two versions passed, and failed with
+``seed_first_q`` put in place of ``seed_first``).
+
+Run top-a-34 placed revision A with it. Setup at SS after placement read
+-65.8 ps, past the 46 ps target, on the port path into the new registers:
+
+::
+
+    -65.8    8      west_tag[2]      u_random.west_phase_q[6]_reg/D
+    -36.5    8      west_tag[2]      u_random.advance_q_reg/D
+    -31.0    8      west_tag[2]      u_random.load_q_reg/D
+
+The port's pass-start decision now drove twelve more registers through a
+mux and a ``BUFx10``, and the placer put them beside ``u_random`` at
+x = 330 um, about 100 um east of the decision's gates, because 24 of their 25
+input nets come from there. This is the fan-out that the decision was split
+from above, so commit 77cdef7 reverted the change, and commit bec933c gives
+``in_phase`` the budget of the path it has instead: 700 ps from the mean
+clock arrival, against an estimate of 680 ps for the mux and about 310 um of
+wire (constraints document, Slice budgets). The placement was not carried
+further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - top-a-34
+     - -65.8
+     - -846.4
+     - ``u_random.west_phase_q[6]``
