@@ -145,7 +145,7 @@ margins. The first 40 um after an output pin count inside the slice, since the
      - random-phase lane mux in the spine (slices 0 and 1)
      - about 310 um, over the slice on M7
      - 680 ps
-     - 700 ps input
+     - 680 ps input
    * - ``out_*``
      - spine transport register or east output register
      - 20 to 40 um
