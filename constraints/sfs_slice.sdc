@@ -70,7 +70,7 @@ set_input_delay {*}$clk_reference -min 0 $lane_inputs
 # Lane phase, from the random-phase lane mux in the spine for slices 0 and 1
 set phase_inputs [get_ports in_phase*]
 set_input_delay {*}$clk_reference -max 680 $phase_inputs
-set_input_delay {*}$clk_reference -min 0 $phase_inputs
+set_input_delay {*}$clk_reference -min 10 $phase_inputs
 
 # Lane output, to a spine transport register or the east edge strip
 set lane_outputs [get_ports {out_valid out_data*}]

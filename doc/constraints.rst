@@ -123,7 +123,12 @@ capacitance of the platform, placement parasitics):
      - 47 ps
 
 An input budget is the top's flip-flop and wire up to the slice pin, plus 5%
-derate and 30 ps of skew between the two clock branches. An output budget is
+derate and 30 ps of skew between the two clock branches. Every input may
+change from the mean clock arrival on, except ``in_phase``, which the top
+holds for 10 ps after it: the capture leaf of ``u_align.phase_s0`` stands
+about 33 ps after the mean at FF and 64 ps before it at SS, so at a hold
+budget of 0 the slice's hold repair at FF needs more delay in front of those
+registers than their setup at the 680 ps budget leaves. An output budget is
 the wire from the pin to the top flip-flop and its setup, plus the same
 margins. The first 40 um after an output pin count inside the slice, since the
 10 fF load stands for them.
