@@ -25,11 +25,26 @@ needed. The earlier budget of 160 ps left those paths 550 ps more setup.
 Commit 95010a7 sets the budget to the estimate, 680 ps, which leaves about
 31 ps of setup for the hold repair. Run slice-a-route-5 was not signed off.
 
+Run slice-a-route-6, at 680 ps, was stopped after its routed ECO, which read
+setup +4.4 ps and hold -5.6 ps, again on the phase pins at FF:
+
+::
+
+    u_align.phase_s0[4]_reg/D   required 225.80   arrival 219.75   slack -6.06 (FF)
+    u_align.phase_s0[3]_reg/D   required 221.94   arrival 219.75   slack -2.18 (FF)
+
+The capture clock arrives 210.5 ps against the mean's 177.0 ps, so the leaf
+stands 33.5 ps late at FF whatever the setup budget, and the repair stops at
+the setup margin. Commit 6b35d2e gives ``in_phase`` a hold budget of 10 ps:
+the top holds the pins for 10 ps after the mean clock arrival, which its own
+hold repair delivers through the slice views' hold arcs, since those carry
+the slice's requirement and not the budget.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - in_phase budget
+     - in_phase budget, setup
      - Setup WNS, routed (ps)
      - Hold WNS at FF, routed (ps)
    * - slice-a-route-4
@@ -40,3 +55,7 @@ Commit 95010a7 sets the budget to the estimate, 680 ps, which leaves about
      - 700 ps
      - +11.5
      - -8.4
+   * - slice-a-route-6
+     - 680 ps
+     - +4.4
+     - -6.1
