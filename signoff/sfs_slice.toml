@@ -14,8 +14,34 @@ gds = "build/sfs_slice-$rev/6_final.gds"
 
 # Port budgets, from the top's wires (see the constraints guide)
 [[timing.port]]
-name = "in_*"
+name = "in_valid"
 input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_data*"
+input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_exp*"
+input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_tag*"
+input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# in_phase of slices 0 and 1 comes from the random-phase lane mux in the
+# spine, and the top holds it for 10 ps after the mean clock arrival
+[[timing.port]]
+name = "in_phase*"
+input_ns = [0.010, 0.680]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
