@@ -709,6 +709,51 @@ one.
      - 0 at global route
      - 0 (router)
      - 4,585.0
+   * - top-a-34 (trial)
+     - commit c67f1d2 with the registered west lanes of commit d9848cb, from a clean build
+     - placement; stopped (see ``top-random-phase.rst``)
+     - -65.8
+     - -846.4
+     - +29.9 (ideal clocks)
+     - -
+     - -
+     - -
+   * - slice-a-route-5 (trial)
+     - commit bec933c (``in_phase`` budget 700 ps), from a clean build
+     - GDS and views; not signed off (see ``slice-phase-budget.rst``)
+     - +11.5
+     - 0
+     - -8.1 at FF
+     - -
+     - -
+     - 3,319.0
+   * - slice-a-route-6 (trial)
+     - commit 95010a7 (``in_phase`` budget 680 ps)
+     - routed ECO; stopped
+     - +4.4
+     - 0
+     - -5.6 at FF
+     - -
+     - -
+     - -
+   * - slice-a-route-7
+     - commit 6b35d2e (``in_phase`` budget 680 ps, hold budget 10 ps); sign-off configuration of commit 036ede3
+     - GDS and views, full sign-off: SIGNOFF PASS, 27 passed
+     - +6.4
+     - 0
+     - +5.8 at FF
+     - 0 at global route
+     - 0 (router)
+     - 3,319.8
+   * - slice-b-route-3
+     - the same commits as slice-a-route-7, revision B, two ECO rounds
+     - GDS and views, full sign-off: SIGNOFF PASS, 27 passed
+     - +3.6
+     - 0
+     - +4.4 at FF
+     - 0 at global route
+     - 0 (router)
+     - 3,822.8
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it

@@ -16,96 +16,70 @@ noise-window mode.
 
 *The routed and filled revision A slice (119.9 x 177.1 um): eight store
 macros in two rows of four with two pin channels, and the logic strip on the
-west edge (run slice-a-route-4 in `runs/`).*
+west edge (run slice-a-route-7 in `runs/`, drawn by
+`flow/scripts/layout_image.py`).*
 
 <img src="doc/images/sfs_top_a_final.png" alt="routed top, revision A" width="480">
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
 SRAMs in four spine columns between them (run top-a-32; the picture is the
-finish stage's `reports/final.png`, drawn by `flow/scripts/layout_image.py`).*
+finish stage's `reports/final.png`, drawn by `flow/scripts/layout_image.py`;
+this is the earlier design, with the 12.168 um channels).*
 
-**The slices pass the sign-off command; the tops are open on setup, and B
-also on 0.2 ps of hold, since the slices' views were corrected.** The
-slices pass a full `signoff run` (SIGNOFF PASS: run slice-a-route-4,
-`runs/slice-signoff-misses.rst`, passed again in the clean rebuilds of
-commits 2e5c59d and 17e020d; run slice-b-route-2, 27 passed). The tops had
-passed (top-a-30 and top-b-19, SIGNOFF PASS) through slice views whose
-input checks `write_timing_model` wrote without the derates and for an
-ideal input edge, and which set no slew limit at the slices' pins. The
-views now carry each input's setup and hold measured with the derates, as
-tables over the input's slew, and a 320 ps limit at each input (commit
-2136d4b, `flow/README.rst`). Through them, two more routed ECO rounds
-(commits 2136d4b and f9a1959) brought revision A's top to 28 passed checks
-and a miss of slack (run top-a-32: setup -2.9 ps at SS on 1 endpoint into a
-slice pin) and revision B's to 28 passed checks and misses of slack (run
-top-b-21: setup -19.7 ps on 1 endpoint into a slice pin, hold -0.2 ps at SS
-on 1 input path); the misses are rows of `signoff/pending`. Both tops were
-brought there by routed ECO rounds on working copies of the flow, each
-round on the last one's routed database; no clean `make signoff` has run on
-the flow that made them, so a rebuild from a fresh clone is not yet shown
-to repeat these results.
+**Both slices are laid out again and signed off on the current design;
+both tops are being laid out again and are not signed off.** This design
+differs from the one of the last signed-off tops (runs top-a-32 and
+top-b-21) in four ways:
 
-`make signoff` from a fresh clone (run top-a-15, commit 17e020d, see
-`runs/top-routed-eco.rst`) rebuilt both levels of revision A: the slice
-passed again with the same netlist and views, byte for byte, and the top
-went through the routed ECO to GDS and passed 24 checks. The top's routed
-ECO has grown since into nine rounds for revision A and ten for B
-(`flow/README.rst`, `runs/top-routed-eco.rst`). Commit 68e6fa8 made every
-stage that times on parasitics read the SDC again once they are loaded,
-aligned each slice's registers with the top's in a fourth round
-(`runs/top-clock-alignment.rst`) and kept the routed wires of unchanged
-nets in a fifth. Commit fd83ef7 added a sixth round that lays the west
-ports' repeater strings along their shortest way round the slices, corrects
-the port leaves at FF too, and fixes the ECO's timing of changed nets;
-revision B's sixth round also splits clock leaves over the slew limit and
-takes launch registers off port delay buffers, and its seventh repeats
-that. Commit 9029f4e added a round that upsizes the drivers of signal nets
-over 300 ps, gives a clock string segment that runs round the north-west
-slice a repeater along its way, and, in B, moves the port registers that
-miss setup to a later clock leaf nearby. Commit 2136d4b corrected the
-slices' views and added the view round, which buffers the nets into the
-slices' pins under their new slew limit and lays repeaters along the way
-round a slice for nets with several loads too; the last round repairs on
-the routed wires and gives upper-layer guides to the long nets of
-near-failing paths that run mostly on M2 and M3.
+- A pass of index 0 after a pass of index 31 now sets `STATUS.SEQ_ERR`
+  (commit 4129d55, with the bench's new check in the `protocol` run,
+  commit 6a71351).
+- The channel between the slices of a pair is 11.976 um, against
+  12.168 um before and a bar of 12 um (commit c67f1d2).
+- The slices' views, and the top's hand-off views, carry an early
+  clock-to-output arc measured with the derates beside the model's late
+  arc, so that the top's hold through them follows the slices' early paths
+  (commit 4589a94, `flow/README.rst`).
+- `in_phase` of slices 0 and 1 comes from the random-phase unit's lane mux
+  in the spine, about 310 um from the pins, and now has the budget of that
+  path in the slice constraints: 680 ps of setup and a 10 ps hold budget
+  (constraints document, Slice budgets; `runs/slice-phase-budget.rst`).
+  Registering those lanes instead put the mux behind the port's pass-start
+  decision and missed the placement target by 19.8 ps (run top-a-34,
+  reverted; `runs/top-random-phase.rst`).
 
-Run top-a-32 (revision A's view and repair rounds on top-a-30's routed
-database, finished and signed off in the main build) passes 28 checks and
-fails slack alone: setup -2.9 ps at SS on 1 endpoint, u_random.advance_q_reg
-into u_slice1/in_phase[3]. Hold +3.2, +3.1 and +4.2 ps at SS, TT and FF,
-port skew 43.4, 43.5 and 45.6 ps, clock slew 57.5 ps, signal slew 286.7 ps
-at worst with the slices' pins now checked (top-a-30 left them unchecked,
-up to 709.3 ps), drc, lvs, IR (1.332% VDD, 1.626% VSS) and levels pass.
+All four levels are built from a clean build folder by `make` stage by
+stage, from committed files (the slices' sign-off configuration got the
+`in_phase` budget after the slices were built, with the same SDC). Revision
+A's slice passes the sign-off command (run slice-a-route-7: SIGNOFF PASS, 27
+passed), and so does revision B's (run slice-b-route-3: SIGNOFF PASS, 27
+passed). The tops' layouts were still running when these
+records were written: run top-a-35 (revision A) placed at +0.6 ps of setup
+at SS and was in its detailed route after a global route at -92.6 ps, and
+run top-b-22 (revision B) had reached its global route at -104.3 ps and
+waited for the route lock; both have nine or ten routed ECO rounds ahead.
+The last sign-off of the tops, on the
+earlier design, stands in the table below as top-a-32 and top-b-21: 28
+passed each, open on setup into the `in_phase` pins (A -2.9 ps, B -19.7 ps)
+and, in B, 0.2 ps of hold at SS. Their hold rested on the late output arcs,
+so it is not verified through the views that the design now has.
 
-Run top-b-21 (revision B's view and repair rounds on top-b-19's routed
-database and the slice-b-route-2 views) passes 28 checks and fails slack:
-setup -19.7 ps at SS on 1 endpoint, u_random.advance_q_reg into
-u_slice0/in_phase[5] (the path that flat timing of top-b-19 failed by
-36.1 ps), and hold -0.2 ps at SS on 1 endpoint, west_tag[0] into
-beat_tag[0]_reg; TT and FF pass both. Hold +17.5 and +3.3 ps at TT and FF,
-port skew 40.1, 38.6 and 41.8 ps, clock slew 51.3 ps, signal slew
-288.3 ps at worst, drc, lvs, IR (1.005% VDD, 0.900% VSS) and levels pass.
-Both full runs read SIGNOFF FAIL because their pending rows were written
-after they had started; `--only slack` with the rows reads the misses as
-open.
+`make signoff` now builds and signs off both revisions at both levels and
+runs each revision's own checks, and CI runs the lock, design and bench
+checks of revision B too and holds a placed revision B slice to its 54%
+starting utilization (see Use). No run of `make signoff` has gone end to end
+on this design.
 
-The project's own checks pass on both revisions but flat timing (scan
-shift, four-state simulations, floorplan targets, the clock report and the
-IR split: A 2.341%, B 1.860% together). Flat timing now agrees with the
-sign-off into the slices' pins to within about 6 ps, on the safe side
-(A: u_slice1 +2.5 ps flat against -2.9 ps; B: -13.9 ps flat against
--19.7 ps), where the earlier views read up to 53.5 ps better than flat.
-It fails on setup at SS in A by 0.5 ps on a top path that only flat timing
-fails (the port budgets count from the clock's mean, which is later with
-the slices' registers in it), in B by 13.9 ps on 6 endpoints, and on hold
-at FF in A by 2.0 ps from a slice output (`signoff/pending`). Figures below
-name the run that gave them.
-
-The RTL is frozen at commit fa07e9e (the last RTL change is e7234f1): later
-RTL changes need a reason from a report, a review or a failing test.
+The last RTL change is commit 4129d55 (the successor of the pass index in
+six bits); commit 77cdef7 reverted the registered west lanes of commit
+d9848cb. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
+
+Rows whose run is marked "earlier design" come from the last signed-off
+tops, before the four changes above.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -114,29 +88,32 @@ RTL changes need a reason from a report, a review or a failing test.
 | Testbench, ten runs | every run passes | pass, both revisions, both levels | `signoff run --only lock,design,bench` |
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
-| Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-3, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | -13.9 ps | top-a-13, placement stage |
-| Slice setup and hold, routed, every mode and corner | no violation | +12.6 ps setup at SS, +6.1 ps hold at FF | slice-a-route-4 |
-| Slice clock slew at TT | at most 60 ps | 43.1 ps | slice-a-route-4 |
-| Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-4 |
-| Top setup and hold, routed, every mode and corner | no violation | -2.9 ps setup at SS on 1 endpoint (pending), +3.1 ps hold at TT; output setup and hold pass | top-a-32, sign-off |
-| Top port skew, every corner | within 46 ps of the mean | 43.4 ps at SS, 43.5 at TT, 45.6 at FF | top-a-32, sign-off |
-| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-32, sign-off |
-| Top signal slew | at most 320 ps, the slices' pins included | 286.7 ps at SS, 272.6 at TT, 269.5 at FF | top-a-32, sign-off |
-| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-32, sign-off |
-| Slice B setup and hold, routed | no violation | +4.6 ps setup at SS, +5.0 ps hold at FF; sign-off slack passes | slice-b-route-2 |
-| Slice B port skew | within 46 ps of the mean | 44.8 ps at SS, 43.4 at TT, 41.3 at FF | slice-b-route-2, sign-off |
-| Top B setup and hold, routed, every mode and corner | no violation | -19.7 ps setup at SS on 1 endpoint, -0.2 ps hold at SS on 1 endpoint (pending), +3.3 ps hold at FF; output setup and hold pass | top-b-21, sign-off |
-| Top B port skew, every corner | within 46 ps of the mean | 40.1 ps at SS, 38.6 at TT, 41.8 at FF | top-b-21, sign-off |
-| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps, the slices' pins included | 51.3 ps; 288.3 ps at SS | top-b-21, sign-off |
-| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-21, sign-off |
-| SLVT share | at most 28% of cells | 8.5% (A slice, final) | slice-a-route-4 |
+| Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-7, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | +0.6 ps | top-a-35, placement stage |
+| Slice setup and hold, routed, every mode and corner | no violation | +6.4 ps setup at SS (`in_phase[4]`), +5.8 ps hold at FF | slice-a-route-7, sign-off |
+| Slice clock slew at TT | at most 60 ps | 41.4 ps | slice-a-route-7, sign-off |
+| Slice port skew | within 46 ps of the mean | 26.8 ps at SS, 28.5 at TT, 27.1 at FF | slice-a-route-7, sign-off |
+| Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-7, sign-off |
+| Top setup and hold, routed, every mode and corner | no violation | -2.9 ps setup at SS on 1 endpoint (pending), +3.1 ps hold at TT; output setup and hold pass | top-a-32, sign-off, earlier design |
+| Top port skew, every corner | within 46 ps of the mean | 43.4 ps at SS, 43.5 at TT, 45.6 at FF | top-a-32, sign-off, earlier design |
+| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-32, sign-off, earlier design |
+| Top signal slew | at most 320 ps, the slices' pins included | 286.7 ps at SS, 272.6 at TT, 269.5 at FF | top-a-32, sign-off, earlier design |
+| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-32, sign-off, earlier design |
+| Slice B setup and hold, routed | no violation | +3.6 ps setup at SS, +4.4 ps hold at FF | slice-b-route-3, sign-off |
+| Slice B port skew | within 46 ps of the mean | 43.6 ps at SS, 42.4 at TT, 40.5 at FF | slice-b-route-3, sign-off |
+| Slice B clock slew at TT, static IR drop | at most 60 ps; 1.0% per rail | 45.3 ps; 0.86% VDD, 0.69% VSS | slice-b-route-3, sign-off |
+| Top B setup and hold, routed, every mode and corner | no violation | -19.7 ps setup at SS on 1 endpoint, -0.2 ps hold at SS on 1 endpoint (pending), +3.3 ps hold at FF; output setup and hold pass | top-b-21, sign-off, earlier design |
+| Top B port skew, every corner | within 46 ps of the mean | 40.1 ps at SS, 38.6 at TT, 41.8 at FF | top-b-21, sign-off, earlier design |
+| Top B clock slew at TT, signal slew | at most 60 ps; at most 320 ps, the slices' pins included | 51.3 ps; 288.3 ps at SS | top-b-21, sign-off, earlier design |
+| Top B static IR drop | 2.0% per rail | 1.005% VDD, 0.900% VSS | top-b-21, sign-off, earlier design |
+| SLVT share | at most 28% of cells | 8.6% (A slice, final) | slice-a-route-7 |
 | Slice starting utilization, revision B | 54% | 54.2% | slice-b, floorplan |
 | Slice outline | rectangle, aspect 1:1 to 2:1 | 119.934 x 177.120 um, 1.48 | floorplan |
 | Top outline | rectangle, 1.4:1 east-west | 554.040 x 391.770 um, 1.41 | floorplan |
-| Slice cells | about 22,000 (A), 24,000 (B) | 23,502 (A), 26,854 (B), final, without fill | slice-a-route-4, slice-b-route-2 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.72% VDD, 0.68% VSS | slice-a-route-4 |
-| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6, top on M2 to M7 | slice-a-route-4, top-a-13 |
+| Channel between the slices of a pair | at most 12 um | 11.976 um, both pairs | top-a-35, floorplan (`scripts/check_targets.tcl`) |
+| Slice cells | about 22,000 (A), 24,000 (B) | 23,493 (A), 26,842 (B), final, without fill | slice-a-route-7, slice-b-route-3 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.71% VDD, 0.68% VSS | slice-a-route-7, sign-off |
+| Routing layers | M1 to M6 slice, M7 top | slice routed on M2 to M6, top on M2 to M7 | slice-a-route-7, top-a-13 |
 
 `CORDIC_ITERATIONS` is 16: the first synthesis gave 17,651 cells for a
 revision A slice at 14 iterations and about 18,300 at 16, so 16 is the accepted
