@@ -2,33 +2,33 @@ name,figure,value
 sfs_slice-a,bench_latency_max_cycles,48
 sfs_slice-a,bench_latency_min_cycles,48
 sfs_slice-a,bench_subframe_cycles,363184
-sfs_slice-a,cell_area_um2,3320.43
+sfs_slice-a,cell_area_um2,3319.76
 sfs_slice-a,core_area_um2,20923.1
 sfs_slice-a,die_area_um2,21242.7
 sfs_slice-a,excepted_endpoints,0
 sfs_slice-a,exceptions,1
-sfs_slice-a,hold_slack_ns,0.006066
+sfs_slice-a,hold_slack_ns,0.005804
 sfs_slice-a,period_ns,0.9259
-sfs_slice-a,power_mw,50.1602
-sfs_slice-a,setup_slack_ns,0.012582
+sfs_slice-a,power_mw,50.1632
+sfs_slice-a,setup_slack_ns,0.006376
 sfs_slice-a,synth_cells,19162
 sfs_slice-a,timed_endpoints,15424
-sfs_slice-a,wire_length_um,198194
+sfs_slice-a,wire_length_um,198085
 sfs_slice-b,bench_latency_max_cycles,48
 sfs_slice-b,bench_latency_min_cycles,48
 sfs_slice-b,bench_subframe_cycles,363184
-sfs_slice-b,cell_area_um2,3823.71
+sfs_slice-b,cell_area_um2,3822.8
 sfs_slice-b,core_area_um2,20923.1
 sfs_slice-b,die_area_um2,21242.7
 sfs_slice-b,excepted_endpoints,0
 sfs_slice-b,exceptions,1
-sfs_slice-b,hold_slack_ns,0.005022
+sfs_slice-b,hold_slack_ns,0.004417
 sfs_slice-b,period_ns,0.9259
-sfs_slice-b,power_mw,51.2996
-sfs_slice-b,setup_slack_ns,0.004609
+sfs_slice-b,power_mw,51.3027
+sfs_slice-b,setup_slack_ns,0.003622
 sfs_slice-b,synth_cells,22529
 sfs_slice-b,timed_endpoints,17244
-sfs_slice-b,wire_length_um,205697
+sfs_slice-b,wire_length_um,205661
 sfs_top-a,bench_latency_max_cycles,48
 sfs_top-a,bench_latency_min_cycles,48
 sfs_top-a,bench_subframe_cycles,363184
