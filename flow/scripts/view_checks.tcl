@@ -87,13 +87,8 @@ namespace eval view_checks {
   proc related_ports {text} {
     set related {}
     set kept {}
-    set position 0
-    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
-      set name [string range $text {*}$name_at]
-      set open [lindex $whole 1]
-      set close [group_end $text $open]
+    foreach {name open close} [pin_groups $text] {
       set body [string range $text $open $close]
-      set position [expr {$close + 1}]
       set arcs [regexp -all -inline \
         {timing\(\) \{[^\{\}]*related_pin : "([^"]+)";[^\{\}]*timing_type : (setup|hold)_rising;} $body]
       if {[llength $arcs] == 0} {
@@ -128,6 +123,28 @@ namespace eval view_checks {
     error "view_checks: unbalanced group at $start"
   }
 
+  # Every pin group of the text: a flat list of name, index of its opening
+  # brace and index of its closing one
+  proc pin_groups {text} {
+    set groups {}
+    set position 0
+    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
+      set open [lindex $whole 1]
+      set close [group_end $text $open]
+      lappend groups [string range $text {*}$name_at] $open $close
+      set position [expr {$close + 1}]
+    }
+    return $groups
+  }
+
+  proc lreverse_groups {groups} {
+    set reversed {}
+    foreach {name open close} $groups {
+      set reversed [linsert $reversed 0 $name $open $close]
+    }
+    return $reversed
+  }
+
   proc table {values} {
     return [join [lmap value $values {format %.5f $value}] ", "]
   }
@@ -154,15 +171,12 @@ namespace eval view_checks {
       error "view_checks: the table template was not written"
     }
 
+    # Patch from the last pin group back, so that the groups before it keep
+    # their place in the text
     set patched {}
-    set position 0
-    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
-      set name [string range $text {*}$name_at]
-      set open [expr {[lindex $whole 1]}]
-      set close [group_end $text $open]
+    foreach {name open close} [lreverse_groups [pin_groups $text]] {
       set body [string range $text $open $close]
       if {![regexp {direction : input;} $body] || $name in $clock_ports} {
-        set position [expr {$close + 1}]
         continue
       }
       # Arcs of the view, one setup and one hold against the clock
@@ -219,7 +233,6 @@ namespace eval view_checks {
         set new_body [regsub {capacitance : ([0-9.eE+-]+);} $body "&\n      max_transition : $max_slew;"]
       }
       set text [string replace $text $open $close $new_body]
-      set position [expr {$open + [string length $new_body]}]
     }
     set missing [lmap name [dict keys $measured] {expr {$name in $patched ? [continue] : $name}}]
     if {[llength $missing]} {
@@ -277,13 +290,8 @@ namespace eval view_checks {
   # the load index of that arc: a dict of output name -> {port loads}
   proc output_arcs {text} {
     set result {}
-    set position 0
-    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
-      set name [string range $text {*}$name_at]
-      set open [lindex $whole 1]
-      set close [group_end $text $open]
+    foreach {name open close} [pin_groups $text] {
       set body [string range $text $open $close]
-      set position [expr {$close + 1}]
       if {![regexp {direction : output;} $body]} {
         continue
       }
@@ -306,14 +314,11 @@ namespace eval view_checks {
   # output's model arc: the same tables but the delays, which are the
   # measured ones. Every output with a rising_edge arc must be measured.
   proc patch_outputs {text measured} {
+    # Patch from the last pin group back, so that the groups before it keep
+    # their place in the text
     set patched {}
-    set position 0
-    while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text whole name_at]} {
-      set name [string range $text {*}$name_at]
-      set open [lindex $whole 1]
-      set close [group_end $text $open]
+    foreach {name open close} [lreverse_groups [pin_groups $text]] {
       set body [string range $text $open $close]
-      set position [expr {$close + 1}]
       if {![regexp {direction : output;} $body]} {
         continue
       }
@@ -350,7 +355,6 @@ namespace eval view_checks {
       set early [regsub {(related_pin : "([^"]+)";)} $early "\\1\n$indent  when : \"!\\2\";"]
       set arc_start [expr {$open + [lindex $arc_at 0]}]
       set text [string replace $text $arc_start $arc_close "$late\n$indent$early"]
-      set position [expr {$arc_start + [string length $late] + 1 + [string length $indent] + [string length $early]}]
       lappend patched $name
     }
     set missing [lmap name [dict keys $measured] {expr {$name in $patched ? [continue] : $name}}]
