@@ -264,16 +264,16 @@ $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/global_route.stamp
 	mv $@.tmp $@
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/detail_route.stamp
-	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log
-	mv $@.tmp $@
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_route.log && \
+	  mv $@.tmp $@
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
 ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_3_eco.log
 	cp $(BUILD_DIR)/5_2_route.odb $@
 else
-	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log
-	mv $@.tmp $@
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log && \
+	  mv $@.tmp $@
 endif
 
 # The later rounds of the routed ECO, each on the last one's database
@@ -283,8 +283,8 @@ ifeq ($(ECO),0)
 	@echo "eco: skipped (ECO=0), the routed database stands" | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
 	cp $(BUILD_DIR)/5_$(3)_eco.odb $$@
 else
-	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log
-	mv $$@.tmp $$@
+	ECO_ROUND=$(1) CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_$(2)_eco.log && \
+	  mv $$@.tmp $$@
 endif
 endef
 $(eval $(call eco_round,2,4,3))
@@ -298,8 +298,8 @@ $(eval $(call eco_round,9,11,10))
 $(eval $(call eco_round,10,12,11))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/finish.stamp
-	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log
-	mv $(BUILD_DIR)/6_final.odb.tmp $(BUILD_DIR)/6_final.odb
+	CORNERS="$(ROUTE_CORNERS)" ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_finish.log && \
+	  mv $(BUILD_DIR)/6_final.odb.tmp $(BUILD_DIR)/6_final.odb
 
 GDS_LEFS := $(IMAGE_LEFS) $(BLOCK_LEF)
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
@@ -363,7 +363,9 @@ SIGNOFF_STEPS := $(foreach rev,$(SIGNOFF_REVISIONS),slice-$(rev) slice-$(rev)-si
 # A top's detailed route, each ECO round (each routes again) and its finish
 # peak at 22 to 28 GB, so two of them at once would overrun the machine's
 # 48 GB. Each takes this lock, through the shell of its recipe, because the
-# ECO rounds' recipes hold the OpenROAD command already expanded. A top's
+# ECO rounds' recipes hold the OpenROAD command already expanded. The shell
+# takes the lock once for each recipe line, so each locked recipe is one
+# line, and a route and the move of its database run under one lock. A top's
 # sign-off takes it too: two tops' sign-offs in their drc step beside a
 # top's detailed route once ran out of memory.
 TOP_ROUTE_LOCK ?= build/top-route.lock
