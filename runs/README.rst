@@ -754,6 +754,24 @@ one.
      - 0 at global route
      - 0 (router)
      - 3,822.8
+   * - top-a-35
+     - the slice-a-route-7 views and the flow of commit 036ede3 (the refactor of the view procedures in eaa8804 and the one-line locked recipes of e2d95eb came later), from a clean build
+     - detailed route, clean; its routed ECO rounds had not started when this was written (placement: +0.6 ps setup, 0 TNS)
+     - -92.6 at global route, repaired
+     - -2,065.5
+     - -232.8 at global route (not repaired there)
+     - 0 at global route
+     - 0 (router)
+     - 4,246.3
+   * - top-b-22
+     - the slice-b-route-3 views, the same flow as top-a-35
+     - detailed route, running when this was written
+     - -104.3 at global route, repaired
+     - -2,234.6
+     - -103.8 at global route (not repaired there)
+     - 0 at global route
+     - -
+     - 4,497.7
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it

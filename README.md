@@ -55,10 +55,11 @@ stage, from committed files (the slices' sign-off configuration got the
 A's slice passes the sign-off command (run slice-a-route-7: SIGNOFF PASS, 27
 passed), and so does revision B's (run slice-b-route-3: SIGNOFF PASS, 27
 passed). The tops' layouts were still running when these
-records were written: run top-a-35 (revision A) placed at +0.6 ps of setup
-at SS and was in its detailed route after a global route at -92.6 ps, and
-run top-b-22 (revision B) had reached its global route at -104.3 ps and
-waited for the route lock; both have nine or ten routed ECO rounds ahead.
+records were written. Run top-a-35 (revision A) placed at +0.6 ps of setup
+at SS, repaired its global route to -92.6 ps, and finished its detailed
+route with no violation. Run top-b-22 (revision B) repaired its global
+route to -104.3 ps and was in its detailed route. Nine and ten routed ECO
+rounds lie ahead of them, and no top of this design has been signed off.
 The last sign-off of the tops, on the
 earlier design, stands in the table below as top-a-32 and top-b-21: 28
 passed each, open on setup into the `in_phase` pins (A -2.9 ps, B -19.7 ps)
@@ -141,8 +142,8 @@ On revision A it also runs coverage and mutants at both levels, and
 revision's slice is placed and held to the floorplan and scan targets, among
 them revision B's starting utilization. The steps run two at a time with two
 threads each (`CI_THREADS=4`), and each step's output is printed when the
-step ends. From a fresh clone with an empty `HOME`, CI took 16 minutes
-(967 s) while other builds shared the machine.
+step ends. From a fresh clone of commit eaa8804 with an empty `HOME`, CI
+took 19 minutes (1118 s) while both tops were being built on the machine.
 
 The flow, one stage at a time, with a checkpoint database per stage, and the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
