@@ -384,7 +384,10 @@ Configuration transfer
   over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, one word a cycle (address
   0 in revision A, addresses 0 and 3 to 11 in revision B), starting three
   cycles after it takes them. Every beat that enters the west port from the
-  first word on uses the new values. ``STATE.CFG_PENDING`` is high until the
+  first word on uses the new values, and so does a beat between the take and
+  the first word, except that a seed pass starting on the edge of the take or
+  on either of the next two edges loads the previous ``RNG_SEED``.
+  ``STATE.CFG_PENDING`` is high until the
   core has taken them. Change the configuration between fields.
 
 Clocks and modes
