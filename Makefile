@@ -423,7 +423,7 @@ $(addprefix signoff-step-checks-,$(SIGNOFF_REVISIONS)): signoff-step-checks-%: s
 	$(call signoff_step,checks-$*,slice-$* top-$*,$(MAKE) -j1 -k own-checks REV=$* THREADS=$(THREADS))
 
 # Own checks of what the sign-off command does not measure
-OWN_CHECKS := scan-slice reset-slice scan-top reset-top targets-slice targets-top flat clocks ir
+OWN_CHECKS := scan-slice reset-slice scan-top reset-top targets-slice targets-top flat clocks ir views
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 own-scan-slice:
@@ -444,6 +444,8 @@ own-clocks:
 	$(MAKE) clock-report REV=$(REV)
 own-ir:
 	$(MAKE) ir-split REV=$(REV)
+own-views:
+	$(MAKE) view-margin REV=$(REV)
 
 # One level of one revision: make signoff-slice REV=b
 signoff-slice:

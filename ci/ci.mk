@@ -15,7 +15,7 @@ ci_rev = $(lastword $(subst -, ,$(1)))
 # Steps, the longest first, so that the job slots stay evenly busy
 CI_STEPS := ci-mutants-sfs_top ci-mutants-sfs_slice ci-early ci-targets-a ci-targets-b \
   $(addprefix ci-function-,$(CI_DESIGNS)) ci-coverage-sfs_slice ci-coverage-sfs_top \
-  ci-model ci-view-checks ci-stage-inputs
+  ci-model ci-view-checks ci-view-margin ci-stage-inputs
 
 .PHONY: ci ci-steps ci-function ci-coverage ci-mutants ci-slice-place ci-targets $(CI_STEPS) ci-slice-place-a ci-slice-place-b
 
@@ -46,6 +46,12 @@ ci-model:
 ci-view-checks:
 	@echo "ci: block view check arcs, started $$(date +%T)"
 	openroad -no_init -no_splash -exit tests/flow/view_checks_test.tcl
+
+# The margin check of the views' arcs on a good case and on bad ones
+# (tests/checks/view_output_margin_test.py)
+ci-view-margin:
+	@echo "ci: view margin check, started $$(date +%T)"
+	python3 tests/checks/view_output_margin_test.py
 
 # Each stage's stamp against the scripts and switches that the stage reads
 ci-stage-inputs:
