@@ -15,13 +15,14 @@ registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). Source the file
 only once after the tree is built, because an input delay with a reference pin
 can't be replaced in OpenSTA. When you write the Liberty views of the slice,
 set ``::block_views`` to 1 so that no driving cell is folded into the arcs.
-The views' input setup and hold arcs are measured again with the 5% derates
-of this file and tabled over the input's slew, and every input pin carries a
-320 ps slew limit (``flow/scripts/view_checks.tcl``), since
-``write_timing_model`` applies no derates and times an ideal input edge.
-Each output also gets an early clock-to-output arc, measured with the
-derates and divided by the early cell derate of 0.95 that the top applies
-to it, beside the model's late arc.
+The views' input setup and hold arcs and their late and early
+clock-to-output arcs are measured again with the 5% derates of this file,
+over the clock pin's slew and the input's slew or the output's load, and
+every input pin carries a 320 ps slew limit (``flow/scripts/view_checks.tcl``),
+since ``write_timing_model`` applies no derates and times an ideal edge at
+every input, the clock pin among them. The output arcs are divided by the
+cell derate of their side (1.05 late, 0.95 early), which the top applies
+again.
 
 Clocks and modes
 ----------------

@@ -53,17 +53,19 @@ Port budgets count from the mean clock arrival at the block's own port
 registers, so drive ``clk`` with a balanced tree to the block's clock pin and
 time the block with its Liberty view.
 
-Each output of the Liberty view has two clock-to-output arcs. The one under
-``when : "clk"`` follows the late path, as OpenSTA's ``write_timing_model``
-writes it. The one under ``when : "!clk"`` is the early path, measured with
-the block's 5% derates and divided by 0.95. Apply an early cell derate of
-0.95 to the block, as its own SDC does, and the early arc then gives the
-block's derated early path for the hold of ``east_*``, ``tgt_tready``,
-``apb_*`` and ``irq``. Leave the clock pin free of case analysis, so that
-your STA keeps both arcs and takes the early one for hold and the later one
-for setup. The setup and hold of each input are measured with the derates
-and tabled over the input's slew, and each input carries a 320 ps slew
-limit.
+Each output of the Liberty view has two clock-to-output arcs, tabled over
+the slew at the ``clk`` pin (5 to 65 ps) and the load. The one under
+``when : "clk"`` is the late path, measured with the block's 5% derates and
+divided by 1.05; the one under ``when : "!clk"`` is the early path, divided
+by 0.95. Apply cell derates of 1.05 late and 0.95 early to the block, as its
+own SDC does, and the arcs then give the block's derated paths for the setup
+and hold of ``east_*``, ``tgt_tready``, ``apb_*`` and ``irq``. Leave the
+clock pin free of case analysis, so that your STA keeps both arcs and takes
+the early one for hold and the later one for setup. The output pins'
+capacitance is 0, since the tables hold the block's own output nets. The
+setup and hold of each input are measured with the derates and tabled over
+the clock pin's slew and the input's slew, and each input carries a 320 ps
+slew limit.
 
 Clocks and resets
 -----------------

@@ -6,7 +6,7 @@
 # per output, path, edge and load for scripts/view_output_margin.py:
 #   <output> <max|min> <rise|fall> <load fF> <arrival ps>
 # after a first line with the clock ports' input slew (CLOCK_SLEW, ps; 0 is
-# the ideal edge that the view's arcs start from):
+# an ideal edge):
 #   clock_slew <ps>
 # Run from the project root:
 #   CORNER=SS REV=a sta -no_init -exit scripts/view_output_arrivals.tcl
@@ -14,8 +14,8 @@
 set check_name view_output_arrivals
 set scope slice
 # The SDC then leaves out the ports' driving cell, as in the view sessions
-# (flow/scripts/abstract.tcl), so that clk has the ideal edge that the view's
-# arcs start from
+# (flow/scripts/abstract.tcl), so that clk has the slew that CLOCK_SLEW
+# gives it
 set ::block_views 1
 source scripts/sta_load.tcl
 
@@ -24,12 +24,17 @@ require_file view $view_lib
 set handle [open $view_lib r]
 set view [read $handle]
 close $handle
-# The outputs' tables share one load index (flow/scripts/view_checks.tcl)
-set indices [lsort -unique [regexp -all -inline {cell_rise\(template_[0-9]+\) \{\s*index_1\("[^"]+"\)} $view]]
+# The outputs' tables share one load index (flow/scripts/view_checks.tcl):
+# the second index of the view_clock_load template, or the first of the
+# model's own templates in a view without it
 set loads {}
-foreach text $indices {
-  regexp {index_1\("([^"]+)"\)} $text -> index
+if {[regexp {lu_table_template\(view_clock_load\) \{[^\}]*index_2\("([^"]+)"\)} $view -> index]} {
   lappend loads [lmap value [split $index ,] {string trim $value}]
+} else {
+  foreach text [lsort -unique [regexp -all -inline {cell_rise\(template_[0-9]+\) \{\s*index_1\("[^"]+"\)} $view]] {
+    regexp {index_1\("([^"]+)"\)} $text -> index
+    lappend loads [lmap value [split $index ,] {string trim $value}]
+  }
 }
 set loads [lsort -unique $loads]
 report view/loads "[llength $loads] load index in $view_lib: [lindex $loads 0]" [expr {[llength $loads] == 1}]
@@ -100,10 +105,12 @@ set handle [open $checks_file w]
 puts $handle "clock_slew $clock_slew slews $view_checks::slews"
 set checked 0
 step input_checks {
+  # At this clock slew alone
+  set view_checks::clock_slews [list $clock_slew]
   set measured [view_checks::measure [get_name [lindex $clocks 0]] $inputs]
   foreach name [lsort [dict keys $measured]] {
-    dict for {kind values} [dict get $measured $name] {
-      puts $handle "$name $kind [join [lmap value $values {format %.3f $value}] { }]"
+    dict for {kind rows} [dict get $measured $name] {
+      puts $handle "$name $kind [join [lmap value [lindex $rows 0] {format %.3f $value}] { }]"
       incr checked
     }
   }

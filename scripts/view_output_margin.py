@@ -8,7 +8,10 @@ min, the early arc scaled by the early cell derate. This script compares
 those values, at the load that each slice output pin sees in the routed top
 (scripts/slice_output_loads.tcl), with the slice's own arrivals at that load
 on the sign-off's parasitics (scripts/view_output_arrivals.tcl), both read
-linearly between the loads of the view's table. The arrivals must have been
+linearly between the loads of the view's table and beyond its ends. The
+top's STA reads the view at the net's whole load, the view's output pin
+capacitance among it; the slice's own arrival is read at the load outside
+that pin, which is what the slice drives beyond its port. The arrivals must have been
 timed with the clock slew that the top delivers at the slices' clk pins at
 that corner (the largest of the four), since the view's arcs start from an
 ideal clock edge.
@@ -21,8 +24,9 @@ edge (flow/scripts/view_checks.tcl), are compared the same way with the
 checks measured at the top's clock slew (view_input_checks_<corner>.txt),
 at each slew of the tables: an input fails where the measured setup or hold
 is larger than the view's.
+
 Any line that cannot be read, any output without both arcs or without
-arrivals, or a load outside the table fails too.
+arrivals, or a net load below the view's pin capacitance fails too.
 """
 import argparse
 import bisect
@@ -48,36 +52,97 @@ def parse_floats(text):
     return [float(value) for value in text.split(",")]
 
 
-def view_arcs(lib_path):
-    """output -> {'clk'|'!clk': {'rise'|'fall': values}}, and the load index."""
-    text = open(lib_path).read()
-    arcs = {}
-    indices = set()
-    pin_re = re.compile(r'pin\("([^"]+)"\) \{\s*direction : output;')
-    starts = [(m.start(), m.group(1)) for m in pin_re.finditer(text)]
+class Table:
+    """A view table over the load or the input slew (index), and over the
+    clock's slew too (clock_index) where the view has the second dimension."""
+
+    def __init__(self, clock_index, index, rows):
+        self.clock_index = clock_index
+        self.index = index
+        self.rows = rows
+        if len(rows) != (len(clock_index) if clock_index else 1) or any(len(row) != len(index) for row in rows):
+            raise Failure(f"a table of {len(rows)} rows does not match its indices")
+
+    def at(self, clock_slew, x):
+        values = [interpolate(self.index, row, x, extrapolate=True) for row in self.rows]
+        if self.clock_index is None:
+            return values[0]
+        return interpolate(self.clock_index, values, clock_slew, extrapolate=True)
+
+    def at_index(self, clock_slew, position):
+        """The value at one point of the index, read at the clock slew."""
+        values = [row[position] for row in self.rows]
+        if self.clock_index is None:
+            return values[0]
+        return interpolate(self.clock_index, values, clock_slew, extrapolate=True)
+
+
+def templates(text):
+    """template name -> (variables, indices)."""
+    result = {}
+    for name, body in re.findall(r'lu_table_template\(([^)]+)\) \{(.*?)\}', text, re.S):
+        variables = re.findall(r'variable_\d : (\w+);', body)
+        indices = [parse_floats(index) for index in re.findall(r'index_\d\("([^"]+)"\);', body)]
+        result[name] = (variables, indices)
+    return result
+
+
+def read_table(kind, body, known, where):
+    """The table of group kind (cell_rise, rise_constraint, ...) in body."""
+    match = re.search(kind + r'\(([^)]*)\) \{(.*?)\}', body, re.S)
+    if not match:
+        raise Failure(f"{where}: no {kind} table")
+    template, table = match.groups()
+    if template not in known:
+        raise Failure(f"{where}: {kind} uses the unknown template {template}")
+    variables, indices = known[template]
+    own = [parse_floats(index) for index in re.findall(r'index_\d\("([^"]+)"\);', table)]
+    indices = own or indices
+    rows = [parse_floats(row) for row in re.findall(r'"([^"]+)"', table.split("values", 1)[1])]
+    clock_variables = ("input_net_transition", "related_pin_transition")
+    if len(variables) == 2 and variables[0] in clock_variables:
+        return Table(indices[0], indices[1], rows)
+    if len(variables) == 1 and variables[0] not in clock_variables:
+        return Table(None, indices[0], rows)
+    raise Failure(f"{where}: {kind} has the variables {variables}")
+
+
+def pin_bodies(text, direction):
+    pin_re = re.compile(r'pin\("([^"]+)"\) \{\s*direction : ' + direction + ';')
     next_pin = re.compile(r'\n    pin\(|\n  \}')
-    for start, name in starts:
-        end_match = next_pin.search(text, start + 1)
-        body = text[start:end_match.start() if end_match else len(text)]
-        timing = re.findall(
-            r'related_pin : "[^"]+";\s*when : "(!?clk)";\s*timing_type : rising_edge;\s*'
-            r'cell_rise\([^)]*\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);\s*\}.*?'
-            r'cell_fall\([^)]*\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);',
-            body, re.S)
+    for match in pin_re.finditer(text):
+        end_match = next_pin.search(text, match.start() + 1)
+        yield match.group(1), text[match.start():end_match.start() if end_match else len(text)]
+
+
+def view_arcs(lib_path):
+    """output -> {'clk'|'!clk': {'rise'|'fall': Table over the load},
+    'capacitance': the output pin's capacitance}."""
+    text = open(lib_path).read()
+    known = templates(text)
+    arcs = {}
+    for name, body in pin_bodies(text, "output"):
+        capacitance = re.search(r'capacitance : ([0-9.eE+-]+);', body)
+        timing = re.findall(r'timing\(\) \{\s*related_pin : "[^"]+";\s*when : "(!?clk)";\s*'
+                            r'timing_type : rising_edge;(.*?)\n      \}', body, re.S)
         if not timing:
             if "timing_type : rising_edge" in body:
                 raise Failure(f"{lib_path}: {name} has a rising_edge arc that cannot be read")
             continue
         arcs[name] = {}
-        for when, rise_index, rise, fall_index, fall in timing:
-            indices.add(rise_index)
-            indices.add(fall_index)
-            arcs[name][when] = {"rise": parse_floats(rise), "fall": parse_floats(fall)}
+        for when, arc in timing:
+            arcs[name][when] = {edge: read_table(f"cell_{edge}", arc, known, f"{lib_path}: {name}")
+                                for edge in ("rise", "fall")}
         if set(arcs[name]) != {"clk", "!clk"}:
             raise Failure(f"{lib_path}: {name} has the arcs {sorted(arcs[name])}, expected clk and !clk")
-    if len(indices) != 1:
-        raise Failure(f"{lib_path}: {len(indices)} load indices on the output arcs")
-    return arcs, parse_floats(indices.pop())
+        if not capacitance:
+            raise Failure(f"{lib_path}: {name} has no capacitance")
+        arcs[name]["capacitance"] = float(capacitance.group(1))
+    loads = {tuple(table.index) for arc in arcs.values() for when, edges in arc.items() if when != "capacitance"
+             for table in edges.values()}
+    if len(loads) != 1:
+        raise Failure(f"{lib_path}: {len(loads)} load indices on the output arcs")
+    return arcs, list(loads.pop())
 
 
 def arrivals(path, loads):
@@ -107,20 +172,17 @@ def arrivals(path, loads):
 
 
 def view_checks(lib_path):
-    """input -> {'setup.rise'|...: values over the view's check slews}."""
+    """input -> {'setup.rise'|...: Table over the input slew}."""
     text = open(lib_path).read()
+    known = templates(text)
     result = {}
-    pin_re = re.compile(r'pin\("([^"]+)"\) \{\s*direction : input;')
-    next_pin = re.compile(r'\n    pin\(|\n  \}')
-    for match in pin_re.finditer(text):
-        end_match = next_pin.search(text, match.start() + 1)
-        body = text[match.start():end_match.start() if end_match else len(text)]
-        for kind, rise, fall in re.findall(
-                r'timing_type : (setup|hold)_rising;\s*rise_constraint\(view_check_slew\) \{\s*'
-                r'values\("([^"]+)"\);\s*\}\s*fall_constraint\(view_check_slew\) \{\s*values\("([^"]+)"\);',
-                body):
-            result.setdefault(match.group(1), {})[f"{kind}.rise"] = parse_floats(rise)
-            result.setdefault(match.group(1), {})[f"{kind}.fall"] = parse_floats(fall)
+    for name, body in pin_bodies(text, "input"):
+        for kind, arc in re.findall(r'timing_type : (setup|hold)_rising;(.*?)\n      \}', body, re.S):
+            if "view_check_slew" not in arc:
+                continue
+            for edge in ("rise", "fall"):
+                result.setdefault(name, {})[f"{kind}.{edge}"] = read_table(
+                    f"{edge}_constraint", arc, known, f"{lib_path}: {name}")
     if not result:
         raise Failure(f"{lib_path}: no input check table over the slew")
     return result
@@ -156,9 +218,12 @@ def input_margin(corner, lib_path, checks_path, top_slew):
     for name, kinds in view.items():
         if name not in measured:
             raise Failure(f"{checks_path}: no measured check of {name}")
-        for kind, values in kinds.items():
+        for kind, table in kinds.items():
             if kind not in measured[name]:
                 raise Failure(f"{checks_path}: no {kind} of {name}")
+            if table.index != slews:
+                raise Failure(f"{lib_path}: {name} {kind} has the slews {table.index}, the measurement {slews}")
+            values = [table.at_index(top_slew, position) for position in range(len(slews))]
             for slew, modelled, found in zip(slews, values, measured[name][kind]):
                 margin = modelled - found
                 side = kind.split(".")[0]
@@ -180,9 +245,15 @@ def input_margin(corner, lib_path, checks_path, top_slew):
     return len(failures)
 
 
-def interpolate(xs, ys, x):
-    if x < xs[0] or x > xs[-1]:
+def interpolate(xs, ys, x, extrapolate=False):
+    if len(xs) == 1:
+        return ys[0]
+    if not extrapolate and (x < xs[0] or x > xs[-1]):
         raise Failure(f"load {x} fF lies outside the table {xs[0]} to {xs[-1]} fF")
+    x_in = min(max(x, xs[0]), xs[-1])
+    if x_in != x:
+        i = 1 if x < xs[0] else len(xs) - 1
+        return ys[i - 1] + (ys[i] - ys[i - 1]) * (x - xs[i - 1]) / (xs[i] - xs[i - 1])
     i = max(1, bisect.bisect_left(xs, x))
     return ys[i - 1] + (ys[i] - ys[i - 1]) * (x - xs[i - 1]) / (xs[i] - xs[i - 1])
 
@@ -224,18 +295,20 @@ def corner_margin(corner, lib_path, arrivals_path, loads_path, late, early):
             # Outputs without a rising_edge arc (none in the slice) have no
             # clock-to-output timing to compare
             raise Failure(f"{lib_path}: {name} has no clock-to-output arc")
-        if load < loads[0]:
-            # Below the first load the view is read at the first entry
-            load = loads[0]
+        # The top's STA reads the view at the net's load with the output
+        # pin's capacitance in it; the slice drives the load outside it
+        outside = load - arcs[name]["capacitance"]
+        if outside < 0:
+            raise Failure(f"{pin}: {load} fF on the net, less than the view's pin capacitance")
         for edge in ("rise", "fall"):
             for side in ("max", "min"):
                 if (name, side, edge) not in measured:
                     raise Failure(f"{arrivals_path}: no {side} {edge} arrival of {name}")
-            late_meas = interpolate(loads, measured[(name, "max", edge)], load)
-            early_meas = interpolate(loads, measured[(name, "min", edge)], load)
-            view_max = late * max(interpolate(loads, arcs[name]["clk"][edge], load),
-                                  interpolate(loads, arcs[name]["!clk"][edge], load))
-            view_min = early * interpolate(loads, arcs[name]["!clk"][edge], load)
+            late_meas = interpolate(loads, measured[(name, "max", edge)], outside, extrapolate=True)
+            early_meas = interpolate(loads, measured[(name, "min", edge)], outside, extrapolate=True)
+            view_max = late * max(arcs[name]["clk"][edge].at(top_slew, load),
+                                  arcs[name]["!clk"][edge].at(top_slew, load))
+            view_min = early * arcs[name]["!clk"][edge].at(top_slew, load)
             for side, margin, view, meas in (("max", view_max - late_meas, view_max, late_meas),
                                              ("min", early_meas - view_min, view_min, early_meas)):
                 entry = (margin, pin, edge, load, view, meas)

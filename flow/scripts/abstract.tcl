@@ -66,16 +66,20 @@ foreach port [lsort -unique [dict values $related]] {
 }
 lassign [view_checks::patch $view $measured $related $kept $view_slew_limit] view patched
 
-# Add each output's early arc, measured with the derates at the loads of the
-# model's table and divided by the SDC's early cell derate, which the top
-# applies to the view's arcs again
+# Replace each output's arc by a late and an early one, measured with the
+# derates at each clock slew and each load of the model's table and divided
+# by the SDC's cell derate of their side, which the top applies to the
+# view's arcs again
 set handle [open $::env(SDC_FILE) r]
-set derates [regexp -all -inline -line {^set_timing_derate -early -cell_delay ([0-9.]+)\s*$} [read $handle]]
+set sdc_text [read $handle]
 close $handle
-if {[llength $derates] != 2} {
-  error "abstract: [expr {[llength $derates] / 2}] global early cell derates in $::env(SDC_FILE)"
+foreach side {early late} {
+  set derates [regexp -all -inline -line "^set_timing_derate -$side -cell_delay (\[0-9.\]+)\\s*\$" $sdc_text]
+  if {[llength $derates] != 2} {
+    error "abstract: [expr {[llength $derates] / 2}] global $side cell derates in $::env(SDC_FILE)"
+  }
+  set ${side}_derate [lindex $derates 1]
 }
-set early_derate [lindex $derates 1]
 set output_arcs [view_checks::output_arcs $view]
 set loads [lsort -unique [lmap {name arc} $output_arcs {lindex $arc 1}]]
 if {[llength $loads] != 1} {
@@ -93,17 +97,17 @@ foreach port [lsort -unique [lmap {name arc} $output_arcs {lindex $arc 0}]] {
   }
   set outputs [get_ports [lsort [lmap {name arc} $output_arcs {expr {[lindex $arc 0] eq $port ? $name : [continue]}}]]]
   set measured_outputs [dict merge $measured_outputs \
-    [view_checks::measure_outputs [lindex $check_clocks 0] $outputs $loads $early_derate $refresh]]
+    [view_checks::measure_outputs [lindex $check_clocks 0] $outputs $loads $early_derate $late_derate $refresh]]
 }
 lassign [view_checks::patch_outputs $view $measured_outputs] view patched_outputs
 set handle [open $build/${top_module}_$corner.lib.tmp w]
 puts -nonewline $handle $view
 close $handle
-puts "abstract: $patched inputs with setup and hold over [llength $view_checks::slews] input slews, limit $view_slew_limit ps"
+puts "abstract: $patched inputs with setup and hold over [llength $view_checks::clock_slews] clock slews and [llength $view_checks::slews] input slews, limit $view_slew_limit ps"
 puts "abstract: [llength $kept] inputs keep the model's arcs: [join $kept {, }]"
-puts "abstract: $patched_outputs outputs with an early arc over [llength $loads] loads, early cell derate $early_derate"
+puts "abstract: $patched_outputs outputs with a late and an early arc over [llength $view_checks::clock_slews] clock slews and [llength $loads] loads, cell derates $early_derate (early) and $late_derate (late)"
 foreach name [lrange [lsort [dict keys $measured_outputs]] 0 2] {
-  puts "abstract: $name early [dict get $measured_outputs $name]"
+  puts "abstract: $name [dict get $measured_outputs $name]"
 }
 foreach name [lrange [lsort [dict keys $measured]] 0 2] {
   puts "abstract: $name [dict get $measured $name]"

@@ -1,78 +1,109 @@
-# Input check arcs of a block's timing view, with on-chip variation and
-# the input's slew
+# Check arcs and clock-to-output arcs of a block's timing view, with on-chip
+# variation, the input's slew and the clock's slew
 #
 # write_timing_model times the block without its timing derates and with an
-# ideal input edge, and writes each input's setup and hold as one number.
-# On slice-b-route-2 at SS, in_phase[5]'s setup arc read -116.5 ps. With
-# the SDC's 5% derates on the slice's own data and clock paths it is
-# -92.2 ps, and with the 127.9 ps slew that the top drives into that pin,
-# about -57 ps: the top, timed through the view, passed paths that flat
-# timing of both netlists failed by up to 36 ps.
+# ideal edge on every input, the clock port among them, and writes each
+# input's setup and hold as one number and each output's clock-to-output
+# delay over the load alone. On slice-b-route-2 at SS, in_phase[5]'s setup
+# arc read -116.5 ps. With the SDC's 5% derates on the slice's own data and
+# clock paths it is -92.2 ps, and with the 127.9 ps slew that the top drives
+# into that pin, about -57 ps: the top, timed through the view, passed paths
+# that flat timing of both netlists failed by up to 36 ps. The clock's own
+# slew moves every register's clock inside the block: with the 41 to 46 ps
+# that top-a-35 delivers at the slices' clk pins at SS, the slice-a-route-7
+# slice's input holds came out up to 15.2 ps above its ideal-edge view and
+# its outputs up to 7.5 ps later (scripts/view_output_margin.py).
 #
 # measure times every data input again, in the view's own session once its
 # model is written, with the derates of the SDC: setup is the late data
 # delay plus the setup time less the early clock arrival at the register,
 # hold the late clock arrival plus the hold time less the early data delay,
 # both from the clock port's edge and without uncertainty, which the top
-# adds. Each is measured at a series of input slews. patch then writes each
-# check arc as a table over the input's slew, and gives each input a slew
-# limit, so that the top repairs and checks the slew at the block's pins as
-# it does at any cell's.
+# adds. Each is measured at each clock slew (clock_slews) and each input
+# slew (slews). patch then writes each check arc as a table over the clock's
+# and the input's slew, and gives each input a slew limit, so that the top
+# repairs and checks the slew at the block's pins as it does at any cell's.
 #
-# The model's clock-to-output arcs follow the late path alone. On
-# slice-a-route-4 at FF, clk to out_data[18] took 229.3 ps on the early
-# path with the derates and 268.0 ps on the late one, and the view gave
-# 265.1 ps, so the top's hold through the view was optimistic.
-# measure_outputs times every output's early path with the derates at each
-# load of the model's table, and patch_outputs adds it to the view as a
-# second rising_edge arc beside the model's. An STA takes the smaller of
-# two conditional arcs for the early path and the larger for the late one. The
-# early arc is written divided by the early cell derate, because the top
-# applies that derate to the block's arcs as to any cell's.
+# measure_outputs times every output's early and late path with the derates
+# at each clock slew and each load of the model's table. patch_outputs
+# writes two rising_edge arcs in place of the model's: the late one (when
+# "clk") and the early one (when "!clk"), each a table over the clock's slew
+# and the load, with the model's output transitions at every clock slew. An
+# STA takes the smaller of two conditional arcs for the early path and the
+# larger for the late one. Each arc is written divided by the SDC's cell
+# derate of its side, because the top applies that derate to the block's
+# arcs as to any cell's. The tables are measured with the load outside the
+# block, the block's own output net being inside them, so each output pin's
+# capacitance is written as 0: an STA adds a driver pin's capacitance to
+# the load of its net, and with the 4.03 fF that write_timing_model gave
+# out_data[19] the early arc read 5.4 ps late at SS, optimistic for hold.
 namespace eval view_checks {
   # Input slews of the check tables (ps)
   variable slews {5 40 80 160 320}
+  # Clock slews of every table (ps), across the top's clock slew limit
+  variable clock_slews {5 20 35 50 65}
   variable template view_check_slew
+  variable output_template view_clock_load
+
+  # The block's clock port of a clock
+  proc clock_port {clock} {
+    set ports [get_ports -quiet [get_full_name [get_property $clock sources]]]
+    if {[llength $ports] != 1} {
+      error "view_checks: [get_full_name $clock] has [llength $ports] source ports"
+    }
+    return $ports
+  }
 
   # Worst setup and hold of each input: a dict of pin name -> kind (setup
-  # or hold) -> edge (rise or fall) -> list of values, one per slew.
-  # Changes the session's input delays, input slews and uncertainty.
+  # or hold) -> edge (rise or fall) -> list of rows, one per clock slew, each
+  # a list of values, one per input slew. Changes the session's input
+  # delays, input slews and uncertainty.
   proc measure {clock_name inputs} {
     variable slews
+    variable clock_slews
     set clock [get_clocks $clock_name]
     if {[llength $clock] != 1} {
       error "view_checks: no clock $clock_name"
     }
+    set port [clock_port $clock]
     set period [get_property $clock period]
     set_clock_uncertainty -setup 0 $clock
     set_clock_uncertainty -hold 0 $clock
     set_input_delay 0 -clock $clock $inputs
     set result {}
-    foreach slew $slews {
-      set_input_transition $slew $inputs
-      foreach port $inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-          foreach {side kind} {max setup min hold} {
-            set worst ""
-            foreach end [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 100000 \
-                           -endpoint_path_count 1 -unique_paths_to_endpoint] {
-              # Register and clock-gate checks only: a path to an output
-              # is an arc of its own in the view
-              if {!([$end is_check] || [$end is_gated_clock] || [$end is_latch_check])} {
-                continue
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $port
+      set row {}
+      foreach slew $slews {
+        set_input_transition $slew $inputs
+        foreach input $inputs {
+          set name [get_full_name $input]
+          foreach edge {rise fall} {
+            foreach {side kind} {max setup min hold} {
+              set worst ""
+              foreach end [find_timing_paths -path_delay $side -${edge}_from $input -group_path_count 100000 \
+                             -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                # Register and clock-gate checks only: a path to an output
+                # is an arc of its own in the view
+                if {!([$end is_check] || [$end is_gated_clock] || [$end is_latch_check])} {
+                  continue
+                }
+                set slack [sta::time_sta_ui [$end slack]]
+                if {$worst eq "" || $slack < $worst} {
+                  set worst $slack
+                }
               }
-              set slack [sta::time_sta_ui [$end slack]]
-              if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-              }
-            }
-            if {$worst ne ""} {
-              dict update result $name pin {
-                dict lappend pin $kind.$edge [expr {$kind eq "setup" ? $period - $worst : -$worst}]
+              if {$worst ne ""} {
+                dict lappend row $name,$kind.$edge [expr {$kind eq "setup" ? $period - $worst : -$worst}]
               }
             }
           }
+        }
+      }
+      dict for {key values} $row {
+        lassign [split $key ,] name check
+        dict update result $name pin {
+          dict lappend pin $check $values
         }
       }
     }
@@ -149,6 +180,49 @@ namespace eval view_checks {
     return [join [lmap value $values {format %.5f $value}] ", "]
   }
 
+  # A two-dimensional table's values: one quoted row per clock slew
+  proc rows {rows} {
+    return [join [lmap row $rows {format {"%s"} [table $row]}] ", "]
+  }
+
+  # Insert a table template after the library's last header attribute
+  proc add_template {text name variables indices} {
+    if {[string first "lu_table_template($name)" $text] >= 0} {
+      error "view_checks: the view has a template $name already"
+    }
+    set anchor [string first "  nom_voltage" $text]
+    if {$anchor < 0} {
+      error "view_checks: no nom_voltage in the view"
+    }
+    set anchor [expr {[string first "\n" $text $anchor] + 1}]
+    set header "  lu_table_template($name) \{\n"
+    set number 1
+    foreach variable $variables {
+      append header "    variable_$number : $variable;\n"
+      incr number
+    }
+    set number 1
+    foreach index $indices {
+      append header "    index_$number\(\"[table $index]\"\);\n"
+      incr number
+    }
+    append header "  \}\n"
+    return "[string range $text 0 [expr {$anchor - 1}]]$header[string range $text $anchor end]"
+  }
+
+  # Whether rows holds count_rows lists of count values each
+  proc table_shape {rows count_rows count} {
+    if {[llength $rows] != $count_rows} {
+      return 0
+    }
+    foreach row $rows {
+      if {[llength $row] != $count} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   # The Liberty text with each measured input's setup and hold arcs as
   # tables over its slew and a max_transition of max_slew on every input
   # but the clock ports. The view's own arcs must name the same inputs as
@@ -157,19 +231,11 @@ namespace eval view_checks {
   proc patch {text measured related kept max_slew} {
     set clock_ports [lsort -unique [dict values $related]]
     variable slews
+    variable clock_slews
     variable template
-    # The table template, after the library's last header attribute
-    set anchor [string first "  nom_voltage" $text]
-    if {$anchor < 0} {
-      error "view_checks: no nom_voltage in the view"
-    }
-    set anchor [expr {[string first "\n" $text $anchor] + 1}]
-    set header "  lu_table_template($template) \{\n    variable_1 : constrained_pin_transition;\n"
-    append header "    index_1(\"[table $slews]\");\n  \}\n"
-    set text "[string range $text 0 [expr {$anchor - 1}]]$header[string range $text $anchor end]"
-    if {[string first "lu_table_template($template)" $text] < 0} {
-      error "view_checks: the table template was not written"
-    }
+    # The table template: the clock's slew, then the input's
+    set text [add_template $text $template {related_pin_transition constrained_pin_transition} \
+      [list $clock_slews $slews]]
 
     # Patch from the last pin group back, so that the groups before it keep
     # their place in the text
@@ -195,7 +261,8 @@ namespace eval view_checks {
         }
         set values [dict get $measured $name]
         foreach key {setup.rise setup.fall hold.rise hold.fall} {
-          if {![dict exists $values $key] || [llength [dict get $values $key]] != [llength $slews]} {
+          if {![dict exists $values $key] ||
+              ![table_shape [dict get $values $key] [llength $clock_slews] [llength $slews]]} {
             error "view_checks: $name lacks $key at some slew"
           }
         }
@@ -211,7 +278,7 @@ namespace eval view_checks {
           append new_body "${indent}  timing_type : ${kind}_rising;\n"
           foreach edge {rise fall} {
             append new_body "${indent}  ${edge}_constraint($template) \{\n"
-            append new_body "${indent}    values(\"[table [dict get $values $kind.$edge]]\");\n"
+            append new_body "${indent}    values([rows [dict get $values $kind.$edge]]);\n"
             append new_body "${indent}  \}\n"
           }
           append new_body "${indent}\}\n"
@@ -240,46 +307,66 @@ namespace eval view_checks {
     }
     return [list $text [llength $patched]]
   }
-  # Early clock-to-output delay of each output from the clock's rising
-  # edge, with the SDC's derates and divided by derate: a dict of pin name
-  # -> edge (rise or fall) -> list of values, one per load (fF). Changes
-  # the outputs' load. refresh runs after each load is set and loads the
-  # parasitics again: with parasitics loaded, OpenSTA's delay below a port
-  # does not follow a later set_load that is smaller than the load at which
-  # they were loaded. Each delay must rise with the load.
-  proc measure_outputs {clock_name outputs loads derate {refresh ""}} {
+  # Early and late clock-to-output delay of each output from the clock's
+  # rising edge, with the SDC's derates, each divided by the cell derate of
+  # its side (early_derate, late_derate): a dict of pin name -> early.rise,
+  # early.fall, late.rise or late.fall -> list of rows, one per clock slew,
+  # each a list of values, one per load (fF). Changes the outputs' load and
+  # the clock port's slew. refresh runs after each load is set and loads
+  # the parasitics again: with parasitics loaded, OpenSTA's delay below a
+  # port does not follow a later set_load that is smaller than the load at
+  # which they were loaded. Each delay must rise with the load.
+  proc measure_outputs {clock_name outputs loads early_derate late_derate {refresh ""}} {
+    variable clock_slews
     set clock [get_clocks $clock_name]
     if {[llength $clock] != 1} {
       error "view_checks: no clock $clock_name"
     }
-    set result {}
+    set port [clock_port $clock]
+    # name,side.edge,clock slew -> values over the loads
+    set found {}
     foreach load $loads {
       set_load $load $outputs
       uplevel #0 $refresh
-      foreach edge {rise fall} {
-        foreach end [find_timing_paths -from $clock -path_delay min -${edge}_to $outputs -group_path_count 100000 \
-                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-          if {![$end is_output_delay]} {
-            continue
-          }
-          set name [get_full_name [[$end path] pin]]
-          set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] / $derate}]
-          dict update result $name pin {
-            dict lappend pin $edge $arrival
+      foreach clock_slew $clock_slews {
+        set_input_transition $clock_slew $port
+        foreach {path_side side derate} [list min early $early_derate max late $late_derate] {
+          foreach edge {rise fall} {
+            foreach end [find_timing_paths -from $clock -path_delay $path_side -${edge}_to $outputs \
+                           -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+              if {![$end is_output_delay]} {
+                continue
+              }
+              set name [get_full_name [[$end path] pin]]
+              dict lappend found $name,$side.$edge,$clock_slew \
+                [expr {[sta::time_sta_ui [$end data_arrival_time]] / $derate}]
+            }
           }
         }
       }
     }
+    set result {}
+    foreach key [dict keys $found] {
+      dict set result [lindex [split $key ,] 0] {}
+    }
     foreach name [dict keys $result] {
-      foreach edge {rise fall} {
-        if {![dict exists $result $name $edge] || [llength [dict get $result $name $edge]] != [llength $loads]} {
-          error "view_checks: $name has no early $edge path at some load"
-        }
-        set values [dict get $result $name $edge]
-        foreach low [lrange $values 0 end-1] high [lrange $values 1 end] {
-          if {$high <= $low} {
-            error "view_checks: the early $edge delay of $name does not rise with the load: $values"
+      foreach side {early late} {
+        foreach edge {rise fall} {
+          set rows {}
+          foreach clock_slew $clock_slews {
+            if {![dict exists $found $name,$side.$edge,$clock_slew] ||
+                [llength [dict get $found $name,$side.$edge,$clock_slew]] != [llength $loads]} {
+              error "view_checks: $name has no $side $edge path at some load (clock slew $clock_slew ps)"
+            }
+            set values [dict get $found $name,$side.$edge,$clock_slew]
+            foreach low [lrange $values 0 end-1] high [lrange $values 1 end] {
+              if {$high <= $low} {
+                error "view_checks: the $side $edge delay of $name does not rise with the load: $values"
+              }
+            }
+            lappend rows $values
           }
+          dict set result $name $side.$edge $rows
         }
       }
     }
@@ -310,10 +397,26 @@ namespace eval view_checks {
     return $result
   }
 
-  # The Liberty text with an early rising_edge arc beside each measured
-  # output's model arc: the same tables but the delays, which are the
-  # measured ones. Every output with a rising_edge arc must be measured.
+  # The Liberty text with the model's rising_edge arc of each measured
+  # output replaced by a late and an early arc, each a table over the clock's
+  # slew and the load of the model's table, with the model's transitions at
+  # every clock slew. Every output with a rising_edge arc must be measured.
   proc patch_outputs {text measured} {
+    variable clock_slews
+    variable output_template
+    set arcs [output_arcs $text]
+    foreach name [dict keys $measured] {
+      if {![dict exists $arcs $name]} {
+        error "view_checks: $name is measured but its view has no rising_edge arc"
+      }
+    }
+    set loads [lsort -unique [lmap {name arc} $arcs {lindex $arc 1}]]
+    if {[llength $loads] != 1} {
+      error "view_checks: the outputs' arcs have [llength $loads] load indices"
+    }
+    set loads [lindex $loads 0]
+    set text [add_template $text $output_template {input_net_transition total_output_net_capacitance} \
+      [list $clock_slews $loads]]
     # Patch from the last pin group back, so that the groups before it keep
     # their place in the text
     set patched {}
@@ -322,39 +425,69 @@ namespace eval view_checks {
       if {![regexp {direction : output;} $body]} {
         continue
       }
-      if {![regexp -indices {timing\(\) \{\s*related_pin : "[^"]+";\s*timing_type : rising_edge;} $body arc_at]} {
+      if {![regexp -indices {timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : rising_edge;} $body arc_at port_at]} {
         if {[dict exists $measured $name]} {
           error "view_checks: $name is measured but its view has no rising_edge arc"
         }
         continue
       }
       if {![dict exists $measured $name]} {
-        error "view_checks: $name has a rising_edge arc in the view but no early path measured"
+        error "view_checks: $name has a rising_edge arc in the view but no path measured"
       }
+      set port [string range $body {*}$port_at]
       set arc_open [expr {$open + [string first "\{" $body [lindex $arc_at 0]]}]
       set arc_close [group_end $text $arc_open]
       set arc [string range $text [expr {$open + [lindex $arc_at 0]}] $arc_close]
-      set early $arc
+      # The model's transitions, which follow the load
+      set transitions {}
       foreach edge {rise fall} {
-        set values [dict get $measured $name $edge]
-        set pattern [string map [list EDGE $edge] {cell_EDGE\([^)]*\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);}]
-        if {![regexp -indices $pattern $early -> index_at values_at]} {
-          error "view_checks: $name has no cell_$edge table"
+        set pattern [string map [list EDGE $edge] {EDGE_transition\([^)]*\) \{\s*index_1\("[^"]+"\);\s*values\("([^"]+)"\);}]
+        if {![regexp $pattern $arc -> values]} {
+          error "view_checks: $name has no ${edge}_transition table"
         }
-        set count [llength [split [string range $early {*}$index_at] ,]]
-        if {[llength $values] != $count} {
-          error "view_checks: $name has $count loads in its cell_$edge table and [llength $values] early values"
+        set values [lmap value [split $values ,] {string trim $value}]
+        if {[llength $values] != [llength $loads]} {
+          error "view_checks: $name has [llength $values] loads in its ${edge}_transition table and [llength $loads] in its index"
         }
-        set early [string replace $early {*}$values_at [join [lmap value $values {format %.5f $value}] ","]]
+        dict set transitions $edge $values
       }
-      # Give the two arcs complementary conditions on the clock pin, which no
-      # case analysis sets: an STA then keeps both, where it would keep one
-      # of two unconditional arcs between the same pins
       regexp {\n(\s*)timing\(\) \{\s*related_pin} "\n$body" -> indent
-      set late [regsub {(related_pin : "([^"]+)";)} $arc "\\1\n$indent  when : \"\\2\";"]
-      set early [regsub {(related_pin : "([^"]+)";)} $early "\\1\n$indent  when : \"!\\2\";"]
+      set new_arcs {}
+      # Complementary conditions on the clock pin, which no case analysis
+      # sets: an STA then keeps both arcs, where it would keep one of two
+      # unconditional arcs between the same pins
+      foreach {side when} [list late $port early !$port] {
+        set arc_text "timing() \{\n"
+        append arc_text "$indent  related_pin : \"$port\";\n"
+        append arc_text "$indent  when : \"$when\";\n"
+        append arc_text "$indent  timing_type : rising_edge;\n"
+        foreach edge {rise fall} {
+          set rows [dict get $measured $name $side.$edge]
+          if {![table_shape $rows [llength $clock_slews] [llength $loads]]} {
+            error "view_checks: $name has [llength $loads] loads and [llength $clock_slews] clock slews in its tables, but its $side $edge delays are {$rows}"
+          }
+          append arc_text "$indent  cell_${edge}($output_template) \{\n"
+          append arc_text "$indent    index_1(\"[table $clock_slews]\");\n"
+          append arc_text "$indent    index_2(\"[table $loads]\");\n"
+          append arc_text "$indent    values([rows $rows]);\n"
+          append arc_text "$indent  \}\n"
+          append arc_text "$indent  ${edge}_transition($output_template) \{\n"
+          append arc_text "$indent    index_1(\"[table $clock_slews]\");\n"
+          append arc_text "$indent    index_2(\"[table $loads]\");\n"
+          append arc_text "$indent    values([rows [lrepeat [llength $clock_slews] [dict get $transitions $edge]]]);\n"
+          append arc_text "$indent  \}\n"
+        }
+        append arc_text "$indent\}"
+        lappend new_arcs $arc_text
+      }
       set arc_start [expr {$open + [lindex $arc_at 0]}]
-      set text [string replace $text $arc_start $arc_close "$late\n$indent$early"]
+      set text [string replace $text $arc_start $arc_close [join $new_arcs "\n$indent"]]
+      # The output's own capacitance is in the tables already
+      set body [string range $text $open [group_end $text $open]]
+      if {![regexp -indices {\n\s*capacitance : ([0-9.eE+-]+);} $body -> value_at]} {
+        error "view_checks: $name has no capacitance"
+      }
+      set text [string replace $text [expr {$open + [lindex $value_at 0]}] [expr {$open + [lindex $value_at 1]}] 0]
       lappend patched $name
     }
     set missing [lmap name [dict keys $measured] {expr {$name in $patched ? [continue] : $name}}]

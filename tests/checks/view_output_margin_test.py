@@ -13,51 +13,65 @@ import tempfile
 
 LOADS = [2.0, 10.0, 50.0]
 SLEWS = [5, 40, 80, 160, 320]
+CLOCK_SLEWS = [5, 35, 65]
+# Each value of the view rises by this much per ps of clock slew
+CLOCK_STEP = 0.1
 
 
-def view(late, early, setup, hold):
+def view(late, early, setup, hold, capacitance=0.0):
+    """A view as flow/scripts/view_checks.tcl writes it: tables over the
+    clock's slew and the load or the input's slew; each row is the given
+    values plus CLOCK_STEP per ps of clock slew."""
     index = ", ".join(f"{load:.5f}" for load in LOADS)
+    clock_index = ", ".join(f"{slew:.5f}" for slew in CLOCK_SLEWS)
+
+    def rows(values):
+        return ", ".join('"' + ", ".join(f"{value + CLOCK_STEP * slew:.5f}" for value in values) + '"'
+                         for slew in CLOCK_SLEWS)
 
     def arc(when, values):
-        row = ", ".join(f"{value:.5f}" for value in values)
+        tables = ""
+        for group in ("cell_rise", "rise_transition", "cell_fall", "fall_transition"):
+            tables += f'''        {group}(view_clock_load) {{
+          index_1("{clock_index}");
+          index_2("{index}");
+          values({rows(values)});
+        }}
+'''
         return f'''      timing() {{
         related_pin : "clk";
         when : "{when}";
         timing_type : rising_edge;
-        cell_rise(template_1) {{
-          index_1("{index}");
-          values("{row}");
-        }}
-        rise_transition(template_1) {{
-          index_1("{index}");
-          values("{row}");
-        }}
-        cell_fall(template_1) {{
-          index_1("{index}");
-          values("{row}");
-        }}
-        fall_transition(template_1) {{
-          index_1("{index}");
-          values("{row}");
-        }}
-      }}
+{tables}      }}
 '''
 
     def check(kind, values):
-        row = ", ".join(f"{value:.5f}" for value in values)
         return f'''      timing() {{
         related_pin : "clk";
         timing_type : {kind}_rising;
         rise_constraint(view_check_slew) {{
-          values("{row}");
+          values({rows(values)});
         }}
         fall_constraint(view_check_slew) {{
-          values("{row}");
+          values({rows(values)});
         }}
       }}
 '''
 
     return (f'''library (sfs_slice_SS) {{
+  nom_voltage : 0.7;
+  lu_table_template(view_check_slew) {{
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("{clock_index}");
+    index_2("{", ".join(str(slew) for slew in SLEWS)}");
+  }}
+  lu_table_template(view_clock_load) {{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("{clock_index}");
+    index_2("{index}");
+  }}
   cell ("sfs_slice") {{
     pin("in_data[0]") {{
       direction : input;
@@ -65,7 +79,7 @@ def view(late, early, setup, hold):
 {check("setup", setup)}{check("hold", hold)}    }}
     pin("out_valid") {{
       direction : output;
-      capacitance : 1.0;
+      capacitance : {capacitance};
 {arc("clk", late)}{arc("!clk", early)}    }}
   }}
 }}
@@ -98,18 +112,24 @@ def loads(load, slew):
 
 
 SDC = "set_timing_derate -early -cell_delay 0.95\nset_timing_derate -late -cell_delay 1.05\n"
-# The view: late arc 100/110/150 ps, early 90/100/140 ps (both before the
-# top's derates), setup -50 ps and hold 40 ps at every slew
+# The view at a clock slew of 0: late arc 100/110/150 ps, early 90/100/140
+# ps (both before the top's derates), setup -50 ps and hold 40 ps at every
+# slew; at the top's clock slew of 35 ps each is 3.5 ps more
 VIEW_LATE = [100.0, 110.0, 150.0]
 VIEW_EARLY = [90.0, 100.0, 140.0]
+SHIFT = CLOCK_STEP * 35
 GOOD = {
     "view": (VIEW_LATE, VIEW_EARLY, [-50.0] * 5, [40.0] * 5),
-    # measured late 104 ps and less, early exactly the derated early arc
-    "arrivals": (30.0, [104.0, 114.0, 156.0], [value * 0.95 for value in VIEW_EARLY]),
-    "checks": (30.0, [-50.0] * 5, [40.0] * 5),
-    "loads": (10.0, 30.0),
+    # measured at 35 ps of clock slew: late below the derated late arc,
+    # early exactly the derated early arc
+    "arrivals": (35.0, [(value + SHIFT) * 1.05 - 1 for value in VIEW_LATE],
+                 [(value + SHIFT) * 0.95 for value in VIEW_EARLY]),
+    "checks": (35.0, [-50.0 + SHIFT] * 5, [40.0 + SHIFT] * 5),
+    "loads": (10.0, 35.0),
     "sdc": SDC,
 }
+GOOD_EARLY = [(value + SHIFT) * 0.95 for value in VIEW_EARLY]
+GOOD_LATE = [(value + SHIFT) * 1.05 - 1 for value in VIEW_LATE]
 
 
 def case(name, expected, **changes):
@@ -143,16 +163,24 @@ def case(name, expected, **changes):
 def main():
     results = [
         case("good view", 0),
-        # measured late 120 ps at 10 fF against 115.5 ps from the view
-        case("late arrival above the view", 1, arrivals=(30.0, [104.0, 120.0, 156.0],
-                                                         [value * 0.95 for value in VIEW_EARLY])),
-        # measured early 90 ps at 10 fF against 95 ps from the view
-        case("early arrival below the view", 1, arrivals=(30.0, [104.0, 114.0, 156.0], [85.5, 90.0, 133.0])),
-        case("hold above the view", 1, checks=(30.0, [-50.0] * 5, [40.0, 40.0, 46.0, 40.0, 40.0])),
-        case("setup above the view", 1, checks=(30.0, [-50.0, -40.0, -50.0, -50.0, -50.0], [40.0] * 5)),
-        case("arrivals at another clock slew", 1, arrivals=(0.0, [104.0, 114.0, 156.0],
-                                                            [value * 0.95 for value in VIEW_EARLY])),
-        case("load outside the table", 1, loads=(60.0, 30.0)),
+        # measured late 1 ps above the derated view at 10 fF
+        case("late arrival above the view", 1, arrivals=(35.0, [GOOD_LATE[0], GOOD_LATE[1] + 2, GOOD_LATE[2]],
+                                                         GOOD_EARLY)),
+        # measured early 1 ps below the derated view at 10 fF
+        case("early arrival below the view", 1, arrivals=(35.0, GOOD_LATE,
+                                                          [GOOD_EARLY[0], GOOD_EARLY[1] - 1, GOOD_EARLY[2]])),
+        # the view read at the net's 10 fF with a pin capacitance of 5 fF
+        # in it, the slice's early arrival at the 5 fF outside
+        case("pin capacitance counted twice", 1,
+             view=(VIEW_LATE, VIEW_EARLY, [-50.0] * 5, [40.0] * 5, 5.0)),
+        case("hold above the view", 1, checks=(35.0, [-50.0 + SHIFT] * 5,
+                                               [40.0 + SHIFT, 40.0 + SHIFT, 41.0 + SHIFT, 40.0 + SHIFT, 40.0 + SHIFT])),
+        case("setup above the view", 1, checks=(35.0, [-50.0 + SHIFT, -49.0 + SHIFT] + [-50.0 + SHIFT] * 3,
+                                                [40.0 + SHIFT] * 5)),
+        case("hold above the view by 0.6 ps at every slew", 1, checks=(35.0, [-50.0 + SHIFT] * 5, [40.0 + SHIFT + 0.6] * 5)),
+        case("arrivals at another clock slew", 1, arrivals=(0.0, GOOD_LATE, GOOD_EARLY)),
+        case("net load below the pin capacitance", 1, loads=(0.5, 35.0),
+             view=(VIEW_LATE, VIEW_EARLY, [-50.0] * 5, [40.0] * 5, 1.0)),
         case("no late derate in the SDC", 1, sdc="set_timing_derate -early -cell_delay 0.95\n"),
     ]
     # An unreadable arrival line

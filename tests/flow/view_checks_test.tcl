@@ -5,6 +5,8 @@
 # case patches a small view; the good one must come out with tables and a
 # slew limit, and each bad one must stop with its error.
 source flow/scripts/view_checks.tcl
+# Three clock slews keep the tables of the cases small
+set view_checks::clock_slews {5 30 60}
 
 set failures 0
 proc expect {name ok message} {
@@ -66,7 +68,8 @@ proc view {{extra ""}} {
 "
 }
 
-set five {1 2 3 4 5}
+# One row per clock slew, one value per input slew
+set five {{1 2 3 4 5} {2 3 4 5 6} {3 4 5 6 7}}
 set measured [dict create d [dict create setup.rise $five setup.fall $five hold.rise $five hold.fall $five]]
 
 # The good case
@@ -76,9 +79,9 @@ if {$status} {
 } else {
   lassign $result text patched
   expect good/count [expr {$patched == 1}] "patched $patched inputs"
-  expect good/template [regexp {lu_table_template\(view_check_slew\) \{\s*variable_1 : constrained_pin_transition;} $text] "no template"
+  expect good/template [regexp {lu_table_template\(view_check_slew\) \{\s*variable_1 : related_pin_transition;\s*variable_2 : constrained_pin_transition;\s*index_1\("5.00000, 30.00000, 60.00000"\);\s*index_2\("5.00000, 40.00000, 80.00000, 160.00000, 320.00000"\);} $text] "no template"
   expect good/limit_d [regexp {pin\("d"\) \{\s*direction : input;\s*capacitance : 1.7695;\s*max_transition : 320;} $text] "no limit on d"
-  expect good/table [regexp {setup_rising;\s*rise_constraint\(view_check_slew\) \{\s*values\("1.00000, 2.00000, 3.00000, 4.00000, 5.00000"\)} $text] "no table on d"
+  expect good/table [regexp {setup_rising;\s*rise_constraint\(view_check_slew\) \{\s*values\("1.00000, 2.00000, 3.00000, 4.00000, 5.00000", "2.00000, 3.00000, 4.00000, 5.00000, 6.00000", "3.00000, 4.00000, 5.00000, 6.00000, 7.00000"\)} $text] "no table on d"
   expect good/scalar_gone [expr {[string first "-122.22829" $text] < 0}] "the old arc stands"
   expect good/limit_en [regexp {pin\("en"\) \{\s*direction : input;\s*capacitance : 3.0;\s*max_transition : 320;} $text] "no limit on en"
   expect good/clock_free [regexp {pin\("clk"\) \{\s*direction : input;\s*capacitance : 1.0;\s*\}} $text] "the clock pin changed"
@@ -95,7 +98,9 @@ expect_error bad/measured_without_arcs {measured but its view has arcs \{\}} [vi
 set measured [dict create d [dict create setup.rise $five setup.fall $five hold.rise $five hold.fall $five]]
 expect_error bad/arcs_not_measured {has arcs \{hold setup\} in the view but none measured} [view] {} [dict create d clk] {} 320
 expect_error bad/short_table {lacks setup.fall at some slew} [view] \
-  [dict create d [dict create setup.rise $five setup.fall {1 2} hold.rise $five hold.fall $five]] [dict create d clk] {} 320
+  [dict create d [dict create setup.rise $five setup.fall {{1 2 3 4 5} {1 2} {1 2 3 4 5}} hold.rise $five hold.fall $five]] [dict create d clk] {} 320
+expect_error bad/one_clock_slew {lacks hold.rise at some slew} [view] \
+  [dict create d [dict create setup.rise $five setup.fall $five hold.rise {{1 2 3 4 5}} hold.fall $five]] [dict create d clk] {} 320
 expect_error bad/unknown_input {measured inputs missing from the view} [view] \
   [dict set measured x [dict get $measured d]] [dict create d clk x clk] {} 320
 set measured [dict create d [dict create setup.rise $five setup.fall $five hold.rise $five hold.fall $five]]
@@ -146,35 +151,45 @@ proc output_view {} {
       }
     }}} [view]]
 }
-set early [dict create q [dict create rise {98 101 106} fall {97 100 105}]]
+# Late and early delays, one row per clock slew, one value per load
+set timed [dict create q [dict create \
+  late.rise {{111 114 118} {113 116 120} {115 118 122}} late.fall {{110 113 117} {112 115 119} {114 117 121}} \
+  early.rise {{98 101 106} {100 103 108} {102 105 110}} early.fall {{97 100 105} {99 102 107} {101 104 109}}]]
 set arcs [view_checks::output_arcs [output_view]]
 expect outputs/arcs [expr {$arcs eq {q {clk {2.88000 5.76000 11.52000}}}}] "arcs {$arcs}"
-set status [catch {view_checks::patch_outputs [output_view] $early} result]
+set status [catch {view_checks::patch_outputs [output_view] $timed} result]
 if {$status} {
   expect outputs/good 0 $result
 } else {
   lassign $result text patched
   expect outputs/count [expr {$patched == 1}] "patched $patched outputs"
-  expect outputs/late [regexp {related_pin : "clk";\s*when : "clk";\s*timing_type : rising_edge;\s*cell_rise\(template_1\) \{\s*index_1\([^)]*\);\s*values\("110.66703,113.35481,117.86652"\)} $text] "no conditional model arc"
-  expect outputs/early [regexp {related_pin : "clk";\s*when : "!clk";\s*timing_type : rising_edge;\s*cell_rise\(template_1\) \{\s*index_1\([^)]*\);\s*values\("98.00000,101.00000,106.00000"\)} $text] "no early arc"
-  expect outputs/early_fall [regexp {when : "!clk";(?:[^\}]*\}){2}\s*cell_fall\(template_1\) \{\s*index_1\([^)]*\);\s*values\("97.00000,100.00000,105.00000"\)} $text] "no early fall table"
-  expect outputs/transition [expr {[regexp -all {values\("9.89047,14.12418,22.50635"\)} $text] == 2}] "the early arc lacks the model's transition"
+  expect outputs/template [regexp {lu_table_template\(view_clock_load\) \{\s*variable_1 : input_net_transition;\s*variable_2 : total_output_net_capacitance;\s*index_1\("5.00000, 30.00000, 60.00000"\);\s*index_2\("2.88000, 5.76000, 11.52000"\);} $text] "no output template"
+  expect outputs/late [regexp {related_pin : "clk";\s*when : "clk";\s*timing_type : rising_edge;\s*cell_rise\(view_clock_load\) \{\s*index_1\("5.00000, 30.00000, 60.00000"\);\s*index_2\("2.88000, 5.76000, 11.52000"\);\s*values\("111.00000, 114.00000, 118.00000", "113.00000, 116.00000, 120.00000", "115.00000, 118.00000, 122.00000"\)} $text] "no late arc"
+  expect outputs/early [regexp {related_pin : "clk";\s*when : "!clk";\s*timing_type : rising_edge;\s*cell_rise\(view_clock_load\) \{\s*index_1\([^)]*\);\s*index_2\([^)]*\);\s*values\("98.00000, 101.00000, 106.00000", "100.00000, 103.00000, 108.00000", "102.00000, 105.00000, 110.00000"\)} $text] "no early arc"
+  expect outputs/early_fall [regexp {when : "!clk";(?:[^\}]*\}){2}\s*cell_fall\(view_clock_load\) \{\s*index_1\([^)]*\);\s*index_2\([^)]*\);\s*values\("97.00000, 100.00000, 105.00000", "99.00000} $text] "no early fall table"
+  expect outputs/transition [expr {[regexp -all {"9.89047, 14.12418, 22.50635"} $text] == 6}] "the arcs lack the model's transition at every clock slew"
   expect outputs/two_arcs [expr {[regexp -all {timing_type : rising_edge;} $text] == 2}] "not two arcs"
-  # The patched view must still read as Liberty with both arcs
+  expect outputs/no_pin_capacitance [regexp {pin\("q"\) \{\s*direction : output;\s*capacitance : 0;} $text] "q keeps its capacitance"
+  expect outputs/input_capacitance [regexp {pin\("d"\) \{\s*direction : input;\s*capacitance : 1.7695;} $text] "d lost its capacitance"
+  expect outputs/model_gone [expr {[string first {110.66703} $text] < 0}] "the model's delays stand"
   expect outputs/inputs_unchanged [expr {[string first {-122.22829} $text] >= 0}] "the input arcs changed"
 }
 proc expect_output_error {name pattern args} {
   set status [catch {view_checks::patch_outputs {*}$args} result]
   expect $name [expr {$status == 1 && [regexp $pattern $result]}] "status $status: $result"
 }
-expect_output_error outputs/bad/not_measured {no early path measured} [output_view] {}
-expect_output_error outputs/bad/no_arc {measured but its view has no rising_edge arc} [view] $early
-expect_output_error outputs/bad/count {3 loads in its cell_rise table and 2 early values} [output_view] \
-  [dict create q [dict create rise {98 101} fall {97 100 105}]]
-expect_output_error outputs/bad/unknown {measured outputs missing from the view} [output_view] \
-  [dict set early x [dict get $early q]]
-set early [dict create q [dict create rise {98 101 106} fall {97 100 105}]]
-set two [regsub -all {\n\s*when : "!?clk";} [lindex [view_checks::patch_outputs [output_view] $early] 0] {}]
+expect_output_error outputs/bad/not_measured {no path measured} [output_view] {}
+expect_output_error outputs/bad/no_arc {measured but its view has no rising_edge arc} [view] $timed
+expect_output_error outputs/bad/count {3 loads and 3 clock slews in its tables, but its early rise delays} [output_view] \
+  [dict set timed q early.rise {{98 101} {100 103} {102 105}}]
+set timed [dict create q [dict create \
+  late.rise {{111 114 118} {113 116 120} {115 118 122}} late.fall {{110 113 117} {112 115 119} {114 117 121}} \
+  early.rise {{98 101 106} {100 103 108} {102 105 110}} early.fall {{97 100 105} {99 102 107} {101 104 109}}]]
+expect_output_error outputs/bad/unknown {x is measured but its view has no rising_edge arc} [output_view] \
+  [dict set timed x [dict get $timed q]]
+set timed [dict remove $timed x]
+expect_output_error outputs/bad/no_header {no nom_voltage} [string map {nom_voltage nominal} [output_view]] $timed
+set two [regsub -all {\n\s*when : "!?clk";} [lindex [view_checks::patch_outputs [output_view] $timed] 0] {}]
 set status [catch {view_checks::output_arcs $two} result]
 expect outputs/bad/two_arcs [expr {$status == 1 && [regexp {2 rising_edge arcs} $result]}] "status $status: $result"
 
