@@ -81,21 +81,20 @@ foreach side {early late} {
   set ${side}_derate [lindex $derates 1]
 }
 set output_arcs [view_checks::output_arcs $view]
-set loads [lsort -unique [lmap {name arc} $output_arcs {lindex $arc 1}]]
-if {[llength $loads] != 1} {
-  error "abstract: the outputs' arcs have [llength $loads] load indices"
-}
-set loads [lindex $loads 0]
 set measured_outputs {}
 set refresh [expr {$::env(ABSTRACT_SOURCE) eq "place" ? "estimate_parasitics -placement" : "read_spef $build/6_final.spef"}]
-foreach port [lsort -unique [lmap {name arc} $output_arcs {lindex $arc 0}]] {
+# The outputs of one clock port and one load index at a time: the model may
+# give outputs different load indices (the top's view has two)
+set groups [lsort -unique [lmap {name arc} $output_arcs {set arc}]]
+foreach group $groups {
+  lassign $group port loads
   set check_clocks [lmap clock [all_clocks] {
     expr {[get_full_name [get_property $clock sources]] eq $port ? [get_name $clock] : [continue]}
   }]
   if {[llength $check_clocks] != 1} {
     error "abstract: [llength $check_clocks] clocks on $port"
   }
-  set outputs [get_ports [lsort [lmap {name arc} $output_arcs {expr {[lindex $arc 0] eq $port ? $name : [continue]}}]]]
+  set outputs [get_ports [lsort [lmap {name arc} $output_arcs {expr {$arc eq $group ? $name : [continue]}}]]]
   set measured_outputs [dict merge $measured_outputs \
     [view_checks::measure_outputs [lindex $check_clocks 0] $outputs $loads $early_derate $late_derate $refresh]]
 }
@@ -105,7 +104,7 @@ puts -nonewline $handle $view
 close $handle
 puts "abstract: $patched inputs with setup and hold over [llength $view_checks::clock_slews] clock slews and [llength $view_checks::slews] input slews, limit $view_slew_limit ps"
 puts "abstract: [llength $kept] inputs keep the model's arcs: [join $kept {, }]"
-puts "abstract: $patched_outputs outputs with a late and an early arc over [llength $view_checks::clock_slews] clock slews and [llength $loads] loads, cell derates $early_derate (early) and $late_derate (late)"
+puts "abstract: $patched_outputs outputs with a late and an early arc over [llength $view_checks::clock_slews] clock slews in [llength $groups] groups of clock port and load index, cell derates $early_derate (early) and $late_derate (late)"
 foreach name [lrange [lsort [dict keys $measured_outputs]] 0 2] {
   puts "abstract: $name [dict get $measured_outputs $name]"
 }

@@ -410,13 +410,13 @@ namespace eval view_checks {
         error "view_checks: $name is measured but its view has no rising_edge arc"
       }
     }
-    set loads [lsort -unique [lmap {name arc} $arcs {lindex $arc 1}]]
-    if {[llength $loads] != 1} {
-      error "view_checks: the outputs' arcs have [llength $loads] load indices"
+    # The template carries the first output's loads; every table names its
+    # own, since the model may give outputs different load indices
+    if {[dict size $arcs] == 0} {
+      return [list $text 0]
     }
-    set loads [lindex $loads 0]
     set text [add_template $text $output_template {input_net_transition total_output_net_capacitance} \
-      [list $clock_slews $loads]]
+      [list $clock_slews [lindex [dict get $arcs [lindex [dict keys $arcs] 0]] 1]]]
     # Patch from the last pin group back, so that the groups before it keep
     # their place in the text
     set patched {}
@@ -435,6 +435,7 @@ namespace eval view_checks {
         error "view_checks: $name has a rising_edge arc in the view but no path measured"
       }
       set port [string range $body {*}$port_at]
+      set loads [lindex [dict get $arcs $name] 1]
       set arc_open [expr {$open + [string first "\{" $body [lindex $arc_at 0]]}]
       set arc_close [group_end $text $arc_open]
       set arc [string range $text [expr {$open + [lindex $arc_at 0]}] $arc_close]

@@ -193,6 +193,41 @@ set two [regsub -all {\n\s*when : "!?clk";} [lindex [view_checks::patch_outputs 
 set status [catch {view_checks::output_arcs $two} result]
 expect outputs/bad/two_arcs [expr {$status == 1 && [regexp {2 rising_edge arcs} $result]}] "status $status: $result"
 
+# Two outputs with different load indices, each patched over its own
+set q2 {    pin("q2") {
+      direction : output;
+      capacitance : 2.0;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_2) {
+          index_1("5.76000,  11.52000,  23.04000");
+          values("120.1,122.2,126.3");
+        }
+        rise_transition(template_2) {
+          index_1("5.76000,  11.52000,  23.04000");
+          values("14.1,22.5,39.6");
+        }
+        cell_fall(template_2) {
+          index_1("5.76000,  11.52000,  23.04000");
+          values("119.1,121.2,125.3");
+        }
+        fall_transition(template_2) {
+          index_1("5.76000,  11.52000,  23.04000");
+          values("13.0,19.9,33.8");
+        }
+      }
+    }
+}
+set two_view [string map [list "    pin(\"q\") \{" "$q2    pin(\"q\") \{"] [output_view]]
+set two_timed [dict set timed q2 [dict get $timed q]]
+set status [catch {view_checks::patch_outputs $two_view $two_timed} result]
+set text [lindex $result 0]
+expect outputs/two_indices [expr {$status == 0 && [lindex $result 1] == 2 &&
+  [regexp {pin\("q2"\) \{\s*direction : output;\s*capacitance : 0;\s*timing\(\) \{\s*related_pin : "clk";\s*when : "clk";\s*timing_type : rising_edge;\s*cell_rise\(view_clock_load\) \{\s*index_1\([^)]*\);\s*index_2\("5.76000, 11.52000, 23.04000"\);} $text] &&
+  [regexp {pin\("q"\) \{\s*direction : output;\s*capacitance : 0;\s*timing\(\) \{\s*related_pin : "clk";\s*when : "clk";\s*timing_type : rising_edge;\s*cell_rise\(view_clock_load\) \{\s*index_1\([^)]*\);\s*index_2\("2.88000, 5.76000, 11.52000"\);} $text]}] \
+  "status $status: [string range $result 0 300]"
+
 if {$failures} {
   puts "view_checks_test: FAILED, $failures case(s)"
   exit 1
