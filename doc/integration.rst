@@ -67,6 +67,14 @@ setup and hold of each input are measured with the derates and tabled over
 the clock pin's slew and the input's slew, and each input carries a 320 ps
 slew limit.
 
+In the sign-off of run top-a-35 (revision A), the block's outputs keep
+their hold budgets with 71.1 ps to spare at FF, 100.8 ps at TT and
+152.4 ps at SS (``apb_prdata[3]`` at each), and their setup budgets with
+27.8 ps at SS (``east_data[54]``). That run's hold into the slices was
+timed through views that started from an ideal clock edge, up to 15.2 ps
+optimistic at SS; flat timing of both netlists reads its hold at +10.9 ps
+at SS and +5.8 ps at FF.
+
 Clocks and resets
 -----------------
 

@@ -755,23 +755,32 @@ one.
      - 0 (router)
      - 3,822.8
    * - top-a-35
-     - the slice-a-route-7 views and the flow of commit 036ede3 (the refactor of the view procedures in eaa8804 and the one-line locked recipes of e2d95eb came later), from a clean build
-     - detailed route, clean; its routed ECO rounds had not started when this was written (placement: +0.6 ps setup, 0 TNS)
-     - -92.6 at global route, repaired
-     - -2,065.5
-     - -232.8 at global route (not repaired there)
+     - the slice-a-route-7 views (ideal clock edge, commit 4589a94) and the flow of commit 036ede3, from a clean build; six routed ECO rounds (the seventh stops OpenROAD, commit 38c3df0; ``top-current-design.rst``)
+     - GDS, full sign-off: SIGNOFF FAIL, 27 passed, failed on clocks (clock slew 289.4 ps at TT, port skew 70.4 ps at FF), open on setup (placement: +0.6 ps setup, 0 TNS)
+     - -3.2 after the route
+     - -3.2
+     - +6.7 at FF after the route
      - 0 at global route
      - 0 (router)
-     - 4,246.3
+     - 4,367.8
    * - top-b-22
-     - the slice-b-route-3 views, the same flow as top-a-35
-     - detailed route, running when this was written
+     - the slice-b-route-3 views of commit 4589a94, the same flow as top-a-35
+     - detailed route, clean; set aside for top-b-23 before its routed ECO
      - -104.3 at global route, repaired
      - -2,234.6
      - -103.8 at global route (not repaired there)
      - 0 at global route
-     - -
+     - 0 (router)
      - 4,497.7
+   * - top-b-23
+     - the slice-b-route-3 views of commit 75ce7fd (over the clock pin's slew), the flow of commit 75ce7fd
+     - global route (placement -69.1 ps at SS, a miss; clock tree repaired -91.6 ps); detailed route not run
+     - -106.8 at global route, repaired
+     - -2,393.0
+     - -19.0 at global route
+     - 0 at global route
+     - -
+     - 4,508.9
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -829,3 +838,8 @@ routed database, and its routed ECO and sign-off are recorded in
 ``top-routed-eco.rst``.
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.
+
+``slice-view-margin.rst`` measures the slice views against the slice's own
+timing at the top's loads and clock slew, and ``top-current-design.rst``
+records the routed ECO rounds and the sign-off of top-a-35 and the start of
+top-b-23.

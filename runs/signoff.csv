@@ -32,19 +32,19 @@ sfs_slice-b,wire_length_um,205661
 sfs_top-a,bench_latency_max_cycles,48
 sfs_top-a,bench_latency_min_cycles,48
 sfs_top-a,bench_subframe_cycles,363184
-sfs_top-a,cell_area_um2,4398.09
+sfs_top-a,cell_area_um2,4367.79
 sfs_top-a,core_area_um2,216036
 sfs_top-a,die_area_um2,217056
-sfs_top-a,excepted_endpoints,2924
+sfs_top-a,excepted_endpoints,2914
 sfs_top-a,exceptions,7
-sfs_top-a,hold_slack_ns,0.003064
+sfs_top-a,hold_slack_ns,0.005924
 sfs_top-a,max_delays_ns,10.9259
 sfs_top-a,period_ns,0.9259
-sfs_top-a,power_mw,316.02
-sfs_top-a,setup_slack_ns,-0.002934
-sfs_top-a,synth_cells,20309
-sfs_top-a,timed_endpoints,29474
-sfs_top-a,wire_length_um,855970
+sfs_top-a,power_mw,315.415
+sfs_top-a,setup_slack_ns,-0.003208
+sfs_top-a,synth_cells,20296
+sfs_top-a,timed_endpoints,29464
+sfs_top-a,wire_length_um,848431
 sfs_top-b,bench_latency_max_cycles,48
 sfs_top-b,bench_latency_min_cycles,48
 sfs_top-b,bench_subframe_cycles,363184

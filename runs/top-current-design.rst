@@ -1,0 +1,162 @@
+The tops of the current design: runs top-a-35 and top-b-23
+==========================================================
+
+Run top-a-35 is revision A's top on the slice-a-route-7 views (the views
+with early output arcs and an ideal clock edge, commit 4589a94) and the
+flow of commit 036ede3, built from a clean build folder. Its placement,
+clock tree, global and detailed route are recorded in the table of runs.
+This record holds its routed ECO rounds, its sign-off, and the start of
+run top-b-23.
+
+Routed ECO rounds of top-a-35
+-----------------------------
+
+Each round at 8 threads (``make handoff LEVEL=sfs_top REV=a THREADS=8``).
+Setup at SS and hold at FF on the round's own extraction after its
+detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Nets given new guides
+     - Detailed route
+   * - routed (before the ECO)
+     - -56.4
+     - -989.1
+     - -108.9
+     - -
+     - -
+   * - 1
+     - -268.5
+     - -1,062.0
+     - -23.7
+     - 1,978 (every signal net routed again)
+     - 30 min, 22.8 GB
+   * - 2
+     - -72.2
+     - -977.5
+     - -2.5
+     - 834 (every net again)
+     - 26 min, 23.2 GB
+   * - 3
+     - -42.4
+     - -244.6
+     - -1.7
+     - 250 (every net again)
+     - 29 min, 23.4 GB
+   * - 4
+     - -48.4
+     - -306.4
+     - -0.2
+     - 596 (every net again)
+     - 29 min, 23.0 GB
+   * - 5
+     - -5.8
+     - -15.8
+     - +6.7
+     - 140 (kept wires)
+     - 24 min, 23.2 GB
+   * - 6
+     - -3.2
+     - -3.2
+     - +6.7
+     - 256 (kept wires)
+     - 25 min, 23.7 GB
+
+The first round's -268.5 ps was ``u_random.load_q_reg`` into
+``u_slice0/in_phase[4]``: the repair put a repeater (``wire16415``) at
+x 210 um on the 293 um net from the lane mux at x 333 um to the pin on
+slice 0's west edge at x 40.6 um, and the reroute left it 58.8 fF and
+998.7 ps of slew at the pin (331.6 ps of wire). The second round took it
+back to -66.1 ps, and from the fifth round on no ``in_phase`` path is among
+the failing ones. After the fifth round the failing paths were ``west_tag[0]`` into
+``front_reg`` (-5.8 ps) and two more registers, and ``beat_valid_reg`` into
+``u_slice1/in_valid`` (-5.0 ps); after the sixth only the last remains
+(-3.2 ps: an inverter and four 16f and 12f buffers).
+
+The seventh round stops OpenROAD with a segmentation fault in its first
+``repair_timing -setup`` pass, on the endpoint ``u_slice1/in_valid``:
+``rsz::BufferMove::doMove`` through ``rsz::Rebuffer::rebufferPin`` and
+``rsz::Resizer::makeBufferedNetGroute`` into
+``grt::GlobalRouter::getPinGridPositions``. It did so at 8 threads and
+again at 4 (logs kept as ``logs/5_9_eco.threads8-crash.log`` and
+``logs/5_9_eco.threads4-crash.log`` in the build folder). Since every ECO
+round's stamp holds every ECO script, a change to the seventh round's
+repair redoes all six rounds before it, about three hours. The Makefile
+therefore ends revision A's top after its sixth round (``ECO_ROUNDS``),
+and ``flow/sfs_top.tcl`` still lists the settings of rounds 7 to 9, which
+no build of revision A reaches until that round is mended.
+
+Sign-off of top-a-35
+--------------------
+
+``flock build/top-route.lock signoff run signoff/sfs_top.toml -D rev=a
+--record --out build/signoff/sfs_top-a -j 8`` on the sixth round's
+database, finished and filled (SIGNOFF FAIL, 27 passed; failed: clocks;
+open: slack):
+
+- slack: setup -3.2 ps at SS on 4 of 14,538 endpoints (``beat_valid_reg``
+  into ``u_slice1/in_valid``), +99.8 ps at TT and +151.2 ps at FF; hold
+  +5.9 ps at SS, +13.6 ps at TT, +6.7 ps at FF; output setup +27.8 ps at SS
+  (``east_data[54]``), output hold +71.1 ps at FF (``apb_prdata[3]``);
+- clocks: clock slew 289.4 ps at TT on
+  ``u_input.west_lane_data[0][58]_reg/CLK`` (12 of 4,904 pins over 60 ps);
+  port skew 50.5 ps at SS (7 of 424 port registers,
+  ``u_input.west_tag_q[7]_reg``), 61.3 ps at TT and 70.4 ps at FF
+  (``u_input.west_lane_data[0][58]_reg``), against 46.3 ps. The sixth
+  round's log read 329.0 ps of clock slew at ``clkbuf_3_7_0_clk_regs``,
+  which it upsized to its largest size, and 7 leaf drivers still over 70 ps
+  at their largest size;
+- passed: drc (1,728 s), lvs, routing, grid, IR drop (1.048% on VDD and
+  0.988% on VSS at ``wire13838``), electrical (signal slew 316.8 ps at SS
+  at ``clkbuf_rehang_89_2/A``, capacitance), mutants, equiv, gatesim,
+  bench and the rest.
+
+Own checks of top-a-35
+----------------------
+
+``make -k own-checks REV=a THREADS=2`` (scan, reset and targets) and
+``make -k own-flat own-clocks own-ir own-views REV=a THREADS=3``, into
+``build/checks-a``:
+
+- pass: scan shift through 3 and 16 chains, four-state reset simulations of
+  both levels, floorplan targets of both levels (channels 11.976 um, SLVT
+  2.9% at the top and 7.2% over the block), clock report (slices' registers
+  -2.8 to +9.6 ps from the top registers' mean at SS, +3.9 to +9.2 ps at
+  FF), IR split (0.707% slice, 1.048% top, 1.755% together);
+- flat timing: setup at SS -1.6 ps on 4 endpoints (``west_tag[3]`` into
+  ``store_valid_reg`` -1.6, ``tgt_tvalid`` into
+  ``u_loader.u_capture_gate.u_icg_clone_3`` -1.2, ``west_tag[0]`` into
+  ``front_reg`` -1.1 and ``_33392_`` -0.4 ps); the sign-off's worst path
+  into ``u_slice1/in_valid`` reads +3.4 ps flat. Hold +10.9 ps at SS and
+  +5.8 ps at FF, setup at FF +145.1 ps;
+- views: fails on 1,724 arcs, the figures of ``slice-view-margin.rst`` on
+  the final database (input hold -15.2 ps at SS on ``cfg_data[0]``, -5.8 ps
+  at FF on ``cfg_valid``).
+
+Run top-b-23
+------------
+
+Revision B's top on the views of commit 75ce7fd (tables over the clock
+pin's slew, measured late arcs, no output pin capacitance), written from the
+slice-b-route-3 layout: the slice's abstract stage alone ran again. It was
+started from the working tree of that commit, in the same build folder, and
+ran from synthesis through global routing beside top-a-35's rounds:
+
+- placement: -69.1 ps at SS, which misses the 46 ps target. The worst path
+  is a top output, ``east_data[63]_reg`` (x 209.6 um, beside the spine) to
+  the port ``east_data[63]`` on the east edge (x 554.0 um), where a BUFx6f
+  drives 51.8 fF towards a wire repeater (281.9 ps through it); the next
+  are ``east_data[36]`` (-27.0 ps) and two west inputs into
+  ``u_input.east_data_q`` (-18.8 ps);
+- clock tree repaired: -91.6 ps, hold +10.0 ps;
+- global route repaired: -106.8 ps; hold at global route -19.0 ps.
+
+Its detailed route took the shared lock ahead of top-a-35's seventh round,
+so it was stopped after 34 seconds, and it has not been routed. The
+detailed route's stamp holds the new global route, so the next build of
+revision B's top starts at its detailed route.

@@ -23,24 +23,31 @@ west edge (run slice-a-route-7 in `runs/`, drawn by
 
 *The routed and filled revision A top (554.0 x 391.8 um): the four slices at
 the west and east edges, mirrored in the south row, and the sixteen target
-SRAMs in four spine columns between them (run top-a-32; the picture is the
-finish stage's `reports/final.png`, drawn by `flow/scripts/layout_image.py`;
-this is the earlier design, with the 12.168 um channels).*
+SRAMs in four spine columns between them (run top-a-35 after six routed ECO
+rounds; the finish stage's `reports/final.png`, drawn by
+`flow/scripts/layout_image.py`).*
 
-**Both slices are laid out again and signed off on the current design;
-both tops are being laid out again and are not signed off.** This design
-differs from the one of the last signed-off tops (runs top-a-32 and
-top-b-21) in four ways:
+**Both slices are laid out and signed off on the current design. Revision
+A's top is laid out to GDS and not signed off (SIGNOFF FAIL on its clock
+slew and port skew, and 3.2 ps of setup open). Revision B's top is routed
+globally and not further.** This design differs from the one of the last
+signed-off tops (runs top-a-32 and top-b-21) in five ways:
 
 - A pass of index 0 after a pass of index 31 now sets `STATUS.SEQ_ERR`
   (commit 4129d55, with the bench's new check in the `protocol` run,
   commit 6a71351).
 - The channel between the slices of a pair is 11.976 um, against
   12.168 um before and a bar of 12 um (commit c67f1d2).
-- The slices' views, and the top's hand-off views, carry an early
-  clock-to-output arc measured with the derates beside the model's late
-  arc, so that the top's hold through them follows the slices' early paths
-  (commit 4589a94, `flow/README.rst`).
+- The slices' views, and the top's hand-off views, carry a late and an
+  early clock-to-output arc measured with the derates, and every arc is
+  tabled over the clock pin's slew (commits 4589a94 and 75ce7fd,
+  `flow/README.rst`). The views of commit 4589a94, through which run
+  top-a-35 was laid out and signed off, started from an ideal clock edge:
+  at the slew that the top delivers at the slices' clock pins, the slices'
+  input holds stand up to 15.2 ps above those views at SS and 5.8 ps at FF
+  (own check `views`, `runs/slice-view-margin.rst`). The views of commit
+  75ce7fd agree with the slice's own timing at those loads and slews to
+  0.05 ps.
 - `in_phase` of slices 0 and 1 comes from the random-phase unit's lane mux
   in the spine, about 310 um from the pins, and now has the budget of that
   path in the slice constraints: 680 ps of setup and a 10 ps hold budget
@@ -48,23 +55,29 @@ top-b-21) in four ways:
   Registering those lanes instead put the mux behind the port's pass-start
   decision and missed the placement target by 19.8 ps (run top-a-34,
   reverted; `runs/top-random-phase.rst`).
+- Revision A's top runs six routed ECO rounds of the nine that its settings
+  list: the seventh stops OpenROAD with a segmentation fault in its setup
+  repair (`Makefile`, `runs/top-current-design.rst`).
 
-All four levels are built from a clean build folder by `make` stage by
-stage, from committed files (the slices' sign-off configuration got the
-`in_phase` budget after the slices were built, with the same SDC). Revision
-A's slice passes the sign-off command (run slice-a-route-7: SIGNOFF PASS, 27
-passed), and so does revision B's (run slice-b-route-3: SIGNOFF PASS, 27
-passed). The tops' layouts were still running when these
-records were written. Run top-a-35 (revision A) placed at +0.6 ps of setup
-at SS, repaired its global route to -92.6 ps, and finished its detailed
-route with no violation. Run top-b-22 (revision B) repaired its global
-route to -104.3 ps and was in its detailed route. Nine and ten routed ECO
-rounds lie ahead of them, and no top of this design has been signed off.
-The last sign-off of the tops, on the
-earlier design, stands in the table below as top-a-32 and top-b-21: 28
-passed each, open on setup into the `in_phase` pins (A -2.9 ps, B -19.7 ps)
-and, in B, 0.2 ps of hold at SS. Their hold rested on the late output arcs,
-so it is not verified through the views that the design now has.
+All four levels were built from a clean build folder by `make` stage by
+stage, from committed files. Revision A's slice passes the sign-off command
+(run slice-a-route-7: SIGNOFF PASS, 27 passed), and so does revision B's
+(run slice-b-route-3: SIGNOFF PASS, 27 passed). Run top-a-35 (revision A,
+six ECO rounds) is laid out to GDS: `signoff run` gives SIGNOFF FAIL, 27
+passed, failed on clocks (12 clock pins over 60 ps, 289.4 ps at worst, and
+port skew 50.5, 61.3 and 70.4 ps at SS, TT and FF against 46.3 ps), open
+on setup (-3.2 ps at SS on 4 endpoints, `beat_valid_reg` into
+`u_slice1/in_valid`); hold passes through the views (+5.9 ps at SS, +6.7 ps
+at FF). Its own checks (`make -k own-checks REV=a`) pass the scan shift,
+the four-state simulations, the floorplan targets, the clock report and
+the IR split. Flat timing of both netlists fails on setup at SS by 1.6 ps
+on 4 top input paths, three of which the sign-off fails too, passes
+`u_slice1/in_valid` (+3.4 ps), and passes hold (+10.9 ps at SS, +5.8 ps at
+FF). The views check fails as said above. Run top-b-23 (revision B, the views of commit
+75ce7fd) ended its placement at -69.1 ps, past the 46 ps target, on the
+top output `east_data[63]`, and is routed globally (-106.8 ps after
+repair); its detailed route has not run. The earlier design's sign-off of
+revision B stands in the table below as top-b-21.
 
 `make signoff` now builds and signs off both revisions at both levels and
 runs each revision's own checks, and CI runs the lock, design and bench
@@ -80,7 +93,7 @@ failing test.
 ## Targets and results
 
 Rows whose run is marked "earlier design" come from the last signed-off
-tops, before the four changes above.
+tops, before the changes above.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -90,16 +103,16 @@ tops, before the four changes above.
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-7, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | +0.6 ps | top-a-35, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | +0.6 ps (A); -69.1 ps (B, miss) | top-a-35, top-b-23, placement stage |
 | Slice setup and hold, routed, every mode and corner | no violation | +6.4 ps setup at SS (`in_phase[4]`), +5.8 ps hold at FF | slice-a-route-7, sign-off |
 | Slice clock slew at TT | at most 60 ps | 41.4 ps | slice-a-route-7, sign-off |
 | Slice port skew | within 46 ps of the mean | 26.8 ps at SS, 28.5 at TT, 27.1 at FF | slice-a-route-7, sign-off |
 | Slice DRC, LVS, routing, grid, IR | pass | pass | slice-a-route-7, sign-off |
-| Top setup and hold, routed, every mode and corner | no violation | -2.9 ps setup at SS on 1 endpoint (pending), +3.1 ps hold at TT; output setup and hold pass | top-a-32, sign-off, earlier design |
-| Top port skew, every corner | within 46 ps of the mean | 43.4 ps at SS, 43.5 at TT, 45.6 at FF | top-a-32, sign-off, earlier design |
-| Top clock slew at TT | at most 60 ps | 57.5 ps | top-a-32, sign-off, earlier design |
-| Top signal slew | at most 320 ps, the slices' pins included | 286.7 ps at SS, 272.6 at TT, 269.5 at FF | top-a-32, sign-off, earlier design |
-| Top static IR drop | 2.0% per rail | 1.332% VDD, 1.626% VSS | top-a-32, sign-off, earlier design |
+| Top setup and hold, routed, every mode and corner | no violation | -3.2 ps setup at SS on 4 endpoints (pending), hold +5.9 ps at SS and +6.7 ps at FF through views up to 15.2 ps optimistic on slice inputs; output setup and hold pass | top-a-35, sign-off |
+| Top port skew, every corner | within 46 ps of the mean | 50.5 ps at SS, 61.3 at TT, 70.4 at FF (fail) | top-a-35, sign-off |
+| Top clock slew at TT | at most 60 ps | 289.4 ps, 12 of 4,904 clock pins over (fail) | top-a-35, sign-off |
+| Top signal slew | at most 320 ps, the slices' pins included | 316.8 ps at SS, 310.6 at TT, 309.8 at FF | top-a-35, sign-off |
+| Top static IR drop | 2.0% per rail | 1.048% VDD, 0.988% VSS | top-a-35, sign-off |
 | Slice B setup and hold, routed | no violation | +3.6 ps setup at SS, +4.4 ps hold at FF | slice-b-route-3, sign-off |
 | Slice B port skew | within 46 ps of the mean | 43.6 ps at SS, 42.4 at TT, 40.5 at FF | slice-b-route-3, sign-off |
 | Slice B clock slew at TT, static IR drop | at most 60 ps; 1.0% per rail | 45.3 ps; 0.86% VDD, 0.69% VSS | slice-b-route-3, sign-off |
@@ -156,7 +169,9 @@ The full sign-off of both revisions, from a clean checkout to GDS at both
 levels, then `signoff run` on each level and each revision's own checks
 (scan shift through every chain, the four-state reset simulation, floorplan
 targets of both levels, flat timing across the hierarchy at SS and FF, clock
-insertion and skew across the hierarchy, and the IR-drop split), written to
+insertion and skew across the hierarchy, the IR-drop split, and the slice
+views' arcs against the slice's own timing at the top's loads and clock
+slew), written to
 `build/checks-a` and `build/checks-b`. It takes hours and runs outside CI:
 
     make signoff THREADS=4 SIGNOFF_THREADS=3
@@ -170,7 +185,9 @@ detailed route, so two tops must never route at once on the machine's
 lock (`build/top-route.lock`, through `flock` from util-linux). Since nearly
 all of a top's five hours lies under the lock, you should expect about 14
 hours in all (an estimate from the stage times of earlier runs, because this
-target has not yet run end to end for two revisions).
+target has not yet run end to end for two revisions). The views over the
+clock's slew add to it: the top's view session took 1,334 s at SS on
+top-a-35's final layout, against about 300 s for a slice's.
 
 Each step writes its log to `build/signoff/STEP.log` (for instance
 `top-b.log` or `slice-a-signoff.log`). A step whose build failed is not run,
