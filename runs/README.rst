@@ -774,12 +774,12 @@ one.
      - 4,497.7
    * - top-b-23
      - the slice-b-route-3 views of commit 75ce7fd (over the clock pin's slew), the flow of commit 75ce7fd
-     - global route (placement -69.1 ps at SS, a miss; clock tree repaired -91.6 ps); detailed route not run
+     - detailed route, clean in 30 minutes at 8 threads (21.8 GB at its peak); its routed ECO rounds not started (placement -69.1 ps at SS, a miss; clock tree repaired -91.6 ps)
      - -106.8 at global route, repaired
      - -2,393.0
      - -19.0 at global route
      - 0 at global route
-     - -
+     - 0 (router)
      - 4,508.9
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized

@@ -157,6 +157,10 @@ ran from synthesis through global routing beside top-a-35's rounds:
 - global route repaired: -106.8 ps; hold at global route -19.0 ps.
 
 Its detailed route took the shared lock ahead of top-a-35's seventh round,
-so it was stopped after 34 seconds, and it has not been routed. The
-detailed route's stamp holds the new global route, so the next build of
-revision B's top starts at its detailed route.
+so it was stopped after 34 seconds. It ran again once top-a-35's sign-off
+had ended (``make handoff LEVEL=sfs_top REV=b THREADS=8``; the slice's
+abstract stage ran again for the view procedures of commit 210a1ff and gave
+the same views, so the top's stamps stood): clean in 30 minutes and four
+passes (21.8 GB at its peak; 10,172, 1,286, 767 and 12 violations after the
+passes, 0 at the end). Its first routed ECO round was stopped at its start,
+so the next build of revision B's top starts at that round.

@@ -30,7 +30,7 @@ rounds; the finish stage's `reports/final.png`, drawn by
 **Both slices are laid out and signed off on the current design. Revision
 A's top is laid out to GDS and not signed off (SIGNOFF FAIL on its clock
 slew and port skew, and 3.2 ps of setup open). Revision B's top is routed
-globally and not further.** This design differs from the one of the last
+in detail, and its routed ECO rounds have not run.** This design differs from the one of the last
 signed-off tops (runs top-a-32 and top-b-21) in five ways:
 
 - A pass of index 0 after a pass of index 31 now sets `STATUS.SEQ_ERR`
@@ -75,8 +75,9 @@ on 4 top input paths, three of which the sign-off fails too, passes
 `u_slice1/in_valid` (+3.4 ps), and passes hold (+10.9 ps at SS, +5.8 ps at
 FF). The views check fails as said above. Run top-b-23 (revision B, the views of commit
 75ce7fd) ended its placement at -69.1 ps, past the 46 ps target, on the
-top output `east_data[63]`, and is routed globally (-106.8 ps after
-repair); its detailed route has not run. The earlier design's sign-off of
+top output `east_data[63]`, repaired its global route to -106.8 ps, and
+finished its detailed route with no violation; its ten routed ECO rounds
+have not run. The earlier design's sign-off of
 revision B stands in the table below as top-b-21.
 
 `make signoff` now builds and signs off both revisions at both levels and
@@ -155,8 +156,9 @@ On revision A it also runs coverage and mutants at both levels, and
 revision's slice is placed and held to the floorplan and scan targets, among
 them revision B's starting utilization. The steps run two at a time with two
 threads each (`CI_THREADS=4`), and each step's output is printed when the
-step ends. From a fresh clone of commit eaa8804 with an empty `HOME`, CI
-took 19 minutes (1118 s) while both tops were being built on the machine.
+step ends. From a fresh clone of commit bc3bfea with an empty `HOME`, CI
+took 19 minutes (1156 s) beside revision B's top's detailed route at 8
+threads.
 
 The flow, one stage at a time, with a checkpoint database per stage, and the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
