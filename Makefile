@@ -37,14 +37,10 @@ GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/eco_blocks.tcl flow/scripts/eco_port_ways.tcl flow/scripts/eco_drivers.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-# Revision B's top runs ten rounds of the routed ECO, revision B's slice two
-# and revision A's slice one (eco_rounds in their settings). Revision A's top
-# runs six of the nine rounds that its settings list: on the sixth round's
-# database of run top-a-35 the seventh round's setup repair stops OpenROAD
-# with a segmentation fault (rsz::Rebuffer::rebufferPin through
-# grt::GlobalRouter::getPinGridPositions, at 8 and at 4 threads), so the
-# sixth round's database is the routed one until that round is mended.
-ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),$(if $(filter b,$(REV)),10,6),$(if $(filter b,$(REV)),2,1))
+# Revision B's top runs ten rounds of the routed ECO, revision A's top nine,
+# revision B's slice two and revision A's slice one (eco_rounds in their
+# settings)
+ECO_ROUNDS := $(if $(filter sfs_top,$(LEVEL)),$(if $(filter b,$(REV)),10,9),$(if $(filter b,$(REV)),2,1))
 ROUTED_DB := $(word $(ECO_ROUNDS),5_3_eco.odb 5_4_eco.odb 5_5_eco.odb 5_6_eco.odb 5_7_eco.odb 5_8_eco.odb 5_9_eco.odb 5_10_eco.odb 5_11_eco.odb 5_12_eco.odb)
 ECO2_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO3_INPUTS := $(BUILD_DIR)/5_4_eco.odb $(ECO_SCRIPTS) $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
