@@ -138,6 +138,7 @@ module sfs_top_tb;
   real irq_quiet_from = 0.0;
   real apb_done_time = 0.0;
   int presetn_low_cycles = 0;
+  logic [2:0] presetn_at_edge = 3'b000;
   bit apb_checks_on = 1'b0;
   real presetn_fall = 0.0;
   real presetn_rise = -NEVER;
@@ -857,6 +858,10 @@ module sfs_top_tb;
   always @(negedge presetn) presetn_fall = $realtime;
   always @(posedge presetn) presetn_rise = $realtime;
 
+  // Record presetn as each rising pclk edge samples it, newest in bit 0
+  always @(posedge pclk)
+    presetn_at_edge = {presetn_at_edge[1:0], presetn === 1'b1};
+
   function automatic void apb_monitor();
     logic [31:0] must;
     logic [31:0] may;
@@ -873,8 +878,10 @@ module sfs_top_tb;
 
     if (!(apb_psel && apb_penable && apb_pready === 1'b1 && !apb_pwrite) && apb_prdata !== '0)
       fail($sformatf("apb_prdata %h outside a read completion", apb_prdata));
-    if (presetn_low_cycles >= 2 && apb_pready !== 1'b0)
-      fail("apb_pready not low during presetn");
+    // The register file is reset on the second edge after every edge that
+    // samples presetn low, so from the third low edge up to edge r0 + 1.
+    if (!presetn_at_edge[2] && apb_pready !== 1'b0)
+      fail("apb_pready not low from the third pclk edge of presetn to edge r0 + 1");
 
     // A synchronous reset behind a two-stage synchronizer clears irq by the fourth cycle
     if (presetn_low_cycles >= 4) begin
