@@ -139,6 +139,9 @@ module sfs_top_tb;
   real apb_done_time = 0.0;
   int presetn_low_cycles = 0;
   logic [2:0] presetn_at_edge = 3'b000;
+  longint pclk_edge = 0;
+  longint presetn_high_edge = 0;
+  longint presetn_low_edge = 0;
   bit apb_checks_on = 1'b0;
   real presetn_fall = 0.0;
   real presetn_rise = -NEVER;
@@ -149,7 +152,6 @@ module sfs_top_tb;
   bit have_prev = 1'b0;
   int prev_index = 0;
   int idle_count = 0;
-  bit idle_after_reset = 1'b1;
   bit in_pass = 1'b0;
   int pass_index = 0;
   int pass_beats = 0;
@@ -163,9 +165,6 @@ module sfs_top_tb;
   int gain_reg = 0;
   int scale_reg = 0;
   longint isum_reg = 0;
-  bit isum_known = 1'b0;
-  longint isum_alt = 0;
-  bit isum_alt_valid = 1'b0;
   real state_change_time = 0.0;
   real gain_change_time = 0.0;
   real count_change_time = 0.0;
@@ -191,11 +190,11 @@ module sfs_top_tb;
   bit target_in_use = 1'b0;
   int load_beat = 0;
   bit load_skip = 1'b0;
-  bit load_after_early = 1'b0;
   longint tready_free_low [$];
   longint tready_free_high [$];
 
   // Core reset tracking
+  bit reset_asserted = 1'b0;
   bit core_in_reset = 1'b0;
   longint reset_assert_edge = -1000;
   longint release_edge = -1000;
@@ -210,7 +209,6 @@ module sfs_top_tb;
     logic [7:0] tag;
     bit check_data;
     bit check_exp;
-    bit dont_care;
     int sat_low;
     int sat_high;
     int ordinal;
@@ -245,13 +243,10 @@ module sfs_top_tb;
   // Status model
 
   function automatic void status_event(int index, real early, real late);
+    if (reset_asserted && !core_in_reset)
+      fail("bench: a status event just before a core reset acts, which the documents leave open");
     if (early > status_clear[index] && late < status_must[index])
       status_must[index] = late;
-    if (late > status_last[index])
-      status_last[index] = late;
-  endfunction
-
-  function automatic void status_maybe(int index, real late);
     if (late > status_last[index])
       status_last[index] = late;
   endfunction
@@ -339,15 +334,14 @@ module sfs_top_tb;
   // Core reset
 
   function automatic void enter_core_reset();
-    expect_t entry;
     expect_t kept [$];
-    foreach (expected[i]) begin
-      entry = expected[i];
-      if (entry.out_edge <= edge_now + 6) begin
-        entry.dont_care = 1'b1;
-        kept.push_back(entry);
-      end
-    end
+
+    // Keep the beat that leaves on this edge, and let every beat in flight count as saturated or not
+    foreach (expected[i])
+      if (expected[i].out_edge <= edge_now)
+        kept.push_back(expected[i]);
+      else
+        count_add(sat_low, sat_high, 0, expected[i].sat_high);
     expected = kept;
     latency_queue.delete();
 
@@ -357,20 +351,16 @@ module sfs_top_tb;
     scale_reg = 0;
     gain_changed_pending = 1'b0;
     store_valid = 1'b0;
-    isum_known = 1'b0;
-    isum_alt_valid = 1'b0;
+    isum_reg = 0;
     front_valid = 1'b0;
     back_complete = 1'b0;
     target_in_use = 1'b0;
     mismatches = 0;
     load_beat = 0;
     load_skip = 1'b0;
-    load_after_early = 1'b0;
     back_sum = 0;
     foreach (store_known[r, c])
       store_known[r][c] = 1'b0;
-    tready_free_low.push_back(edge_now);
-    tready_free_high.push_back(edge_now + 7);
     reset_assert_time = $realtime;
     state_change_time = $realtime;
     gain_change_time = $realtime;
@@ -380,20 +370,26 @@ module sfs_top_tb;
 
   function automatic void leave_core_reset();
     idle_count = 0;
-    idle_after_reset = 1'b1;
     status_event(ST_CORE_RESET, reset_assert_time, $realtime + 16 * period_ns);
     state_change_time = $realtime;
     gain_change_time = $realtime;
   endfunction
 
+  // The core runs on for two edges and is reset on the third edge that samples rst_n low
   function automatic void track_core_reset();
     if (rst_n !== 1'b1) begin
-      if (!core_in_reset) begin
-        core_in_reset = 1'b1;
+      if (!reset_asserted) begin
+        reset_asserted = 1'b1;
         reset_assert_edge = edge_now;
+      end
+      if (!core_in_reset && edge_now == reset_assert_edge + 2) begin
+        core_in_reset = 1'b1;
         enter_core_reset();
       end
-    end else if (core_in_reset) begin
+    end else if (reset_asserted) begin
+      if (!core_in_reset)
+        fail("bench: rst_n high again before the core reset acted");
+      reset_asserted = 1'b0;
       core_in_reset = 1'b0;
       release_edge = edge_now;
       leave_core_reset();
@@ -408,11 +404,9 @@ module sfs_top_tb;
     tready_free_high.push_back(high);
   endfunction
 
+  // Color 3 never matches, so a field of color 3 runs on target 0
   function automatic void field_start(int color);
-    if (color == 3 && ((back_complete && back_color == 3) || (front_valid && front_color == 3)))
-      fail("bench: a color 3 field meets a color 3 image, which the documents leave open");
-
-    if (back_complete && back_color == color) begin
+    if (color != 3 && back_complete && back_color == color) begin
       front = 1 - front;
       front_valid = 1'b1;
       front_color = color;
@@ -439,7 +433,7 @@ module sfs_top_tb;
         state_change_time = $realtime;
       end
     end
-    if (front_valid && front_color == color)
+    if (color != 3 && front_valid && front_color == color)
       target_in_use = 1'b1;
     else begin
       target_in_use = 1'b0;
@@ -459,14 +453,6 @@ module sfs_top_tb;
       end
       return;
     end
-    if (load_after_early) begin
-      if (!last && !data_unknown)
-        fail("bench: beat after an early tlast must carry tlast, the restart point is open otherwise");
-      load_after_early = 1'b0;
-      load_beat = 0;
-      return;
-    end
-
     back = 1 - front;
     row = load_beat / 32;
     base = 8 * (load_beat % 32);
@@ -490,7 +476,6 @@ module sfs_top_tb;
       end
     end else if (last) begin
       load_beat = 0;
-      load_after_early = 1'b1;
       event_now(ST_IMAGE_ERR);
     end else
       load_beat++;
@@ -499,36 +484,28 @@ module sfs_top_tb;
   // ---------------------------------------------------------------
   // Passes and beats
 
-  function automatic void begin_pass(int index, bit first_rx, int color, bit idle_rule, int previous);
+  function automatic void begin_pass(int index, bit first_rx, int color, bit idle_rule);
     bit had_pass;
     int next_index;
 
     had_pass = in_pass;
     if (had_pass && pass_beats < PASS_BEATS)
       event_now(ST_PROTO_ERR);
-    if (!idle_rule) begin
-      if (had_pass)
-        event_now(ST_GAP_ERR);
-      else
-        status_maybe(ST_GAP_ERR, $realtime + 4 * period_ns);
-    end
+    if (!idle_rule)
+      event_now(ST_GAP_ERR);
     if (index > MEASURE_PASS)
       event_now(ST_SEQ_ERR);
     else if (had_pass) begin
       next_index = (pass_index == MEASURE_PASS) ? 0 : pass_index + 1;
       if (index != next_index)
         event_now(ST_SEQ_ERR);
-    end else if (previous >= 0 && index != ((previous == MEASURE_PASS) ? 0 : previous + 1))
-      // Only a dropped beat before the first pass after a reset can make it out of order
-      status_maybe(ST_SEQ_ERR, $realtime + 4 * period_ns);
+    end
 
     pass_unspecified = !idle_rule && gain_changed_pending;
     gain_changed_pending = 1'b0;
     pass_first = first_rx || !store_valid;
     if (!first_rx && !store_valid)
       status_event(ST_STORE_INVALID, $realtime, $realtime + 64 * period_ns);
-    else if (!store_valid)
-      status_maybe(ST_STORE_INVALID, $realtime + 64 * period_ns);
 
     if (index == 0 && first_rx)
       field_start(color);
@@ -557,10 +534,8 @@ module sfs_top_tb;
     end
 
     isum = lane_sum[0] + lane_sum[1] + lane_sum[2] + lane_sum[3];
+    isum_reg = isum;
     if (pass_index >= 1) begin
-      isum_reg = isum;
-      isum_known = 1'b1;
-      isum_alt_valid = 1'b0;
       tsum = target_in_use ? front_sum : 0;
       if (isum == 0 || tsum == 0)
         status_event(ST_GAIN_HOLD, $realtime, $realtime + 140 * period_ns);
@@ -573,9 +548,6 @@ module sfs_top_tb;
         gain_reg = new_gain;
         scale_reg = new_scale;
       end
-    end else begin
-      isum_alt = isum;
-      isum_alt_valid = 1'b1;
     end
     gain_change_time = $realtime;
     note($sformatf("model: pass %0d complete, intensity sum %0d, target sum %0d, GAIN %0d, SCALE %0d",
@@ -671,7 +643,6 @@ module sfs_top_tb;
     entry.tag = tag;
     entry.check_data = known;
     entry.check_exp = !data_unknown;
-    entry.dont_care = 1'b0;
     entry.sat_low = known ? saturated : 0;
     entry.sat_high = known ? saturated : 4;
     entry.ordinal = pass_ordinal;
@@ -687,22 +658,14 @@ module sfs_top_tb;
 
   function automatic void sequencer_beat(logic [127:0] data, logic [5:0] exponent, logic [7:0] tag);
     int index;
-    int previous;
     bit idle_rule;
     bit start;
 
     index = tag[4:0];
-    previous = have_prev ? prev_index : -1;
-    if (idle_after_reset) begin
-      idle_rule = idle_count >= MIN_GAP;
-      if (!idle_rule && idle_count + 5 >= MIN_GAP)
-        fail("bench: idle count after a core reset too close to 128 cycles");
-    end else
-      idle_rule = idle_count >= MIN_GAP;
+    idle_rule = idle_count >= MIN_GAP;
     start = idle_rule || (have_prev && index != prev_index) || (in_pass && pass_beats == PASS_BEATS);
     have_prev = 1'b1;
     prev_index = index;
-    idle_after_reset = 1'b0;
     idle_count = 0;
 
     if (!start && !in_pass) begin
@@ -710,7 +673,7 @@ module sfs_top_tb;
       return;
     end
     if (start)
-      begin_pass(index, tag[5], tag[7:6], idle_rule, previous);
+      begin_pass(index, tag[5], tag[7:6], idle_rule);
     process_beat(data, exponent, tag);
   endfunction
 
@@ -727,10 +690,7 @@ module sfs_top_tb;
     end
 
     if (core_in_reset || edge_now <= release_edge + 4) begin
-      if (core_in_reset && edge_now <= reset_assert_edge + 7)
-        count_add(drop_low, drop_high, 0, 1);
-      else
-        count_add(drop_low, drop_high, 1, 0);
+      count_add(drop_low, drop_high, 1, 0);
       idle_count = 0;
       return;
     end
@@ -782,8 +742,7 @@ module sfs_top_tb;
     if (edge_now < checks_from)
       return;
     while (expected.size() > 0 && expected[0].out_edge < edge_now) begin
-      if (!expected[0].dont_care)
-        fail($sformatf("missing east beat of west edge %0d", expected[0].in_edge));
+      fail($sformatf("missing east beat of west edge %0d", expected[0].in_edge));
       void'(expected.pop_front());
     end
     matched = 1'b0;
@@ -804,22 +763,22 @@ module sfs_top_tb;
         fail("unexpected east beat");
         return;
       end
-      if (!head.dont_care) begin
-        if (east_tag !== head.tag)
-          fail($sformatf("east_tag %h, expected %h (west edge %0d)", east_tag, head.tag, head.in_edge));
-        if (head.check_exp && east_exp !== head.exponent)
-          fail($sformatf("east_exp %0d, expected %0d (west edge %0d)", east_exp, head.exponent, head.in_edge));
-        if (head.check_data)
-          beats_checked++;
-        else
-          beats_open++;
-        if (head.check_data && east_data !== head.data)
-          fail($sformatf("east_data %h, expected %h (west edge %0d, pass %0d, beat %0d)",
-                         east_data, head.data, head.in_edge, head.tag[4:0],
-                         head.in_edge - first_edge_of[head.ordinal]));
-        count_add(sat_low, sat_high, head.sat_low, head.sat_high - head.sat_low);
-      end else
+      if (east_tag !== head.tag)
+        fail($sformatf("east_tag %h, expected %h (west edge %0d)", east_tag, head.tag, head.in_edge));
+      if (head.check_exp && east_exp !== head.exponent)
+        fail($sformatf("east_exp %0d, expected %0d (west edge %0d)", east_exp, head.exponent, head.in_edge));
+      if (head.check_data)
+        beats_checked++;
+      else
+        beats_open++;
+      if (head.check_data && east_data !== head.data)
+        fail($sformatf("east_data %h, expected %h (west edge %0d, pass %0d, beat %0d)",
+                       east_data, head.data, head.in_edge, head.tag[4:0],
+                       head.in_edge - first_edge_of[head.ordinal]));
+      if (core_in_reset)
         count_add(sat_low, sat_high, 0, head.sat_high);
+      else
+        count_add(sat_low, sat_high, head.sat_low, head.sat_high - head.sat_low);
       if (collect_crc) begin
         if (!pass_crc.exists(head.ordinal))
           pass_crc[head.ordinal] = 32'hFFFF_FFFF;
@@ -829,7 +788,7 @@ module sfs_top_tb;
     end else begin
       if (east_valid !== 1'b0)
         fail("east_valid is unknown");
-      if (matched && !head.dont_care)
+      if (matched)
         fail($sformatf("missing east beat of west edge %0d", head.in_edge));
       if (east_data !== '0 || east_exp !== '0 || east_tag !== '0)
         fail("east_data, east_exp or east_tag not zero while east_valid is low");
@@ -840,8 +799,8 @@ module sfs_top_tb;
     edge_now++;
     count_add(drop_low, drop_high, 0, 0);
     count_add(sat_low, sat_high, 0, 0);
-    track_core_reset();
     tready_output();
+    track_core_reset();
     west_input();
     axi_input();
     east_output();
@@ -859,8 +818,14 @@ module sfs_top_tb;
   always @(posedge presetn) presetn_rise = $realtime;
 
   // Record presetn as each rising pclk edge samples it, newest in bit 0
-  always @(posedge pclk)
+  always @(posedge pclk) begin
+    pclk_edge++;
+    if (presetn !== 1'b1)
+      presetn_low_edge = pclk_edge;
+    else if (!presetn_at_edge[0])
+      presetn_high_edge = pclk_edge;
     presetn_at_edge = {presetn_at_edge[1:0], presetn === 1'b1};
+  end
 
   function automatic void apb_monitor();
     logic [31:0] must;
@@ -954,8 +919,8 @@ module sfs_top_tb;
     endcase
   endfunction
 
-  // Apply a completed write; returns 0, 1, or 2 when pslverr is left open
-  function automatic int register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, real when);
+  // Apply a completed write and return the expected pslverr
+  function automatic bit register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, real when);
     logic [31:0] cleared;
     case ({address[11:2], 2'b00})
       REG_ID, REG_STATE, REG_DROP_COUNT, REG_SAT_COUNT, REG_GAIN, REG_SCALE, REG_ISUM:
@@ -988,9 +953,10 @@ module sfs_top_tb;
         cfg_pending_known = 1'b0;
       end
       REG_NW_FACTOR, REG_NW_BAND, REG_NW_WIN_RED, REG_NW_WIN_GREEN, REG_NW_WIN_BLUE: begin
-        cfg_pending_known = 1'b0;
+        // Revision A ignores the write, which starts no configuration transfer
         if (!rev_b)
-          return 2;
+          return 0;
+        cfg_pending_known = 1'b0;
         case ({address[11:2], 2'b00})
           REG_NW_FACTOR: reg_nw_factor = merge(reg_nw_factor, data, strobe) & 32'hFFFF;
           REG_NW_BAND: reg_nw_band = merge(reg_nw_band, data, strobe) & 32'h7;
@@ -1086,10 +1052,8 @@ module sfs_top_tb;
         check = when - gain_change_time >= QUIET_NS + 140 * period_ns;
       end
       REG_ISUM: begin
-        check = isum_known && when - gain_change_time >= QUIET_NS + 140 * period_ns;
         value = isum_reg[31:0];
-        if (check && isum_alt_valid && data == isum_alt[31:0])
-          return;
+        check = when - gain_change_time >= QUIET_NS + 140 * period_ns;
       end
       REG_NW_FACTOR: value = reg_nw_factor;
       REG_NW_BAND: value = reg_nw_band;
@@ -1137,7 +1101,6 @@ module sfs_top_tb;
     logic [31:0] data;
     logic [3:0] strobe;
     bit start_now;
-    int wait_limit;
     bit check;
   } apb_command_t;
 
@@ -1330,11 +1293,13 @@ module sfs_top_tb;
     axi_submit(command);
   endtask
 
-  // APB driver, one wait state expected unless a reset has just ended
+  // APB driver
   initial begin : apb_driver
     apb_command_t command;
+    longint setup_edge;
+    int expected_waits;
     int waits;
-    int outcome;
+    bit slave_error;
     forever begin
       while (apb_queue.size() == 0)
         @(apb_kick);
@@ -1347,28 +1312,35 @@ module sfs_top_tb;
       apb_paddr = command.address;
       apb_pwdata = command.data;
       apb_pstrb = command.strobe;
+      setup_edge = pclk_edge + 1;
       @(negedge pclk);
       apb_penable = 1'b1;
+
+      // An access set up on edge r0 completes with two wait states, every other with one
+      expected_waits = (presetn_high_edge == setup_edge) ? 2 : 1;
       waits = 0;
       forever begin
         #4.0;
         if (apb_pready === 1'b1)
           break;
         waits++;
-        if (waits > command.wait_limit + 2)
+        if (waits > expected_waits + 2)
           break;
         @(negedge pclk);
       end
       apb_result_data = apb_prdata;
       apb_result_error = apb_pslverr;
       apb_done_time = $realtime + 1.0;
-      if (waits < 1 || waits > command.wait_limit)
-        fail($sformatf("APB access to %h completed after %0d wait states", command.address, waits));
+      if (presetn_low_edge >= setup_edge)
+        fail("bench: an APB access set up while presetn is low or in progress when it falls");
+      if (waits != expected_waits)
+        fail($sformatf("APB access to %h completed after %0d wait states, expected %0d", command.address,
+                       waits, expected_waits));
       if (command.write && command.check) begin
-        outcome = register_write(command.address, command.data, command.strobe, apb_done_time);
-        if (outcome != 2 && apb_result_error !== outcome[0])
-          fail($sformatf("write of %h to %h: pslverr %b, expected %0d", command.data, command.address,
-                         apb_result_error, outcome));
+        slave_error = register_write(command.address, command.data, command.strobe, apb_done_time);
+        if (apb_result_error !== slave_error)
+          fail($sformatf("write of %h to %h: pslverr %b, expected %b", command.data, command.address,
+                         apb_result_error, slave_error));
       end else if (command.check)
         register_read(command.address, apb_result_data, apb_result_error, apb_done_time);
       @(negedge pclk);
@@ -1385,11 +1357,11 @@ module sfs_top_tb;
   end
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
-                            bit start_now, int wait_limit, bit check);
+                            bit start_now, bit check);
     apb_command_t command;
     int ticket;
     command = '{write: write, address: address, data: data, strobe: strobe, start_now: start_now,
-                wait_limit: wait_limit, check: check};
+                check: check};
     apb_queue.push_back(command);
     apb_issued++;
     ticket = apb_issued;
@@ -1399,18 +1371,17 @@ module sfs_top_tb;
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
-                           bit start_now = 1'b0, int wait_limit = 1);
-    apb_access(1'b1, address, data, strobe, start_now, wait_limit, 1'b1);
+                           bit start_now = 1'b0);
+    apb_access(1'b1, address, data, strobe, start_now, 1'b1);
   endtask
 
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit start_now = 1'b0,
-                          input int wait_limit = 1);
-    apb_access(1'b0, address, $urandom, 4'($urandom), start_now, wait_limit, 1'b1);
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit start_now = 1'b0);
+    apb_access(1'b0, address, $urandom, 4'($urandom), start_now, 1'b1);
     data = apb_result_data;
   endtask
 
   task automatic apb_check(logic [11:0] address);
-    apb_access(1'b0, address, $urandom, 4'($urandom), 1'b0, 1, 1'b1);
+    apb_access(1'b0, address, $urandom, 4'($urandom), 1'b0, 1'b1);
   endtask
 
   task automatic pclk_wait(int cycles);
@@ -1566,7 +1537,7 @@ module sfs_top_tb;
     repeat (3) @(negedge pclk);
     apb_checks_on = 1'b1;
 
-    apb_access(1'b0, REG_ID, '0, 4'h0, 1'b0, 1, 1'b0);
+    apb_access(1'b0, REG_ID, '0, 4'h0, 1'b0, 1'b0);
     id = apb_result_data;
     if (id == ID_REV_B)
       rev_b = 1'b1;
@@ -1701,31 +1672,28 @@ module sfs_top_tb;
     west_idle(200);
     send_pass(0, 1'b1, 1, 1024);
     west_idle(MIN_GAP);
-    note("iteration pass, core reset at beat 700");
+    // Beats 700 and 701 still join the pass, and the reset acts on beat 702
+    note("iteration pass, core reset with beats going on");
     send_pass(1, 1'b1, 1, 700);
-    west_idle(2);
-    @(negedge clk);
-    rst_n = 1'b0;
-    west_valid = 1'b0;
-    repeat (8) begin
-      @(negedge clk);
-      west_valid = 1'b0;
-    end
-    rst_n = 1'b1;
+    fork
+      core_reset_pulse(8);
+      send_pass(1, 1'b1, 1, 8, MODE_NORMAL, 1'b0, 1'b0, 700);
+    join
 
-    // Indices change at k0+5 and k0+6, so only the beat of k0+5 makes the beat of k0+6 a pass start
+    // Indices change at k0+5 and k0+6, so only the beat of k0+5 makes the beat of k0+6 a pass start.
+    // Index 3 does not follow index 9 of the dropped beat, which must not set SEQ_ERR.
     fork
       axi_image(22, 1, IMAGE_BEATS, IMAGE_BEATS - 1, 1'b1);
       begin
         send_pass(1, 1'b1, 1, 5, MODE_NORMAL, 1'b0, 1'b1);
-        send_pass(2, 1'b1, 1, 1);
+        send_pass(9, 1'b1, 1, 1);
         send_pass(3, 1'b1, 1, 9000);
         west_idle(MIN_GAP);
       end
     join
     if (first_edge_of[pass_ordinal] != release_edge + 6)
       fail("bench: pass after the reset did not start at k0+6 in the model");
-    expect_status((1 << ST_CORE_RESET) | (1 << ST_PROTO_ERR), 32'h0);
+    expect_status((1 << ST_CORE_RESET) | (1 << ST_PROTO_ERR) | (1 << ST_GAP_ERR), 32'h0);
 
     note("field start with the image loaded after the reset");
     send_pass(0, 1'b1, 1, 512);
@@ -1743,6 +1711,20 @@ module sfs_top_tb;
     expect_status((1 << ST_CORE_RESET) | (1 << ST_NO_TARGET));
     check_registers();
     apb_check(REG_STATE);
+
+    note("first beat at k0+132, which is dropped, and after another reset at k0+133, which starts a pass");
+    core_reset_pulse(8);
+    west_idle(131);
+    send_pass(0, 1'b1, 1, 1);
+    fork
+      core_reset_pulse(8);
+      west_idle(9);
+    join
+    west_idle(132);
+    send_pass(0, 1'b1, 1, 256);
+    drain();
+    expect_status((1 << ST_CORE_RESET) | (1 << ST_NO_TARGET));
+    check_registers();
   endtask
 
   task automatic program_nondefault();
@@ -1800,7 +1782,7 @@ module sfs_top_tb;
           fail("bench: hot beats gave no saturated sample");
         repeat (400) @(negedge clk);
         apb_reset_pulse(4);
-        apb_read(REG_INIT_GAIN, data, 1'b1, 5);
+        apb_read(REG_INIT_GAIN, data, 1'b1);
         read_config_registers();
       end
     join
@@ -1815,7 +1797,7 @@ module sfs_top_tb;
     apb_write(REG_INIT_GAIN, 32'h00A0);
     pclk_wait(1);
     apb_reset_pulse(4);
-    apb_read(REG_OUT_EXP, data, 1'b1, 5);
+    apb_read(REG_OUT_EXP, data, 1'b1);
     read_config_registers();
     sync_config();
     send_pass(0, 1'b1, 0, 256);
@@ -1835,7 +1817,7 @@ module sfs_top_tb;
       apb_check(REG_SAT_COUNT);
       apb_reset_pulse(16);
       pclk_wait(setup);
-      apb_read(REG_SAT_COUNT, data, 1'b1, 5);
+      apb_read(REG_SAT_COUNT, data, 1'b1);
       apb_check(REG_DROP_COUNT);
       sync_config();
     end
@@ -1909,7 +1891,7 @@ module sfs_top_tb;
 
     note("presetn alone");
     apb_reset_pulse(4);
-    apb_read(REG_ID, data, 1'b1, 5);
+    apb_read(REG_ID, data, 1'b1);
     read_config_registers();
     sync_config();
     short_check_pass(0);
@@ -1919,7 +1901,7 @@ module sfs_top_tb;
       apb_reset_pulse(4);
       core_reset_pulse(8);
     join
-    apb_read(REG_RNG_SEED, data, 1'b1, 5);
+    apb_read(REG_RNG_SEED, data, 1'b1);
     sync_config();
     short_check_pass(1);
     check_registers();
@@ -1943,7 +1925,7 @@ module sfs_top_tb;
       apb_write(REG_OUT_EXP, 40 + delay);
       repeat (delay) @(negedge pclk);
       apb_reset_pulse(4);
-      apb_read(REG_OUT_EXP, data, 1'b1, 5);
+      apb_read(REG_OUT_EXP, data, 1'b1);
       sync_config();
       short_check_pass(delay % 3);
     end
@@ -2030,10 +2012,20 @@ module sfs_top_tb;
     expect_status((1 << ST_NO_TARGET) | (1 << ST_IMAGE_DROPPED));
     apb_check(REG_STATE);
 
-    note("early tlast");
+    note("image of color 3 meets fields of color 3, which never take it");
+    axi_image(61, 3);
+    west_idle(200);
+    field(3);
+    field(3);
+    apb_check(REG_STATE);
+    field(3);
+    expect_status((1 << ST_NO_TARGET) | (1 << ST_IMAGE_DROPPED));
+    apb_check(REG_STATE);
+
+    // The beat after each early tlast is beat 0, so image 56 follows with no gap
+    note("early tlast, a lone beat with tlast, then the next image");
     axi_image(55, 0, 100, 99);
     axi_beat(image_word(55, 100), 1'b1, 2'd0);
-    axi_idle(5);
     axi_image(56, 0);
     west_idle(50);
     field(0, 512);
