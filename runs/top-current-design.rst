@@ -156,6 +156,33 @@ ran from synthesis through global routing beside top-a-35's rounds:
 - clock tree repaired: -91.6 ps, hold +10.0 ps;
 - global route repaired: -106.8 ps; hold at global route -19.0 ps.
 
+The placement miss comes from the order of the placement's repairs
+(flow/scripts/place.tcl runs repair_design, then repair_timing, and no
+design repair after it). Timed again on top-b-23's placed database at SS
+with the placement estimate, the path reads:
+
+.. code-block:: text
+
+     2    2.7   56.9   91.9   91.9 ^ east_data[63]_reg/QN (SDFHx1_ASAP7_75t_R)
+     1    1.7   18.4    8.0  100.1 v _19348_/Y (INVx3_ASAP7_75t_SL)
+     1   51.8   40.8   34.7  135.0 v place10946/Y (BUFx6f_ASAP7_75t_SL)
+               574.1  190.1  325.1 v wire11996/A (BUFx16f_ASAP7_75t_SL)
+     1   26.4   50.8   91.8  416.9 v wire11996/Y (BUFx16f_ASAP7_75t_SL)
+     1    1.1   20.6   43.3  511.0 v wire7030/Y (BUFx16f_ASAP7_75t_SL)
+     1   10.1   29.0   38.4  549.5 v output11877/Y (BUFx4_ASAP7_75t_SL)
+                             -69.1   slack (VIOLATED)
+
+The design repair had split the register's long wire to the port with the
+repeaters ``wire11996`` and ``wire7030``. The timing repair then put
+``place10946`` (a buffering move) after the register's inverter, and the net
+that it drives runs the whole first segment, 51.8 fF with a 574.1 ps slew at
+the repeater's input against the libraries' 320 ps limit, which no later
+repair at placement sees. The register stands at x 209.6 um because its data
+cone (the reset and valid gating into ``_34782_``) lies at the spine. The
+routed ECO rounds repair slew and capacitance before timing, so the net is
+expected to be mended there; a design repair after the timing repair at
+placement is not in the flow of this run.
+
 Its detailed route took the shared lock ahead of top-a-35's seventh round,
 so it was stopped after 34 seconds. It ran again once top-a-35's sign-off
 had ended (``make handoff LEVEL=sfs_top REV=b THREADS=8``; the slice's
