@@ -177,11 +177,13 @@ repeaters ``wire11996`` and ``wire7030``. The timing repair then put
 ``place10946`` (a buffering move) after the register's inverter, and the net
 that it drives runs the whole first segment, 51.8 fF with a 574.1 ps slew at
 the repeater's input against the libraries' 320 ps limit, which no later
-repair at placement sees. The register stands at x 209.6 um because its data
-cone (the reset and valid gating into ``_34782_``) lies at the spine. The
-routed ECO rounds repair slew and capacitance before timing, so the net is
-expected to be mended there; a design repair after the timing repair at
-placement is not in the flow of this run.
+repair at placement sees. The register stands at x 209.6 um, next to its
+data cone: ``u_output.transport_data[63]_reg`` (x 164.5 um) and the valid
+gating into ``_34782_`` (x 166.1 um). The first segment runs from
+``place10946`` (x 211.7 um) to ``wire11996`` (x 452.2 um). The routed ECO
+rounds repair slew and capacitance before timing, so the net is expected to
+be mended there; a design repair after the timing repair at placement is not
+in the flow of this run.
 
 Its detailed route took the shared lock ahead of top-a-35's seventh round,
 so it was stopped after 34 seconds. It ran again once top-a-35's sign-off
