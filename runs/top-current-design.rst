@@ -185,6 +185,31 @@ rounds repair slew and capacitance before timing, so the net is expected to
 be mended there; a design repair after the timing repair at placement is not
 in the flow of this run.
 
+A trial on top-b-23's global placement (``flow/scripts/place.tcl`` with
+``repair_design`` and ``detailed_placement`` once more after the timing
+repair, run outside the build at 4 threads and not in the flow) reads, at
+SS on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS
+     - Worst endpoint
+   * - top-b-23, as built
+     - -69.1 ps
+     - ``east_data[63]``
+   * - trial, after the timing repair
+     - -68.9 ps
+     - ``east_data[63]``
+   * - trial, after the second design repair
+     - -18.5 ps
+     - ``u_input.east_data_q[23]_reg`` from ``west_data[87]``
+
+``east_data[63]`` reads -6.0 ps after the second design repair. The
+script is shared with the slices, so putting the step in the flow places
+both slices again; it waits for the next layout of both levels.
+
 Its detailed route took the shared lock ahead of top-a-35's seventh round,
 so it was stopped after 34 seconds. It ran again once top-a-35's sign-off
 had ended (``make handoff LEVEL=sfs_top REV=b THREADS=8``; the slice's
