@@ -54,6 +54,12 @@ set scan_exclude {*sync_stage1* *sync_stage2*}
 set place_density 0.62
 set setup_margin 0
 set port_buffer BUFx4_ASAP7_75t_R
+# Repair slew and capacitance once more after the timing repair. In run
+# top-b-23 a buffer of the timing repair drove 51.8 fF towards the first
+# repeater of the east_data[63] port net at 574 ps, and the placement
+# ended at -69.1 ps; with this repair a trial on the same global placement
+# read -18.5 ps.
+set place_repair_after_timing 1
 # Registers placed midway on long hops, in this order: the west input
 # register of the east lanes near the ports, then the transport register
 # between it and the east slices
@@ -119,6 +125,17 @@ foreach vt {R L SL} {
 # Routed ECO
 set eco_setup_margin 5
 set eco_hold_margin 5
+# Route globally before the repairs, and leave buffering out of the first
+# setup repair. On a routed database the resizer times a changed net on
+# the global route, and without one in the session the setup repair
+# stopped OpenROAD (SIGSEGV in GlobalRouter::getPinGridPositions) in
+# top-a-35's seventh round and in top-b-23's fourth. The global route
+# made from the routed wires misses pins of some nets (RSZ-0074 on
+# net11562, the same round), which a buffering move needs; with the
+# route and without buffering the fourth round of top-b-23 repaired its
+# estimate from -36.8 to -24.6 ps by sizing.
+set eco_global_route_first 1
+set eco_setup_buffering 0
 # In the routed ECO, correct the port leaves on the extracted wires before
 # the repairs: within eco_port_tolerance (ps) of the port registers' mean,
 # by delay buffers of about eco_port_step (ps) or by string repeaters

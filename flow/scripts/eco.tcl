@@ -556,23 +556,13 @@ set setup_options {}
 if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
   lappend setup_options -skip_buffer_removal
 }
-# A round that keeps the routed wires (eco_keep_routed_wires) times the last
-# round's extraction, and the resizer builds the trees of its buffering moves
-# from the global router's data, which such a session does not have: the
-# seventh round of revision A's top stopped OpenROAD there (SIGSEGV in
-# GlobalRouter::getPinGridPositions, from a buffering move on the net into
-# u_slice1/in_valid, at 8 and at 4 threads, run top-a-35), and with a
-# global route made from the kept wires first, the same repair stopped on
-# RSZ-0074 (the route of net beat_valid reached 1 of its 2 pins). Without
-# the buffering moves, the same repair stopped OpenROAD in its last-gasp
-# phase (SIGSEGV in GlobalRouter::addDirtyNet, from a size-up's master
-# swap). So the first setup repair of such a round sizes and swaps Vt in
-# its main phase only; the repeaters of these rounds come from their own
-# edits (eco_path_slew, eco_driver_slew) and from the hold and design
-# repairs.
+# Leave buffering out of the first setup repair where a level asks for it
+# (eco_setup_buffering 0): on a routed database the resizer builds a
+# buffering move's tree from the global route, and at the top the route
+# made from the routed wires misses pins (RSZ-0074)
 set first_setup_options $setup_options
-if {$eco_round > 1 && [info exists eco_keep_routed_wires] && $eco_keep_routed_wires} {
-  lappend first_setup_options -skip_buffering -skip_last_gasp
+if {[info exists eco_setup_buffering] && !$eco_setup_buffering} {
+  lappend first_setup_options -skip_buffering
 }
 
 # Hold every pin, the slices' pins among them, to eco_max_slew (ps) where a

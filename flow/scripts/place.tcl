@@ -152,6 +152,14 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Legalize again
 detailed_placement
+
+# Repair slew and capacitance again where a level asks for it
+# The timing repair's buffers can leave a long net behind a small driver
+if {[info exists place_repair_after_timing] && $place_repair_after_timing} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
