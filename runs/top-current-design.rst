@@ -1,12 +1,12 @@
-The tops of the current design: runs top-a-35 and top-b-23
-==========================================================
+The tops of the current design: runs top-a-35 to top-a-37, top-b-23 and top-b-24
+================================================================================
 
 Run top-a-35 is revision A's top on the slice-a-route-7 views (the views
 with early output arcs and an ideal clock edge, commit 4589a94) and the
 flow of commit 036ede3, built from a clean build folder. Its placement,
 clock tree, global and detailed route are recorded in the table of runs.
-This record holds its routed ECO rounds, its sign-off, and the start of
-run top-b-23.
+This record holds its routed ECO rounds, its sign-off, run top-b-23 and its
+first routed rounds, and the start of runs top-a-37 and top-b-24.
 
 Routed ECO rounds of top-a-35
 -----------------------------
@@ -89,7 +89,10 @@ round's stamp holds every ECO script, a change to the seventh round's
 repair redoes all six rounds before it, about three hours. The Makefile
 therefore ends revision A's top after its sixth round (``ECO_ROUNDS``),
 and ``flow/sfs_top.tcl`` still lists the settings of rounds 7 to 9, which
-no build of revision A reaches until that round is mended.
+no build of revision A reaches until that round is mended. Commit 796c70a
+restored the nine rounds with a repair that skipped buffering in rounds
+that keep the routed wires, and commit 7ef0df4 replaced that rule (see
+the rounds of top-b-23 below).
 
 Sign-off of top-a-35
 --------------------
@@ -206,9 +209,9 @@ SS on the placement estimate:
      - -18.5 ps
      - ``u_input.east_data_q[23]_reg`` from ``west_data[87]``
 
-``east_data[63]`` reads -6.0 ps after the second design repair. The
-script is shared with the slices, so putting the step in the flow places
-both slices again; it waits for the next layout of both levels.
+``east_data[63]`` reads -6.0 ps after the second design repair. Commit
+7ef0df4 puts the step in the top's placement (``place_repair_after_timing``
+in ``flow/sfs_top.tcl``); the slices do not set it.
 
 Its detailed route took the shared lock ahead of top-a-35's seventh round,
 so it was stopped after 34 seconds. It ran again once top-a-35's sign-off
@@ -218,3 +221,90 @@ the same views, so the top's stamps stood): clean in 30 minutes and four
 passes (21.8 GB at its peak; 10,172, 1,286, 767 and 12 violations after the
 passes, 0 at the end). Its first routed ECO round was stopped at its start,
 so the next build of revision B's top starts at that round.
+
+Routed ECO rounds of top-b-23
+-----------------------------
+
+Each round at 8 threads, with the slice views as they stood
+(``make handoff LEVEL=sfs_top REV=b THREADS=8 BLOCK_VIEWS_FIXED=1``; the
+slice's ECO stamps had changed with ``flow/scripts/eco.tcl``, and a rerun
+of both slice rounds at 3 threads in a copy of the build folder gave
+byte-identical databases). Setup at SS and hold at FF on the round's own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Nets given new guides
+     - Detailed route
+   * - routed (before the ECO)
+     - -46.0
+     - -
+     - -19.5
+     - -
+     - -
+   * - 1
+     - -78.3
+     - -1,642.4
+     - -9.3
+     - 1,708 (every signal net routed again)
+     - 32 min, 22.5 GB
+   * - 2
+     - -86.4
+     - -1,757.1
+     - +1.0
+     - 356 (every signal net again)
+     - 42 min, 23.2 GB
+   * - 3
+     - -36.8
+     - -146.4
+     - -5.7
+     - 182 (every signal net again)
+     - 46 min, 23.0 GB
+
+After the second round the worst paths ran from ``west_tag[2]`` and
+``west_tag[3]`` through 9 to 11 cells into the pass control registers
+(``_35496_``, ``no_target_reg``, ``proto_err_reg``), and from the east
+output registers to their ports (``east_data[7]``, -70.7 ps).
+
+The fourth round stopped OpenROAD in its first setup repair, at its first
+endpoint (``u_buffers.complete[0]_reg/D``), with the stack of top-a-35's
+seventh round: ``rsz::BufferMove::doMove``, ``rsz::Rebuffer::rebufferPin``,
+``rsz::Resizer::makeBufferedNetGroute`` and
+``grt::GlobalRouter::getPinGridPositions``. That round extracts its own
+wires, so the rule of commit 796c70a (no buffering and no last-gasp phase
+in rounds that keep the routed wires) did not cover it. On a routed
+database the resizer takes the routed wires as its parasitics and times a
+net that it changes on the global route, which the round's session did not
+have. Two trials on the third round's database, each stopped before the
+detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - First setup repair
+   * - global route first, every move
+     - stopped on ``RSZ-0074``: the route of ``net11562`` (driver
+       ``place11562``) reached 1 of its 2 pins
+   * - global route first, no buffering moves
+     - sized 24 cells, estimate from -36.8 to -24.6 ps; the hold repair,
+       the edits and the global route ran through
+
+On top-a-35's sixth-round database, the same first trial had stopped on
+``RSZ-0074`` for net ``beat_valid``, and without a global route the repair
+without buffering had stopped in its last-gasp phase
+(``GlobalRouter::addDirtyNet`` from a size-up's master swap). Commit
+7ef0df4 gives the top both switches of the second trial
+(``eco_global_route_first`` and ``eco_setup_buffering 0``) for every round,
+and the placement repair above. Since every stage of the top depends on
+its settings, both tops were started again from synthesis, as runs
+top-a-37 and top-b-24. Run top-a-36 (revision A on the new views, the flow
+of commit 796c70a) had reached its global route: placement +1.0 ps,
+clock tree repaired -74.0 ps with hold +4.6 ps, global route repaired
+-96.4 ps with hold -58.4 ps. It was not routed.
+
