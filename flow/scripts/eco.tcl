@@ -500,12 +500,16 @@ if {[info exists eco_tie_fanout] && $eco_tie_fanout} {
 # Route globally first where a level asks for it (eco_global_route_first),
 # so that the repairs below find the global router's data: without it,
 # setup repair on revision B's slice crashed (SIGSEGV in the global
-# router's callbacks, from a buffering move and then from a Vt swap)
+# router's callbacks, from a buffering move and then from a Vt swap).
+# This route serves the repairs only, and is made from the routed wires,
+# whose use of some edges the router's capacities do not hold: on the top's
+# first-round database of run top-a-37 it ended with congestion (GRT-0116),
+# so congestion is allowed here.
 if {[info exists eco_global_route_first] && $eco_global_route_first} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 100
+  global_route -congestion_iterations 100 -allow_congestion
 }
 
 # Give the repairs an estimate for the nets that they make, and keep the
