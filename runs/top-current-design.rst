@@ -308,3 +308,31 @@ of commit 796c70a) had reached its global route: placement +1.0 ps,
 clock tree repaired -74.0 ps with hold +4.6 ps, global route repaired
 -96.4 ps with hold -58.4 ps. It was not routed.
 
+Run top-a-37
+------------
+
+Revision A's top on the slice-a-route-7 layout with the views of commit
+75ce7fd and the flow of commit 7ef0df4, from synthesis
+(``make handoff LEVEL=sfs_top REV=a THREADS=8 BLOCK_VIEWS_FIXED=1``; the
+slice's place and ECO stamps had changed with the two scripts, and a rerun
+of both stages at 3 threads in a copy of the build folder gave
+byte-identical databases, as it did for revision B's slice):
+
+- placement +1.0 ps at SS, hold +30.0 ps;
+- clock tree repaired -74.0 ps, hold +4.6 ps;
+- global route repaired -118.5 ps (``west_data[64]`` into
+  ``u_input.east_data_q[0]_reg``), hold -56.4 ps;
+- detailed route clean in 32 minutes at 8 threads (21.9 GB at its peak),
+  -93.2 ps of setup and -46.5 ps of hold on its extraction.
+
+The first routed round read -104.2 ps on its estimate, sized 112 cells
+in its setup repair and inserted 81 hold buffers, and read -148.7 ps of
+setup (TNS -566.5 ps) and -33.5 ps of hold after its reroute of every
+signal net (1,490 nets given new guides). The second round stopped on
+``GRT-0116`` in the global route ahead of its repairs, after its path edits
+had laid 102 repeaters on 58 nets round the slices. That route serves the
+resizer only, so commit 3678917 allows congestion in it. The first round's
+route had ended without overflow, so its result stands under that commit:
+its stamp was written again and the round was not rerun, and the slice's
+ECO, which ran again under the same commit, gave the same database. The
+rounds from the second on run under commit 3678917.
