@@ -774,13 +774,40 @@ one.
      - 4,497.7
    * - top-b-23
      - the slice-b-route-3 views of commit 75ce7fd (over the clock pin's slew), the flow of commit 75ce7fd
-     - detailed route, clean in 30 minutes at 8 threads (21.8 GB at its peak); its routed ECO rounds not started (placement -69.1 ps at SS, a miss; clock tree repaired -91.6 ps)
-     - -106.8 at global route, repaired
-     - -2,393.0
-     - -19.0 at global route
+     - third routed ECO round (-78.3, -86.4 and -36.8 ps after rounds 1 to 3); the fourth stopped OpenROAD in its first setup repair (``top-current-design.rst``); set aside for top-b-24
+     - -36.8 after the route
+     - -146.4
+     - -5.7 after the route
      - 0 at global route
      - 0 (router)
-     - 4,508.9
+     - n/a
+   * - top-a-36
+     - the slice-a-route-7 layout with the views of commit 75ce7fd, the flow of commit 796c70a
+     - global route (placement +1.0 ps, clock tree repaired -74.0 ps with hold +4.6 ps); set aside for top-a-37 before its detailed route
+     - -96.4 at global route, repaired
+     - n/a
+     - -58.4 at global route
+     - 0 at global route
+     - n/a
+     - n/a
+   * - top-a-37
+     - the same views, the flow of commit 7ef0df4 (global route before the ECO repairs, no buffering in their first setup repair, a second design repair at placement)
+     - second routed ECO round of nine (-148.7 and -128.6 ps after rounds 1 and 2; the second ran again after commit 3678917), the third under way
+     - -128.6 after the route
+     - -1,616.8
+     - -1.6 after the route
+     - 0 at global route
+     - 0 (router)
+     - 4,354.3
+   * - top-b-24
+     - the slice-b-route-3 views of commit 75ce7fd, the flow of commit 7ef0df4
+     - global route (placement -18.5 ps at SS, clock tree repaired -91.6 ps with hold +10.0 ps); not routed
+     - -202.3 at global route, repaired
+     - n/a
+     - -22.0 at global route
+     - 0 at global route
+     - n/a
+     - n/a
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -841,5 +868,5 @@ routed database, and its routed ECO and sign-off are recorded in
 
 ``slice-view-margin.rst`` measures the slice views against the slice's own
 timing at the top's loads and clock slew, and ``top-current-design.rst``
-records the routed ECO rounds and the sign-off of top-a-35 and the start of
-top-b-23.
+records the routed ECO rounds and the sign-off of top-a-35, the rounds of
+top-b-23, and runs top-a-36, top-a-37 and top-b-24.

@@ -27,11 +27,15 @@ SRAMs in four spine columns between them (run top-a-35 after six routed ECO
 rounds; the finish stage's `reports/final.png`, drawn by
 `flow/scripts/layout_image.py`).*
 
-**Both slices are laid out and signed off on the current design. Revision
-A's top is laid out to GDS and not signed off (SIGNOFF FAIL on its clock
-slew and port skew, and 3.2 ps of setup open). Revision B's top is routed
-in detail, and its routed ECO rounds have not run.** This design differs from the one of the last
-signed-off tops (runs top-a-32 and top-b-21) in five ways:
+**Both slices are laid out and signed off on the current design. Neither top
+is signed off on it.** Revision A's top is being laid out again on the
+current views (run top-a-37): its detailed route is clean, and two of its
+nine routed ECO rounds have run (-148.7 and -128.6 ps of setup at SS), with
+the third under way. Revision B's top (run top-b-24) is placed and routed
+globally, and its detailed route and routed ECO rounds have not run. The
+last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock slew and
+port skew, and 3.2 ps of setup open). This design differs from the one of
+the last signed-off tops (runs top-a-32 and top-b-21) in six ways:
 
 - A pass of index 0 after a pass of index 31 now sets `STATUS.SEQ_ERR`
   (commit 4129d55, with the bench's new check in the `protocol` run,
@@ -55,30 +59,33 @@ signed-off tops (runs top-a-32 and top-b-21) in five ways:
   Registering those lanes instead put the mux behind the port's pass-start
   decision and missed the placement target by 19.8 ps (run top-a-34,
   reverted; `runs/top-random-phase.rst`).
-- Revision A's top runs six routed ECO rounds of the nine that its settings
-  list: the seventh stops OpenROAD with a segmentation fault in its setup
-  repair (`Makefile`, `runs/top-current-design.rst`).
+- The top routes globally before the repairs of each routed ECO round and
+  leaves buffering out of the first setup repair, since without a global
+  route in the session that repair stopped OpenROAD (top-a-35's seventh
+  round, top-b-23's fourth), and revision A's top runs its nine rounds
+  again. The top's placement repairs slew and capacitance once more after
+  the timing repair, which took revision B's placement from -69.1 to
+  -18.5 ps (commit 7ef0df4, `runs/top-current-design.rst`).
 
-All four levels were built from a clean build folder by `make` stage by
-stage, from committed files. Revision A's slice passes the sign-off command
+Both slices and run top-a-35 were built from a clean build folder by `make`
+stage by stage, from committed files. Revision A's slice passes the sign-off command
 (run slice-a-route-7: SIGNOFF PASS, 27 passed), and so does revision B's
 (run slice-b-route-3: SIGNOFF PASS, 27 passed). Run top-a-35 (revision A,
 six ECO rounds) is laid out to GDS: `signoff run` gives SIGNOFF FAIL, 27
 passed, failed on clocks (12 clock pins over 60 ps, 289.4 ps at worst, and
-port skew 50.5, 61.3 and 70.4 ps at SS, TT and FF against 46.3 ps), open
-on setup (-3.2 ps at SS on 4 endpoints, `beat_valid_reg` into
+port skew 50.5, 61.3 and 70.4 ps at SS, TT and FF against 46.3 ps), open on
+setup (-3.2 ps at SS on 4 endpoints, `beat_valid_reg` into
 `u_slice1/in_valid`); hold passes through the views (+5.9 ps at SS, +6.7 ps
-at FF). Its own checks (`make -k own-checks REV=a`) pass the scan shift,
-the four-state simulations, the floorplan targets, the clock report and
-the IR split. Flat timing of both netlists fails on setup at SS by 1.6 ps
-on 4 top input paths, three of which the sign-off fails too, passes
+at FF). Its own checks (`make -k own-checks REV=a`) pass the scan shift, the
+four-state simulations, the floorplan targets, the clock report and the IR
+split. Flat timing of both netlists fails on setup at SS by 1.6 ps on 4 top
+input paths, three of which the sign-off fails too, passes
 `u_slice1/in_valid` (+3.4 ps), and passes hold (+10.9 ps at SS, +5.8 ps at
-FF). The views check fails as said above. Run top-b-23 (revision B, the views of commit
-75ce7fd) ended its placement at -69.1 ps, past the 46 ps target, on the
-top output `east_data[63]`, repaired its global route to -106.8 ps, and
-finished its detailed route with no violation; its ten routed ECO rounds
-have not run. The earlier design's sign-off of
-revision B stands in the table below as top-b-21.
+FF). The views check fails as said above. Run top-b-23 (revision B, the
+views of commit 75ce7fd) reached -36.8 ps after three routed ECO rounds
+before its fourth round stopped OpenROAD; it was set aside for top-b-24. The
+earlier design's sign-off of revision B stands in the table below as
+top-b-21.
 
 `make signoff` now builds and signs off both revisions at both levels and
 runs each revision's own checks, and CI runs the lock, design and bench
@@ -104,7 +111,7 @@ tops, before the changes above.
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-7, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | +0.6 ps (A); -69.1 ps (B, miss) | top-a-35, top-b-23, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | +1.0 ps (A); -18.5 ps (B) | top-a-37, top-b-24, placement stage |
 | Slice setup and hold, routed, every mode and corner | no violation | +6.4 ps setup at SS (`in_phase[4]`), +5.8 ps hold at FF | slice-a-route-7, sign-off |
 | Slice clock slew at TT | at most 60 ps | 41.4 ps | slice-a-route-7, sign-off |
 | Slice port skew | within 46 ps of the mean | 26.8 ps at SS, 28.5 at TT, 27.1 at FF | slice-a-route-7, sign-off |
@@ -156,8 +163,8 @@ On revision A it also runs coverage and mutants at both levels, and
 revision's slice is placed and held to the floorplan and scan targets, among
 them revision B's starting utilization. The steps run two at a time with two
 threads each (`CI_THREADS=4`), and each step's output is printed when the
-step ends. From a fresh clone of commit bc3bfea with an empty `HOME`, CI
-took 19 minutes (1156 s) beside revision B's top's detailed route at 8
+step ends. From a fresh clone of commit 923a51d with an empty `HOME`, CI
+took 20 minutes (1221 s) beside revision A's top's detailed route at 8
 threads.
 
 The flow, one stage at a time, with a checkpoint database per stage, and the
