@@ -792,13 +792,13 @@ one.
      - n/a
    * - top-a-37
      - the same views, the flow of commit 7ef0df4 (global route before the ECO repairs, no buffering in their first setup repair, a second design repair at placement)
-     - second routed ECO round of nine (-148.7 and -128.6 ps after rounds 1 and 2; the second ran again after commit 3678917), the third under way
-     - -128.6 after the route
-     - -1,616.8
-     - -1.6 after the route
+     - third routed ECO round of nine (-148.7, -128.6 and -37.2 ps after rounds 1 to 3; the second ran again after commit 3678917), the fourth under way
+     - -37.2 after the route
+     - -156.7
+     - -6.5 after the route
      - 0 at global route
      - 0 (router)
-     - 4,354.3
+     - 4,358.2
    * - top-b-24
      - the slice-b-route-3 views of commit 75ce7fd, the flow of commit 7ef0df4
      - global route (placement -18.5 ps at SS, clock tree repaired -91.6 ps with hold +10.0 ps); not routed

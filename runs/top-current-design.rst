@@ -333,6 +333,44 @@ signal net (1,490 nets given new guides). The second round stopped on
 had laid 102 repeaters on 58 nets round the slices. That route serves the
 resizer only, so commit 3678917 allows congestion in it. The first round's
 route had ended without overflow, so its result stands under that commit:
-its stamp was written again and the round was not rerun, and the slice's
-ECO, which ran again under the same commit, gave the same database. The
+its stamp was written again and the round was not rerun. The ECO rounds
+of both slices, run again under the same commit, gave the same databases. The
 rounds from the second on run under commit 3678917.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round of top-a-37
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Nets given new guides
+     - Detailed route
+   * - routed (before the ECO)
+     - -93.2
+     - -808.8
+     - -46.5
+     - -
+     - 32 min, 21.9 GB
+   * - 1
+     - -148.7
+     - -566.5
+     - -33.5
+     - 1,490 (every signal net routed again)
+     - 27 min, 23.3 GB
+   * - 2
+     - -128.6
+     - -1,616.8
+     - -1.6
+     - 851 (every signal net again)
+     - 30 min, 23.2 GB
+   * - 3
+     - -37.2
+     - -156.7
+     - -6.5
+     - 236 (every signal net again)
+     - 31 min, 23.0 GB
+
+Against top-a-35's rounds (-268.5, -72.2 and -42.4 ps), the second round
+trails and the third is ahead. The fourth round was running when this
+record was written.

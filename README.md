@@ -29,13 +29,13 @@ rounds; the finish stage's `reports/final.png`, drawn by
 
 **Both slices are laid out and signed off on the current design. Neither top
 is signed off on it.** Revision A's top is being laid out again on the
-current views (run top-a-37): its detailed route is clean, and two of its
-nine routed ECO rounds have run (-148.7 and -128.6 ps of setup at SS), with
-the third under way. Revision B's top (run top-b-24) is placed and routed
-globally, and its detailed route and routed ECO rounds have not run. The
-last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock slew and
-port skew, and 3.2 ps of setup open). This design differs from the one of
-the last signed-off tops (runs top-a-32 and top-b-21) in six ways:
+current views (run top-a-37): its detailed route is clean, and three of its
+nine routed ECO rounds have run (-148.7, -128.6 and -37.2 ps of setup at
+SS), with the fourth under way. Revision B's top (run top-b-24) is placed
+and routed globally, and its detailed route and routed ECO rounds have not
+run. The last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock
+slew and port skew, and 3.2 ps of setup open). This design differs from the
+one of the last signed-off tops (runs top-a-32 and top-b-21) in six ways:
 
 - A pass of index 0 after a pass of index 31 now sets `STATUS.SEQ_ERR`
   (commit 4129d55, with the bench's new check in the `protocol` run,
