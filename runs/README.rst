@@ -792,7 +792,7 @@ one.
      - n/a
    * - top-a-37
      - the same views, the flow of commit 7ef0df4 (global route before the ECO repairs, no buffering in their first setup repair, a second design repair at placement)
-     - third routed ECO round of nine (-148.7, -128.6 and -37.2 ps after rounds 1 to 3; the second ran again after commit 3678917), the fourth under way
+     - third routed ECO round of nine (-148.7, -128.6 and -37.2 ps after rounds 1 to 3; the second ran again after commit 3678917); lost with its build folder in the fourth round
      - -37.2 after the route
      - -156.7
      - -6.5 after the route
@@ -801,9 +801,27 @@ one.
      - 4,358.2
    * - top-b-24
      - the slice-b-route-3 views of commit 75ce7fd, the flow of commit 7ef0df4
-     - global route (placement -18.5 ps at SS, clock tree repaired -91.6 ps with hold +10.0 ps); not routed
+     - global route (placement -18.5 ps at SS, clock tree repaired -91.6 ps with hold +10.0 ps); not routed; lost with its build folder
      - -202.3 at global route, repaired
      - n/a
+     - -22.0 at global route
+     - 0 at global route
+     - n/a
+     - n/a
+   * - top-a-38
+     - commit 799c5b8 from a clean build folder, slices included (SIGNOFF PASS, 27 passed, with the figures of slice-a-route-7), 8 threads; top-a-37 again
+     - second routed ECO round of nine, with top-a-37's figures at every stage (``top-current-design.rst``); the third under way
+     - -128.6 after the route
+     - -1,616.8
+     - -1.6 after the route
+     - 0 at global route
+     - 0 (router)
+     - n/a
+   * - top-b-25
+     - commit 799c5b8 from a clean build folder, slices included (SIGNOFF PASS, 27 passed, with the figures of slice-b-route-3), 8 threads; top-b-24 again
+     - global route, with top-b-24's figures; not routed (the route lock is top-a-38's)
+     - -202.3 at global route, repaired
+     - -4,765.4
      - -22.0 at global route
      - 0 at global route
      - n/a

@@ -1,4 +1,4 @@
-The tops of the current design: runs top-a-35 to top-a-37, top-b-23 and top-b-24
+The tops of the current design: runs top-a-35 to top-a-38, top-b-23 to top-b-25
 ================================================================================
 
 Run top-a-35 is revision A's top on the slice-a-route-7 views (the views
@@ -6,7 +6,10 @@ with early output arcs and an ideal clock edge, commit 4589a94) and the
 flow of commit 036ede3, built from a clean build folder. Its placement,
 clock tree, global and detailed route are recorded in the table of runs.
 This record holds its routed ECO rounds, its sign-off, run top-b-23 and its
-first routed rounds, and the start of runs top-a-37 and top-b-24.
+first routed rounds, the start of runs top-a-37 and top-b-24, their rebuild
+from a clean build folder as runs top-a-38 and top-b-25, the cause of
+revision B's miss at its global route, and a trial of path repeaters before
+the global route.
 
 Routed ECO rounds of top-a-35
 -----------------------------
@@ -372,5 +375,153 @@ rounds from the second on run under commit 3678917.
      - 31 min, 23.0 GB
 
 Against top-a-35's rounds (-268.5, -72.2 and -42.4 ps), the second round
-trails and the third is ahead. The fourth round was running when this
-record was written.
+trails and the third is ahead. Run top-a-37 was lost with its build folder
+during its fourth round, and run top-a-38 repeats it.
+
+Rebuild from a clean build folder: runs top-a-38 and top-b-25
+--------------------------------------------------------------
+
+The build folder was lost with the machine that held it, so both levels
+were built again from a clean build folder at commit 799c5b8, whose flow is
+that of commit 3678917, on a machine of the same kind:
+
+- The slices: ``make handoff LEVEL=sfs_slice REV=a THREADS=7`` and the same
+  for revision B, side by side. To the hand-off views they took 47 minutes
+  (A) and 69 minutes (B). ``signoff run signoff/sfs_slice.toml -D rev=a
+  --record -j 3`` gives SIGNOFF PASS, 27 passed, with the figures of
+  slice-a-route-7 (setup +6.376 ps, hold +5.804 ps, 3,319.8 um2 of cells).
+  Revision B gives SIGNOFF PASS, 27 passed, with the figures of
+  slice-b-route-3 (+3.622 ps, +4.417 ps, 3,822.8 um2). The ``--record``
+  runs left ``runs/signoff.csv`` unchanged. ``make own-scan-slice
+  own-reset-slice own-targets-slice`` passes for both revisions.
+- Run top-a-38: ``make handoff LEVEL=sfs_top REV=a THREADS=8``, with the
+  slice's make run first (nothing left to do). Every stage so far gives
+  top-a-37's figures: placement +1.0 ps (hold +30.0), clock tree -74.0 ps
+  (hold +4.6), global route -362.0 ps before repair and -118.5 ps after it
+  (TNS -1,709.4 ps, hold -56.4), detailed route -93.2 ps (TNS -808.8,
+  hold -46.5), first round -148.7 ps (TNS -566.5, hold -33.5), second
+  round -128.6 ps (TNS -1,616.8, hold -1.6).
+- Run top-b-25: ``make global_route LEVEL=sfs_top REV=b THREADS=8``, with
+  top-b-24's figures: placement -18.5 ps (TNS -26.0, hold +30.0), clock
+  tree -91.6 ps (hold +10.0), global route -354.6 ps before repair
+  (TNS -11,800.9) and -202.3 ps after it (TNS -4,765.4, hold -22.0). Its
+  detailed route waits for the route lock, which top-a-38's rounds hold.
+
+The flow thus gives the same databases at the same thread count on another
+machine of this kind. It runs slower on this one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the top, 8 threads
+     - top-a-37
+     - top-a-38
+   * - synthesis to the start of the detailed route
+     - -
+     - 27 min
+   * - detailed route
+     - 32 min
+     - 40 min
+   * - first routed round (its detailed route)
+     - not recorded (27 min)
+     - 52 min (50)
+   * - second routed round (its detailed route)
+     - not recorded (30 min)
+     - 58 min (47)
+
+The first round's detailed route took 17 minutes for its 0th pass (11,242
+violations left), 25 for the 1st (1,152), 5 for the 2nd (631), 2 for the
+3rd (9) and under a minute for the 4th (0). The trials and sign-offs
+below ran beside it on up to 6 more threads. At 55 minutes a round, a top
+takes about 10 hours from synthesis to GDS, and the two tops' routes,
+rounds and sign-offs about 21 hours under the route lock.
+
+Cause of revision B's miss at the global route
+----------------------------------------------
+
+A session outside the flow routed top-b-25's clock-tree database globally
+as the flow's stage does, and listed the worst paths with the places of
+their cells and the guides of their nets. Before any repair:
+
+- ``u_slice0/in_phase[2]``, -353.6 ps: from ``u_random.load_q_reg`` at
+  (233.2, 277.7) um through the lane mux at x 335 um and back west, the
+  last buffer, ``place7956`` (BUFx3, at 219.8, 295.5 um), drives 350.0 um of
+  guides to the pin on the north-west slice's west edge at (40.6, 297.0)
+  um. The pin sees 1,097 ps of slew, and that wire takes 357 ps.
+- ``west_tag[3]`` into ``_35496_`` and 22 other pass control registers,
+  -344.9 ps at worst: the port's first repeater, ``wire2702``, stands at
+  (1.9, 258.8) um, 98 um north of the pin at (0.0, 160.3). It drives
+  ``net2702``, 333.4 um of guides round the north-west slice to
+  ``place11550`` (206.5, 263.4 um) in the spine. The load sees 933 ps of
+  slew, and that wire takes 309 ps.
+
+The slices hold M1 to M6, and M7 runs north to south, so an east-west wire
+goes round a slice column through the channel between the two slices of a
+pair or along the die's north or south band. Placement and its repair take
+the straight line through the slice, so their buffers stand at the slice's
+edge and leave 200 to 350 um of wire without a repeater. Both misses are
+of the kind that the routed ECO rounds mend with repeaters along the way
+round a slice (from the second round, ``flow/scripts/eco_paths.tcl``) and
+with new strings for the west input ports (sixth round,
+``flow/scripts/eco_port_ways.tcl``).
+
+The port strings' measure misses this case. It sums the distance between
+a string's repeaters in a straight line, so a segment that must go round a
+slice counts as straight. ``west_tag[3]``'s string reads 310 um against a
+way of 330 um, and is left as it stands. Measured segment by segment along
+the way round the slices, it reads 456 um. This is a weakness of the
+routed ECO as it stands (the sixth round of both tops), and the flow does
+not yet carry the mend: ``runs/trials/port-ways-by-segment.patch``.
+
+Trial: path repeaters before the global route
+---------------------------------------------
+
+``runs/trials/gr-path-repeaters.sh`` (outside the build and CI, at the
+commit that adds it) takes a top's clock-tree database. It lays the west
+input strings along their way, measured as the flow measures them or, with
+``segment``, segment by segment. It then routes globally, and puts
+repeaters along the way round a slice on each one-load net whose load sees
+over 150 ps, with the routed ECO's settings. The flow's global-route stage
+(``flow/scripts/global_route.tcl``, SS and FF loaded, repairs included)
+then runs on the result. Setup at SS, hold as the stage reports it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Edits
+     - Global route, unrepaired (WNS, TNS, ps)
+     - Repaired (WNS, TNS, hold, ps)
+   * - top-b-25 (the flow)
+     - none
+     - -354.6, -11,800.9
+     - -202.3, -4,765.4, -22.0
+   * - top-b-25
+     - no string laid; 222 repeaters on 103 nets
+     - -181.7, -6,020.1
+     - -154.2, -3,628.7, -19.0
+   * - top-b-25, ``segment``
+     - 5 strings laid (``west_tag[2]``, ``[3]``, ``[5]``, ``[6]``,
+       ``[7]``); 210 repeaters on 97 nets
+     - -186.8, -3,905.0
+     - -69.7, -1,085.2, -19.0
+   * - top-a-38 (the flow)
+     - none
+     - -362.0, -10,377.3
+     - -118.5, -1,709.4, -56.4
+   * - top-a-38, ``segment``
+     - 2 strings laid; 407 repeaters on 189 nets
+     - -230.8, -11,367.7
+     - -95.8, -1,949.0, -117.3
+
+The ``segment`` trial of revision B ran twice, once from a working copy of
+the scripts and once from the committed script, with the same figures.
+For revision B the edits take the repaired global route from -202.3 to
+-69.7 ps, and its TNS by 77%. Revision A gains 22.7 ps of WNS but loses
+TNS. Its hold at FF falls from -56.4 to -117.3 ps, on the same endpoints
+(``east_data[93]_reg`` from ``u_slice2/out_data[29]``): the east output
+registers' clock arrives at 625.8 ps against 568.4 ps, while the slice's
+stays at 270.7 against 273.6 ps. That clock shift was not traced further.
+
+The edits are not in the flow. Top-a-38 is in its routed rounds, and a
+change to the top's settings or to a stage script would start it again.

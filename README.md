@@ -28,12 +28,18 @@ rounds; the finish stage's `reports/final.png`, drawn by
 `flow/scripts/layout_image.py`).*
 
 **Both slices are laid out and signed off on the current design. Neither top
-is signed off on it.** Revision A's top is being laid out again on the
-current views (run top-a-37): its detailed route is clean, and three of its
-nine routed ECO rounds have run (-148.7, -128.6 and -37.2 ps of setup at
-SS), with the fourth under way. Revision B's top (run top-b-24) is placed
-and routed globally, and its detailed route and routed ECO rounds have not
-run. The last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock
+is signed off on it.** Both levels were built again from a clean build
+folder at commit 799c5b8, and every stage so far gave the figures of the
+earlier runs: the slices sign off with the figures of slice-a-route-7 and
+slice-b-route-3. Revision A's top (run top-a-38, a repeat of top-a-37) is
+routed clean. Two of its nine routed ECO rounds have run (-148.7 and
+-128.6 ps of setup at SS), and the third is under way. Revision B's top
+(run top-b-25) is placed and routed globally (-202.3 ps at SS after repair).
+Its detailed route waits for the route lock, which A's rounds hold. On this
+machine a round takes about 55 minutes, so a top takes about 10 hours from
+synthesis to GDS (`runs/top-current-design.rst`). A trial outside the flow
+took revision B's global route to -69.7 ps with repeaters along the way round
+the slices before it; that trial is not yet in the flow. The last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock
 slew and port skew, and 3.2 ps of setup open). This design differs from the
 one of the last signed-off tops (runs top-a-32 and top-b-21) in six ways:
 
@@ -111,7 +117,7 @@ tops, before the changes above.
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-7, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | +1.0 ps (A); -18.5 ps (B) | top-a-37, top-b-24, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | +1.0 ps (A); -18.5 ps (B) | top-a-38, top-b-25, placement stage |
 | Slice setup and hold, routed, every mode and corner | no violation | +6.4 ps setup at SS (`in_phase[4]`), +5.8 ps hold at FF | slice-a-route-7, sign-off |
 | Slice clock slew at TT | at most 60 ps | 41.4 ps | slice-a-route-7, sign-off |
 | Slice port skew | within 46 ps of the mean | 26.8 ps at SS, 28.5 at TT, 27.1 at FF | slice-a-route-7, sign-off |
@@ -191,10 +197,11 @@ follow both of its sign-offs. A top's detailed route, each of its ECO
 rounds and its finish peak at 22 to 28 GB, against about 9 GB for a slice's
 detailed route, so two tops must never route at once on the machine's
 48 GB. Each of those sessions, and each top's sign-off, therefore takes one
-lock (`build/top-route.lock`, through `flock` from util-linux). Since nearly
-all of a top's five hours lies under the lock, you should expect about 14
-hours in all (an estimate from the stage times of earlier runs, because this
-target has not yet run end to end for two revisions). The views over the
+lock (`build/top-route.lock`, through `flock` from util-linux). Nearly all
+of a top's time lies under that lock. On the machine of run top-a-38 a
+routed round took 52 to 58 minutes, so you should expect about 22 hours in
+all. That figure is an estimate from top-a-38's stage times, because this
+target has not yet run end to end for two revisions. The views over the
 clock's slew add to it: the top's view session took 1,334 s at SS on
 top-a-35's final layout, against about 300 s for a slice's.
 
