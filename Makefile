@@ -32,7 +32,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scrip
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(LOAD_SCRIPTS)
 GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 PLACE_INPUTS := $(BUILD_DIR)/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
-CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl \
+  flow/scripts/route_edits.tcl flow/scripts/eco_paths.tcl flow/scripts/eco_port_ways.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/scripts/detail_route.tcl flow/scripts/reports.tcl $(LOAD_SCRIPTS) $(TIMING_SCRIPTS)
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_ports.tcl flow/scripts/eco_paths.tcl flow/scripts/eco_blocks.tcl flow/scripts/eco_port_ways.tcl flow/scripts/eco_drivers.tcl flow/scripts/clock_procs.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl

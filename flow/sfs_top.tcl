@@ -424,6 +424,24 @@ set eco_repair_round_settings [concat $eco_late_port_settings {
   eco_hold_margin 10
 }]
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
+  # Repeaters along the way round a slice at the end of the clock-tree
+  # stage, before the global route (flow/scripts/route_edits.tcl): the west
+  # input strings, measured step by step along the way round the slices,
+  # and every one-load net over route_edit_path_slew (ps) on a global route,
+  # with the routed ECO's settings. In the trial of run top-b-25's database
+  # they took the repaired global route from -202.3 to -69.7 ps of setup at
+  # SS (runs/top-current-design.rst).
+  set route_edit_port_ways {^west_(valid|tag)}
+  set route_edit_port_way_excess 0.1
+  set route_edit_port_way_spacing 70
+  set route_edit_path_slew 150
+  set route_edit_path_spacing 100
+  set route_edit_path_buffer BUFx6f_ASAP7_75t_L
+  set route_edit_path_clock_buffer BUFx12f_ASAP7_75t_R
+  # The sixth round measures the port strings step by step along the way
+  # round the slices too (eco_port_way_by_segment,
+  # flow/scripts/eco_port_ways.tcl)
+  lappend eco_round6_settings eco_port_way_by_segment 1
   lappend eco_round6_settings eco_split_leaves 1 eco_unskew_guard 40
   set eco_rounds 7
   set eco_round7_settings [concat $eco_late_port_settings {

@@ -470,8 +470,12 @@ a string's repeaters in a straight line, so a segment that must go round a
 slice counts as straight. ``west_tag[3]``'s string reads 310 um against a
 way of 330 um, and is left as it stands. Measured segment by segment along
 the way round the slices, it reads 456 um. This is a weakness of the
-routed ECO as it stands (the sixth round of both tops), and the flow does
-not yet carry the mend: ``runs/trials/port-ways-by-segment.patch``.
+routed ECO's sixth round. The flow now measures step by step where
+``eco_port_way_by_segment`` is set: revision B's sixth round and the edits
+before its global route. Revision A's sixth round still measures straight,
+because run top-a-38 is in its rounds on the flow of commit 799c5b8
+(``runs/trials/port-ways-by-segment.patch`` is the trial's form of the
+change).
 
 Trial: path repeaters before the global route
 ---------------------------------------------
@@ -523,5 +527,9 @@ TNS. Its hold at FF falls from -56.4 to -117.3 ps, on the same endpoints
 registers' clock arrives at 625.8 ps against 568.4 ps, while the slice's
 stays at 270.7 against 273.6 ps. That clock shift was not traced further.
 
-The edits are not in the flow. Top-a-38 is in its routed rounds, and a
-change to the top's settings or to a stage script would start it again.
+The flow takes the edits for revision B's top at the end of its clock-tree
+stage (``route_edit_path_slew`` and the settings beside it,
+``flow/scripts/route_edits.tcl``). Revision A's top does not take them,
+because of its hold loss in the trial. Run top-a-38 is in its routed rounds
+on commit 3907704, whose flow is that of commit 799c5b8. Under the later
+commits, its stages' stamps change but its settings do not.

@@ -1202,4 +1202,10 @@ report_summary "clock tree repaired"
 report_worst_paths $build/reports/cts_paths.txt 20
 report_clock_skew -digits 1 >> $build/reports/cts_skew.txt
 
+# Repeaters along the way round a slice, before the global route, where a
+# level sets route_edit_path_slew (flow/scripts/route_edits.tcl)
+if {[info exists route_edit_path_slew]} {
+  source flow/scripts/route_edits.tcl
+}
+
 write_db $build/4_cts.odb.tmp

@@ -13,8 +13,9 @@
 # Sourced by the routed ECO where a round sets eco_port_way_ports (a regular
 # expression of input port names), this measures each such port's string,
 # from the pin through the single-load repeaters to the first net with
-# several loads or a load that is no repeater, along its repeaters' places;
-# where that is longer than the way round the slices (eco_path_way,
+# several loads or a load that is no repeater, along its repeaters' places,
+# each step straight or, where eco_port_way_by_segment is set, along its
+# own way round the slices (eco_way_step); where that is longer than the way round the slices (eco_path_way,
 # flow/scripts/eco_paths.tcl) by more than eco_port_way_excess (a
 # fraction), it takes the string's
 # repeaters out and puts new ones of the string's first master along the
@@ -41,6 +42,19 @@ proc eco_way_repeater {inst} {
 # The input loads of a net
 proc eco_way_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# The length of one step of a string, in dbu: along the way round the
+# slices where eco_port_way_by_segment is set, else straight. Measured
+# straight, a step that must go round a slice counts as if it crossed it:
+# at revision B's clock-tree database in run top-b-25, west_tag[3]'s string
+# read 310 um against a way of 330 um, and 456 um along its steps' ways
+# (runs/top-current-design.rst).
+proc eco_way_step {x y qx qy columns} {
+  if {[info exists ::eco_port_way_by_segment] && $::eco_port_way_by_segment} {
+    return [eco_way_length [eco_path_way $x $y $qx $qy $columns]]
+  }
+  return [expr {abs($qx - $x) + abs($qy - $y)}]
 }
 
 proc eco_port_ways {pattern excess spacing} {
@@ -73,7 +87,7 @@ proc eco_port_ways {pattern excess spacing} {
         break
       }
       lassign [$inst getLocation] ix iy
-      set length [expr {$length + abs($ix - $x) + abs($iy - $y)}]
+      set length [expr {$length + [eco_way_step $x $y $ix $iy $columns]}]
       set x $ix
       set y $iy
       lappend string $inst
@@ -94,7 +108,7 @@ proc eco_port_ways {pattern excess spacing} {
     set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
     set qx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set qy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set length [expr {$length + abs($qx - $x) + abs($qy - $y)}]
+    set length [expr {$length + [eco_way_step $x $y $qx $qy $columns]}]
     set way [eco_path_way $px $py $qx $qy $columns]
     set way_length [eco_way_length $way]
     if {$length <= $way_length * (1.0 + $excess)} {
