@@ -810,19 +810,28 @@ one.
      - n/a
    * - top-a-38
      - commit 799c5b8 from a clean build folder, slices included (SIGNOFF PASS, 27 passed, with the figures of slice-a-route-7), 8 threads; top-a-37 again
-     - second routed ECO round of nine, with top-a-37's figures at every stage (``top-current-design.rst``); the third under way
-     - -128.6 after the route
-     - -1,616.8
-     - -1.6 after the route
+     - third routed ECO round of nine, with top-a-37's figures at every stage (``top-current-design.rst``); the fourth under way
+     - -37.2 after the route
+     - -156.7
+     - -6.5 after the route
      - 0 at global route
      - 0 (router)
      - n/a
    * - top-b-25
      - commit 799c5b8 from a clean build folder, slices included (SIGNOFF PASS, 27 passed, with the figures of slice-b-route-3), 8 threads; top-b-24 again
-     - global route, with top-b-24's figures; not routed (the route lock is top-a-38's)
+     - global route, with top-b-24's figures; set aside for top-b-26
      - -202.3 at global route, repaired
      - -4,765.4
      - -22.0 at global route
+     - 0 at global route
+     - n/a
+     - n/a
+   * - top-b-26
+     - commit e3b11eb (repeaters along the way round the slices at the end of the clock-tree stage), from synthesis, with the slice views of top-b-25
+     - global route (clock tree repaired -91.6 ps with hold +10.0 ps, before the edits); the detailed route waits for the route lock
+     - -70.2 at global route, repaired
+     - -1,047.1
+     - -17.6 at global route
      - 0 at global route
      - n/a
      - n/a
@@ -887,4 +896,5 @@ routed database, and its routed ECO and sign-off are recorded in
 ``slice-view-margin.rst`` measures the slice views against the slice's own
 timing at the top's loads and clock slew, and ``top-current-design.rst``
 records the routed ECO rounds and the sign-off of top-a-35, the rounds of
-top-b-23, and runs top-a-36, top-a-37 and top-b-24.
+top-b-23, runs top-a-36 to top-a-38 and top-b-24 to top-b-26, and the trial
+of repeaters before the global route (scripts in ``trials/``).

@@ -1,4 +1,4 @@
-The tops of the current design: runs top-a-35 to top-a-38, top-b-23 to top-b-25
+The tops of the current design: runs top-a-35 to top-a-38, top-b-23 to top-b-26
 ================================================================================
 
 Run top-a-35 is revision A's top on the slice-a-route-7 views (the views
@@ -8,8 +8,8 @@ clock tree, global and detailed route are recorded in the table of runs.
 This record holds its routed ECO rounds, its sign-off, run top-b-23 and its
 first routed rounds, the start of runs top-a-37 and top-b-24, their rebuild
 from a clean build folder as runs top-a-38 and top-b-25, the cause of
-revision B's miss at its global route, and a trial of path repeaters before
-the global route.
+revision B's miss at its global route, a trial of path repeaters before
+the global route, and run top-b-26, which takes them in the flow.
 
 Routed ECO rounds of top-a-35
 -----------------------------
@@ -400,7 +400,8 @@ that of commit 3678917, on a machine of the same kind:
   (hold +4.6), global route -362.0 ps before repair and -118.5 ps after it
   (TNS -1,709.4 ps, hold -56.4), detailed route -93.2 ps (TNS -808.8,
   hold -46.5), first round -148.7 ps (TNS -566.5, hold -33.5), second
-  round -128.6 ps (TNS -1,616.8, hold -1.6).
+  round -128.6 ps (TNS -1,616.8, hold -1.6), third round -37.2 ps
+  (TNS -156.7, hold -6.5).
 - Run top-b-25: ``make global_route LEVEL=sfs_top REV=b THREADS=8``, with
   top-b-24's figures: placement -18.5 ps (TNS -26.0, hold +30.0), clock
   tree -91.6 ps (hold +10.0), global route -354.6 ps before repair
@@ -424,15 +425,19 @@ machine of this kind. It runs slower on this one:
      - 40 min
    * - first routed round (its detailed route)
      - not recorded (27 min)
-     - 52 min (50)
+     - 54 min (50)
    * - second routed round (its detailed route)
      - not recorded (30 min)
-     - 58 min (47)
+     - 54 min (47)
+   * - third routed round (its detailed route)
+     - not recorded (31 min)
+     - 42 min (38)
 
 The first round's detailed route took 17 minutes for its 0th pass (11,242
 violations left), 25 for the 1st (1,152), 5 for the 2nd (631), 2 for the
-3rd (9) and under a minute for the 4th (0). The trials and sign-offs
-below ran beside it on up to 6 more threads. At 55 minutes a round, a top
+3rd (9) and under a minute for the 4th (0). The slice sign-offs and the
+trials below ran beside the first two rounds on up to 7 more threads, and
+little ran beside the third. At about 50 minutes a round, a top
 takes about 10 hours from synthesis to GDS, and the two tops' routes,
 rounds and sign-offs about 21 hours under the route lock.
 
@@ -533,3 +538,19 @@ stage (``route_edit_path_slew`` and the settings beside it,
 because of its hold loss in the trial. Run top-a-38 is in its routed rounds
 on commit 3907704, whose flow is that of commit 799c5b8. Under the later
 commits, its stages' stamps change but its settings do not.
+
+Run top-b-26
+------------
+
+Revision B's top on the flow of commit e3b11eb, from synthesis, with the
+slice views of top-b-25 (``make global_route LEVEL=sfs_top REV=b THREADS=8
+BLOCK_VIEWS_FIXED=1``). The clock-tree stage gave top-b-25's figures up to
+its repair (-91.6 ps, hold +10.0). Its edits then laid 5 west input
+strings and put 203 repeaters on 93 nets; the trial, with SS alone
+loaded, had put 210 on 97. At the global route it read -186.6 ps before
+repair (TNS -3,821.3) and -70.2 ps after it (TNS -1,047.1, hold -17.6,
+cell area 4,506.1 um2), against the trial's -69.7 ps. The worst paths
+now run from ``tgt_tvalid`` into the target loader's capture clock gates
+(-70.2 ps) and from ``west_tag[2]`` and ``west_tag[7]`` into the pass
+control registers (-61.3 and -55.7 ps). The detailed route waits for the
+route lock.

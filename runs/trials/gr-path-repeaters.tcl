@@ -12,6 +12,9 @@
 #     one-load net whose load sees over 150 ps (flow/scripts/eco_paths.tcl).
 # The flow's global-route stage (flow/scripts/global_route.tcl) then runs
 # on $OUT_DB as its 4_cts.odb; runs/trials/gr-path-repeaters.sh does both.
+# Since commit e3b11eb the flow makes the same edits in revision B's
+# clock-tree stage (flow/scripts/route_edits.tcl); this script stays as the
+# trial ran it, at commit 3907704.
 source flow/scripts/load.tcl
 read_db $build/4_cts.odb
 source flow/scripts/timing_setup.tcl

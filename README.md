@@ -29,19 +29,28 @@ rounds; the finish stage's `reports/final.png`, drawn by
 
 **Both slices are laid out and signed off on the current design. Neither top
 is signed off on it.** Both levels were built again from a clean build
-folder at commit 799c5b8, and every stage so far gave the figures of the
-earlier runs: the slices sign off with the figures of slice-a-route-7 and
+folder at commit 799c5b8. Every stage so far gave the figures of the earlier
+runs, and the slices sign off with the figures of slice-a-route-7 and
 slice-b-route-3. Revision A's top (run top-a-38, a repeat of top-a-37) is
-routed clean. Two of its nine routed ECO rounds have run (-148.7 and
--128.6 ps of setup at SS), and the third is under way. Revision B's top
-(run top-b-25) is placed and routed globally (-202.3 ps at SS after repair).
-Its detailed route waits for the route lock, which A's rounds hold. On this
-machine a round takes about 55 minutes, so a top takes about 10 hours from
-synthesis to GDS (`runs/top-current-design.rst`). A trial outside the flow
-took revision B's global route to -69.7 ps with repeaters along the way round
-the slices before it; that trial is not yet in the flow. The last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock
+routed clean. Three of its nine routed ECO rounds have run (-148.7, -128.6
+and -37.2 ps of setup at SS), and the fourth is under way. Run top-a-38 runs
+on commit 3907704, whose flow is that of commit 799c5b8.
+
+Revision B's top now gets repeaters along the way round the slices at the
+end of its clock-tree stage (commit e3b11eb). Placement takes a net across a
+slice as a straight line, which no east-west wire can follow. Run top-b-26,
+on that flow, is routed globally at -70.2 ps of setup at SS after repair,
+against -202.3 ps for run top-b-25 on the earlier flow. Its detailed route
+waits for the route lock, which A's rounds hold. The later commits leave
+revision A's settings as they were, but they change the stamps of its stages
+and of the slices' clock-tree and ECO stages. A make at the current commit
+therefore lays revision A's top and both slices out again. On this machine a
+routed round takes 42 to 54 minutes, so a top takes about 10 hours from
+synthesis to GDS (`runs/top-current-design.rst`).
+
+The last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock
 slew and port skew, and 3.2 ps of setup open). This design differs from the
-one of the last signed-off tops (runs top-a-32 and top-b-21) in six ways:
+one of the last signed-off tops (runs top-a-32 and top-b-21) in seven ways:
 
 - A pass of index 0 after a pass of index 31 now sets `STATUS.SEQ_ERR`
   (commit 4129d55, with the bench's new check in the `protocol` run,
@@ -72,6 +81,10 @@ one of the last signed-off tops (runs top-a-32 and top-b-21) in six ways:
   again. The top's placement repairs slew and capacitance once more after
   the timing repair, which took revision B's placement from -69.1 to
   -18.5 ps (commit 7ef0df4, `runs/top-current-design.rst`).
+- Revision B's top lays repeaters along the way round the slices at the
+  end of its clock-tree stage, and its port strings are measured step by
+  step along that way, in those edits and in its sixth routed round
+  (commit e3b11eb, `flow/README.rst`).
 
 Both slices and run top-a-35 were built from a clean build folder by `make`
 stage by stage, from committed files. Revision A's slice passes the sign-off command
@@ -117,7 +130,7 @@ tops, before the changes above.
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-7, placement stage |
-| Top setup at SS after placement | WNS within 46 ps of 0 | +1.0 ps (A); -18.5 ps (B) | top-a-38, top-b-25, placement stage |
+| Top setup at SS after placement | WNS within 46 ps of 0 | +1.0 ps (A); -18.5 ps (B) | top-a-38, top-b-26, placement stage |
 | Slice setup and hold, routed, every mode and corner | no violation | +6.4 ps setup at SS (`in_phase[4]`), +5.8 ps hold at FF | slice-a-route-7, sign-off |
 | Slice clock slew at TT | at most 60 ps | 41.4 ps | slice-a-route-7, sign-off |
 | Slice port skew | within 46 ps of the mean | 26.8 ps at SS, 28.5 at TT, 27.1 at FF | slice-a-route-7, sign-off |
@@ -169,9 +182,9 @@ On revision A it also runs coverage and mutants at both levels, and
 revision's slice is placed and held to the floorplan and scan targets, among
 them revision B's starting utilization. The steps run two at a time with two
 threads each (`CI_THREADS=4`), and each step's output is printed when the
-step ends. From a fresh clone of commit 923a51d with an empty `HOME`, CI
-took 20 minutes (1221 s) beside revision A's top's detailed route at 8
-threads.
+step ends. From a fresh clone of commit e3b11eb with an empty `HOME`, CI
+took 30 minutes (1813 s) beside revision A's top's routed ECO round at 8
+threads and revision B's top's build at 8.
 
 The flow, one stage at a time, with a checkpoint database per stage, and the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC):
@@ -199,7 +212,7 @@ detailed route, so two tops must never route at once on the machine's
 48 GB. Each of those sessions, and each top's sign-off, therefore takes one
 lock (`build/top-route.lock`, through `flock` from util-linux). Nearly all
 of a top's time lies under that lock. On the machine of run top-a-38 a
-routed round took 52 to 58 minutes, so you should expect about 22 hours in
+routed round took 42 to 54 minutes, so you should expect about 20 hours in
 all. That figure is an estimate from top-a-38's stage times, because this
 target has not yet run end to end for two revisions. The views over the
 clock's slew add to it: the top's view session took 1,334 s at SS on
