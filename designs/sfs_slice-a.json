@@ -75,7 +75,8 @@
       "+test=colors",
       "+test=protocol",
       "+test=registers",
-      "+test=noise_window"
+      "+test=noise_window",
+      "+test=saturation"
     ],
     "defines": [],
     "instance": "dut.u_slice0"

@@ -77,7 +77,8 @@
       "+test=colors",
       "+test=protocol",
       "+test=registers",
-      "+test=noise_window"
+      "+test=noise_window",
+      "+test=saturation"
     ],
     "defines": [
       "SFS_REV_B"

@@ -86,7 +86,8 @@
       "+test=colors",
       "+test=protocol",
       "+test=registers",
-      "+test=noise_window"
+      "+test=noise_window",
+      "+test=saturation"
     ],
     "defines": []
   },

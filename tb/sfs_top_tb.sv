@@ -85,6 +85,8 @@ module sfs_top_tb;
   localparam int MODE_HOT = 1;
   localparam int MODE_SMALL = 2;
   localparam int MODE_ZERO = 3;
+  localparam int MODE_SATURATED = 4;
+  localparam int MODE_THREE_SATURATED = 5;
 
   localparam real STATUS_MARGIN = 160.0;
   localparam real QUIET_NS = 170.0;
@@ -1135,8 +1137,23 @@ module sfs_top_tb;
       return data;
     for (int k = 0; k < 4; k++) begin
       stim_state = xorshift(stim_state);
-      value_i = $signed(stim_state[15:0]) >>> (mode == MODE_SMALL ? 6 : 1);
-      value_q = $signed(stim_state[31:16]) >>> (mode == MODE_SMALL ? 6 : 1);
+      if (mode == MODE_SATURATED || mode == MODE_THREE_SATURATED) begin
+        // Force one mantissa to a magnitude of at least 2^14, which the
+        // alignment clamps at every exponent from 3 up
+        value_i = stim_state[15:0];
+        value_q = stim_state[31:16];
+        if (stim_state[16])
+          value_i[14] = ~value_i[15];
+        else
+          value_q[14] = ~value_q[15];
+        if (mode == MODE_THREE_SATURATED && k == 3) begin
+          value_i = '0;
+          value_q = '0;
+        end
+      end else begin
+        value_i = $signed(stim_state[15:0]) >>> (mode == MODE_SMALL ? 6 : 1);
+        value_q = $signed(stim_state[31:16]) >>> (mode == MODE_SMALL ? 6 : 1);
+      end
       data[32 * k +: 32] = {value_q, value_i};
     end
     return data;
@@ -1147,6 +1164,7 @@ module sfs_top_tb;
     case (mode)
       MODE_HOT: value = (row % 4) + 3;
       MODE_NORMAL: value = (row % 5) - 2;
+      MODE_SATURATED, MODE_THREE_SATURATED: value = (row % 29) + 3;
       default: value = 0;
     endcase
     return value[5:0];
@@ -2314,6 +2332,63 @@ module sfs_top_tb;
     check_registers();
   endtask
 
+  // Read SAT_COUNT once the count has settled and compare it with the model
+  task automatic check_saturation_count(string point);
+    logic [31:0] count;
+
+    wait_quiet();
+    if (sat_low != sat_high)
+      fail("bench: the model leaves SAT_COUNT open");
+    apb_access(1'b0, REG_SAT_COUNT, $urandom, 4'($urandom), 1'b0, 1'b0);
+    count = apb_result_data;
+    if (apb_done_time - count_change_time < QUIET_NS)
+      fail("bench: SAT_COUNT read before the count settled");
+    if (apb_result_error !== 1'b0)
+      fail("read of SAT_COUNT returned pslverr");
+    if (count !== sat_low[31:0])
+      fail($sformatf("SAT_COUNT %h after %s, expected %h (bits %h differ)", count, point, sat_low[31:0],
+                     count ^ sat_low[31:0]));
+    else
+      note($sformatf("SAT_COUNT %h after %s", count, point));
+  endtask
+
+  // Cross 2^21 saturated samples, so that bit 21 of SAT_COUNT rises
+  task automatic test_saturation();
+    int index;
+    bit first;
+
+    axi_image(111, 0);
+    west_idle(200);
+    check_saturation_count("reset");
+
+    // The last beat of the first pass leaves lane 3 unsaturated, so that the
+    // count reads 0xFFFF and every low bit is seen high.
+    stim_state = 32'h6C07_8965;
+    send_pass(0, 1'b1, 0, PASS_BEATS - 1, MODE_SATURATED);
+    send_pass(0, 1'b1, 0, 1, MODE_THREE_SATURATED, 1'b0, 1'b0, PASS_BEATS - 1);
+    drain();
+    check_saturation_count("pass 0 of subframe 0");
+    if (sat_low != 65535)
+      fail($sformatf("bench: first pass saturated %0d samples in the model", sat_low));
+
+    // Send 31 full passes, then a short one past 2^21
+    for (int pass = 1; pass < 33; pass++) begin
+      index = pass % 22;
+      first = pass < 22;
+      if (pass < 32)
+        send_pass(index, first, 0, PASS_BEATS, MODE_SATURATED);
+      else
+        send_pass(index, first, 0, 1024, MODE_SATURATED);
+      drain();
+      check_saturation_count($sformatf("pass %0d of subframe %0d", index, first ? 0 : 1));
+    end
+
+    if (sat_low < (1 << 21) + 4000)
+      fail($sformatf("bench: only %0d saturated samples in the model", sat_low));
+    expect_status((1 << ST_SUBFRAME_DONE));
+    check_registers();
+  endtask
+
   // ---------------------------------------------------------------
   // Main sequence
 
@@ -2350,7 +2425,7 @@ module sfs_top_tb;
       cfg_window[c] = WINDOW_RESET;
     registers_reset();
 
-    limit_ns = (test_name == "workload") ? 900000.0 : 400000.0;
+    limit_ns = (test_name == "workload" || test_name == "saturation") ? 900000.0 : 400000.0;
     fork
       begin
         #(limit_ns);
@@ -2373,6 +2448,7 @@ module sfs_top_tb;
       "protocol": test_protocol();
       "registers": test_registers();
       "noise_window": test_noise_window();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -126,7 +126,7 @@ tops, before the changes above.
 |---|---|---|---|
 | Subframe of 22 passes | at most 375,000 cycles | 363,184 | bench `workload`, both revisions |
 | West-to-east latency | 48 cycles for every sample | 48 to 48 | bench `workload`, both revisions |
-| Testbench, ten runs | every run passes | pass, both revisions, both levels | `signoff run --only lock,design,bench` |
+| Testbench, eleven runs | every run passes | pass, both revisions, both levels | `signoff run --only lock,design,bench` |
 | Coverage of lines and branches | at least 90% | pass at both levels | `signoff run --only coverage` (CI) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 17, top 27 and 18 | `signoff run --only mutants`, revision A |
 | Slice setup at SS after placement | WNS within 46 ps of 0 | +2.2 ps | slice-a-route-7, placement stage |
