@@ -91,6 +91,11 @@ module sfs_top_tb;
   localparam real STATUS_MARGIN = 160.0;
   localparam real QUIET_NS = 170.0;
   localparam real COUNT_SYNC_NS = 35.0;
+  localparam int CFG_IDLE = 48;
+
+  // One transfer round trip is allowed 12 pclk cycles, the age limit of every
+  // other value that the APB side reads from the core.
+  localparam real CFG_ROUND_NS = 120.0;
   localparam real NEVER = 1.0e18;
 
   function automatic void fail(string message);
@@ -125,8 +130,20 @@ module sfs_top_tb;
   int cfg_nw_factor = 256;
   int cfg_nw_band = 0;
   logic [31:0] cfg_window [3];
-  bit cfg_pending_known = 1'b0;
   bit data_unknown = 1'b0;
+
+  // Configuration pending flag
+  int cfg_rounds = 2;
+  bit cfg_open = 1'b1;
+  real cfg_take_after = 0.0;
+  real cfg_settle_after = NEVER;
+  real cfg_take_first = NEVER;
+  real cfg_quiet_from = NEVER;
+  real cfg_settled_time = 0.0;
+  real cfg_write_time = 0.0;
+  string cfg_write_name = "none";
+  bit state_pending_known = 1'b0;
+  bit state_pending_value = 1'b0;
 
   // APB register file model
   logic [31:0] reg_ctrl;
@@ -333,6 +350,88 @@ module sfs_top_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Configuration transfer and STATE.CFG_PENDING
+
+  // Start a transfer for a write that completes at when. A write while a
+  // transfer is in flight needs a second one after it.
+  function automatic void config_write(string name, real when);
+    cfg_rounds = (cfg_rounds > 0) ? 2 : 1;
+    cfg_open = 1'b0;
+    cfg_take_after = when;
+    cfg_settle_after = when;
+    cfg_take_first = NEVER;
+    cfg_quiet_from = NEVER;
+    cfg_write_name = name;
+    cfg_write_time = when;
+  endfunction
+
+  // The resend after either reset may or may not show in the flag, so leave it
+  // open. A transfer that meets a core reset may need one round more.
+  function automatic void config_core_reset();
+    cfg_rounds = (cfg_rounds > 0) ? 3 : 2;
+    cfg_open = 1'b1;
+    cfg_quiet_from = NEVER;
+  endfunction
+
+  function automatic void config_apb_reset_start();
+    cfg_rounds = 2;
+    cfg_open = 1'b1;
+    cfg_settle_after = NEVER;
+    cfg_quiet_from = NEVER;
+  endfunction
+
+  // The register file leaves reset by the third pclk edge after presetn rises
+  function automatic void config_apb_reset_end();
+    cfg_settle_after = $realtime + 30.0;
+    cfg_quiet_from = NEVER;
+  endfunction
+
+  // Count handshake rounds while the core may take the configuration.
+  // Every round is allowed 12 pclk cycles of idle west stream, and any west
+  // beat restarts the round, because the take waits for 48 idle cycles.
+  function automatic void config_cycle();
+    real now;
+    now = $realtime;
+    if (cfg_rounds == 0)
+      return;
+    if (core_in_reset || idle_count < CFG_IDLE) begin
+      cfg_quiet_from = NEVER;
+      return;
+    end
+    if (now >= cfg_take_after && cfg_take_first == NEVER)
+      cfg_take_first = now;
+    if (now < cfg_settle_after)
+      return;
+    if (cfg_quiet_from == NEVER)
+      cfg_quiet_from = now;
+    if (now >= cfg_quiet_from + CFG_ROUND_NS) begin
+      cfg_rounds--;
+      cfg_quiet_from = now;
+      if (cfg_rounds == 0) begin
+        cfg_open = 1'b0;
+        cfg_settled_time = now;
+      end
+    end
+  endfunction
+
+  // Expected CFG_PENDING for a read that completes at when
+  function automatic bit config_pending(real when, output bit known, output string reason);
+    known = 1'b1;
+    if (cfg_rounds == 0) begin
+      reason = $sformatf("no transfer outstanding since %0.1f ns", cfg_settled_time);
+      return 1'b0;
+    end
+    if (!cfg_open && when < cfg_take_first) begin
+      reason = $sformatf("%s written at %0.1f ns and the west stream not idle for %0d cycles since",
+                         cfg_write_name, cfg_write_time, CFG_IDLE);
+      return 1'b1;
+    end
+    known = 1'b0;
+    reason = "transfer may be complete";
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------
   // Core reset
 
   function automatic void enter_core_reset();
@@ -366,6 +465,7 @@ module sfs_top_tb;
     reset_assert_time = $realtime;
     state_change_time = $realtime;
     gain_change_time = $realtime;
+    config_core_reset();
     if (checks_from > edge_now + 16)
       checks_from = edge_now + 16;
   endfunction
@@ -804,6 +904,7 @@ module sfs_top_tb;
     tready_output();
     track_core_reset();
     west_input();
+    config_cycle();
     axi_input();
     east_output();
   endfunction
@@ -888,7 +989,6 @@ module sfs_top_tb;
     reg_nw_band = '0;
     for (int c = 0; c < 3; c++)
       reg_window[c] = rev_b ? WINDOW_RESET : '0;
-    cfg_pending_known = 1'b0;
   endfunction
 
   function automatic void take_config();
@@ -930,7 +1030,7 @@ module sfs_top_tb;
       REG_CTRL: begin
         if (rev_b)
           reg_ctrl = merge(reg_ctrl, data, strobe) & 32'h1;
-        cfg_pending_known = 1'b0;
+        config_write("CTRL", when);
       end
       REG_STATUS: begin
         cleared = merge('0, data, strobe) & 32'h3FF;
@@ -940,25 +1040,24 @@ module sfs_top_tb;
       REG_IRQ_ENABLE: begin
         reg_irq_enable = merge(reg_irq_enable, data, strobe) & 32'h3FF;
         irq_quiet_from = when;
-        cfg_pending_known = 1'b0;
       end
       REG_INIT_GAIN: begin
         reg_init_gain = merge(reg_init_gain, data, strobe) & 32'hFFFF;
-        cfg_pending_known = 1'b0;
+        config_write("INIT_GAIN", when);
       end
       REG_OUT_EXP: begin
         reg_out_exp = merge(reg_out_exp, data, strobe) & 32'h3F;
-        cfg_pending_known = 1'b0;
+        config_write("OUT_EXP", when);
       end
       REG_RNG_SEED: begin
         reg_seed = merge(reg_seed, data, strobe);
-        cfg_pending_known = 1'b0;
+        config_write("RNG_SEED", when);
       end
       REG_NW_FACTOR, REG_NW_BAND, REG_NW_WIN_RED, REG_NW_WIN_GREEN, REG_NW_WIN_BLUE: begin
         // Revision A ignores the write, which starts no configuration transfer
         if (!rev_b)
           return 0;
-        cfg_pending_known = 1'b0;
+        config_write("a noise-window register", when);
         case ({address[11:2], 2'b00})
           REG_NW_FACTOR: reg_nw_factor = merge(reg_nw_factor, data, strobe) & 32'hFFFF;
           REG_NW_BAND: reg_nw_band = merge(reg_nw_band, data, strobe) & 32'h7;
@@ -978,9 +1077,7 @@ module sfs_top_tb;
     value = '0;
     mask = 32'hFFFF_FFFF;
     value[0] = core_in_reset;
-    value[1] = 1'b0;
-    if (!cfg_pending_known)
-      mask[1] = 1'b0;
+    mask[1] = 1'b0;
     value[2] = store_valid;
     value[3] = front_valid;
     value[5:4] = front_color[1:0];
@@ -1000,6 +1097,9 @@ module sfs_top_tb;
     logic [31:0] must;
     logic [31:0] may;
     bit check;
+    bit pending;
+    bit pending_known;
+    string reason;
     string name;
 
     check = 1'b1;
@@ -1032,6 +1132,12 @@ module sfs_top_tb;
       REG_OUT_EXP: value = reg_out_exp;
       REG_RNG_SEED: value = reg_seed;
       REG_STATE: begin
+        // Bit 1 is not part of the snapshot, so it is judged on every read
+        pending = config_pending(when, pending_known, reason);
+        state_pending_known = pending_known;
+        state_pending_value = pending;
+        if (pending_known && data[1] !== pending)
+          fail($sformatf("STATE.CFG_PENDING reads %b, expected %b (%s)", data[1], pending, reason));
         value = expected_state(mask);
         check = when - state_change_time >= QUIET_NS;
       end
@@ -1406,6 +1512,15 @@ module sfs_top_tb;
     repeat (cycles) @(negedge pclk);
   endtask
 
+  // Read STATE where the model fixes CFG_PENDING to the given value
+  task automatic check_pending(bit value, string point);
+    apb_check(REG_STATE);
+    if (!state_pending_known || state_pending_value != value)
+      fail($sformatf("bench: STATE.CFG_PENDING not fixed to %b %s", value, point));
+    else
+      note($sformatf("STATE.CFG_PENDING %b %s", apb_result_data[1], point));
+  endtask
+
   // Register checks that the tests repeat, run by one process
   localparam int SERVICE_QUIET = 0;
   localparam int SERVICE_SYNC = 1;
@@ -1465,7 +1580,6 @@ module sfs_top_tb;
             end
           end
           take_config();
-          cfg_pending_known = 1'b1;
         end
         SERVICE_REGISTERS: begin
           apb_check(REG_STATUS);
@@ -1534,9 +1648,11 @@ module sfs_top_tb;
     @(negedge pclk);
     presetn = 1'b0;
     registers_reset();
+    config_apb_reset_start();
     repeat (cycles) @(negedge pclk);
     presetn = 1'b1;
     registers_reset();
+    config_apb_reset_end();
     status_cleared(32'h3FF, $realtime + 30.0);
     irq_quiet_from = $realtime + 30.0;
   endtask
@@ -1552,6 +1668,7 @@ module sfs_top_tb;
     logic [31:0] id;
     repeat (6) @(negedge pclk);
     presetn = 1'b1;
+    config_apb_reset_end();
     repeat (3) @(negedge pclk);
     apb_checks_on = 1'b1;
 
@@ -2278,6 +2395,39 @@ module sfs_top_tb;
     west_idle(200);
     send_pass(0, 1'b1, 1, 256);
     west_idle(MIN_GAP);
+
+    // Rewrite the values in force, so that only the flag can change
+    note("configuration pending flag");
+    check_pending(1'b0, "with no transfer outstanding");
+    apb_write(REG_IRQ_ENABLE, reg_irq_enable);
+    check_pending(1'b0, "after an IRQ_ENABLE write");
+
+    // A pass keeps the core from taking a transfer, so the flag stays as it is set
+    fork
+      begin
+        send_pass(1, 1'b1, 1, 2048);
+        west_idle(MIN_GAP);
+      end
+      begin
+        repeat (100) @(negedge clk);
+        apb_write(REG_IRQ_ENABLE, reg_irq_enable);
+        check_pending(1'b0, "after an IRQ_ENABLE write during a pass");
+        apb_write(REG_STATUS, 32'h0);
+        check_pending(1'b0, "after a STATUS write during a pass");
+        apb_write(REG_NW_BAND, reg_nw_band);
+        check_pending(rev_b, "after an NW_BAND write during a pass");
+        apb_write(REG_OUT_EXP, reg_out_exp);
+        check_pending(1'b1, "after an OUT_EXP write during a pass");
+        apb_write(REG_IRQ_ENABLE, reg_irq_enable);
+        check_pending(1'b1, "after an IRQ_ENABLE write with a transfer pending");
+        apb_write(REG_STATUS, 32'h0);
+        check_pending(1'b1, "after a STATUS write with a transfer pending");
+      end
+    join
+    wait (cfg_rounds == 0);
+    check_pending(1'b0, "once the transfer has had its time");
+    apb_write(REG_IRQ_ENABLE, reg_irq_enable);
+    check_pending(1'b0, "after an IRQ_ENABLE write once the transfer is complete");
 
     note("largest gain and noise factor, so that every clamp acts");
     apb_write(REG_INIT_GAIN, 32'hFFFF);
