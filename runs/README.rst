@@ -810,10 +810,10 @@ one.
      - n/a
    * - top-a-38
      - commit 799c5b8 from a clean build folder, slices included (SIGNOFF PASS, 27 passed, with the figures of slice-a-route-7), 8 threads; top-a-37 again
-     - third routed ECO round of nine, with top-a-37's figures at every stage (``top-current-design.rst``); the fourth under way
-     - -37.2 after the route
-     - -156.7
-     - -6.5 after the route
+     - fourth routed ECO round of nine, with top-a-37's figures at every stage (``top-current-design.rst``); lost with the machine in its fifth
+     - -20.2 after the route
+     - -152.2
+     - +0.4 after the route
      - 0 at global route
      - 0 (router)
      - n/a
@@ -835,6 +835,24 @@ one.
      - 0 at global route
      - n/a
      - n/a
+   * - top-a-39
+     - commit 7d8dee7 from a clean build folder on a slower machine, 12 threads; top-a-38 again
+     - first routed ECO round of nine, with top-a-38's figures at every stage; stopped in the second round for the kept-wire trial
+     - -148.7 after the route
+     - -566.5
+     - -33.5 after the route
+     - 0 at global route
+     - 0 (router)
+     - n/a
+   * - top-a-39-r1
+     - commit fe98e95, top-a-39's first-round database to GDS (``ECO_ROUNDS=1``)
+     - GDS; partial sign-off: setup -148.7 ps at SS, hold -21.2 ps at FF and -36.0 ps at SS, 18 slew pins over (``top-current-design.rst``)
+     - -148.7
+     - -566.5
+     - -33.5
+     - 0 at global route
+     - 0 (router)
+     - 4,310.5
 
 Runs 7 were the state before CORDIC_ITERATIONS was set to 16. The slice outline is 118.692 x 177.120 um, sized
 for 3,293 um2, but the fourth RTL drop raised revision B to 3,405 um2, so it
@@ -896,5 +914,5 @@ routed database, and its routed ECO and sign-off are recorded in
 ``slice-view-margin.rst`` measures the slice views against the slice's own
 timing at the top's loads and clock slew, and ``top-current-design.rst``
 records the routed ECO rounds and the sign-off of top-a-35, the rounds of
-top-b-23, runs top-a-36 to top-a-38 and top-b-24 to top-b-26, and the trial
-of repeaters before the global route (scripts in ``trials/``).
+top-b-23, runs top-a-36 to top-a-39-r1 and top-b-24 to top-b-26, the trials
+of repeaters before the global route (scripts in ``trials/``) and of a second round with kept wires.

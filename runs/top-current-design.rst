@@ -554,3 +554,94 @@ now run from ``tgt_tvalid`` into the target loader's capture clock gates
 (-70.2 ps) and from ``west_tag[2]`` and ``west_tag[7]`` into the pass
 control registers (-61.3 and -55.7 ps). The detailed route waits for the
 route lock.
+
+Rebuild on a slower machine: runs top-a-39 and top-a-39-r1
+------------------------------------------------------------
+
+The build folder was lost with the machine again. Its successor (Intel
+Xeon at 2.0 GHz, 15 cores) runs the flow about 1.6 to 1.9 times slower:
+
+- The slices, ``make handoff LEVEL=sfs_slice REV=a THREADS=7`` and the same
+  for revision B side by side at commit 7d8dee7, took 87 minutes (A) and
+  132 minutes (B) to their hand-off views, against 47 and 69. ``signoff
+  run signoff/sfs_slice.toml --record`` gives SIGNOFF PASS for both, with
+  the figures of slice-a-route-7 (+6.376 ps, +5.804 ps, 3,319.8 um2) and
+  slice-b-route-3 (+3.622 ps, +4.417 ps, 3,822.8 um2). These two runs
+  were made from a working tree without the locked limits beside it, so
+  their lock check reads N/A (26 passed). ``runs/signoff.csv`` did not
+  change.
+- Run top-a-39 is ``make handoff LEVEL=sfs_top REV=a THREADS=12`` at
+  commit 7d8dee7. At 12 threads every stage gives the figures that
+  top-a-37 and top-a-38 gave at 8: placement +1.0 ps (hold +30.0), clock
+  tree repaired -74.0 ps (TNS -1,593.5, hold +4.6), global route -362.0 ps
+  before repair and -118.5 ps after it (TNS -1,709.4, hold -56.4), routed
+  -93.2 ps (TNS -808.8, hold -46.5), first round -148.7 ps (TNS -566.5,
+  hold -33.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of top-a-39, 12 threads
+     - Time
+   * - synthesis to the end of the global route
+     - 35 min
+   * - detailed route
+     - 61 min
+   * - first routed round (its detailed route)
+     - 66 min (58)
+
+The first round's detailed route spent 21 minutes in its 0th pass (7,074
+violations left) and 28 in its 1st (966), at 3.9 and 5.0 hours of CPU
+time. The first four rounds route every signal net again from its guides,
+so each costs a full detailed route, about 10 hours of CPU time. At this
+pace revision A's nine rounds take about 8 hours and the top about 10 from
+synthesis, more than a working session.
+
+Run top-a-39-r1 takes top-a-39's first-round database to GDS, at commit
+fe98e95 in a copy of the build folder (``make handoff LEVEL=sfs_top REV=a
+THREADS=4 ECO_ROUNDS=1 BLOCK_VIEWS_FIXED=1``), so that the current design
+is timed through the views of commit 75ce7fd at sign-off. Finish: -148.7 ps
+(TNS -566.5, hold -33.5), 29,243 cells, 4,310.5 um2. ``signoff run
+signoff/sfs_top.toml -D rev=a --only`` all groups but drc, gatesim,
+mutants, coverage, rtl and bench (``-j 2``), as far as it had run at this
+writing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, structure, design, placement, crossings, grid, equiv, lvs,
+       parasitics, corners, power, macros
+     - pass
+   * - slack, setup
+     - -148.7 ps at SS in func, 17 of 14,537 endpoints (``beat_valid_reg``
+       into ``u_slice1/in_valid``)
+   * - slack, output setup
+     - -17.9 ps at SS, 4 of 195 (``east_data[55]``)
+   * - slack, hold
+     - -36.0 ps at SS (17 endpoints), -28.3 at TT (21), -21.2 at FF (98),
+       in func and shift, worst ``tgt_tvalid`` into
+       ``u_loader.beat_count[6]_reg``
+   * - electrical, slew
+     - 18 pins over 320 ps at SS, 632.8 ps at ``wire12897/A``
+
+This is the top after one of its nine rounds, not a candidate for
+sign-off. It shows that the views of commit 75ce7fd time the top's hold
+through the slices without error. The hold misses are on top input paths
+that the later rounds repair (top-a-38: hold -1.6 ps after the second
+round, +0.4 ps after the fourth). The clocks, sdc, constrained,
+exceptions, ir, routing and levels checks and the own checks had not
+ended at this writing.
+
+Trial: the second round with kept wires
+---------------------------------------
+
+top-a-39 was stopped in its second round. The same round ran on the first
+round's database in a copy of the build folder with ``eco_keep_routed_wires
+1`` added to the second round's settings in a working copy (12 threads).
+It changed 851 nets and dropped the wires of 551, and every other net kept
+its wires. Its detailed route's 0th pass took 30 minutes at 12 threads
+(4,364 violations left), longer than the full reroute's 21 minutes, so
+keeping the wires does not shorten the router's first pass on this
+design. The trial had not ended at this writing.

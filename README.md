@@ -28,25 +28,27 @@ rounds; the finish stage's `reports/final.png`, drawn by
 `flow/scripts/layout_image.py`).*
 
 **Both slices are laid out and signed off on the current design. Neither top
-is signed off on it.** Both levels were built again from a clean build
-folder at commit 799c5b8. Every stage so far gave the figures of the earlier
-runs, and the slices sign off with the figures of slice-a-route-7 and
-slice-b-route-3. Revision A's top (run top-a-38, a repeat of top-a-37) is
-routed clean. Three of its nine routed ECO rounds have run (-148.7, -128.6
-and -37.2 ps of setup at SS), and the fourth is under way. Run top-a-38 runs
-on commit 3907704, whose flow is that of commit 799c5b8.
+is signed off on it.** Both slices were built again from a clean build
+folder at commit 7d8dee7 and sign off with the figures of slice-a-route-7
+and slice-b-route-3. Revision A's top (run top-a-39, 12 threads) gave the
+figures of runs top-a-37 and top-a-38 at every stage up to its first routed
+ECO round (-148.7 ps of setup at SS). Run top-a-38 had reached -20.2 ps
+after the fourth of its nine rounds (TNS -152.2 ps, hold +0.4 ps) before
+its build folder was lost with its machine. The first-round database of
+top-a-39 is laid out to GDS as run top-a-39-r1, and its partial sign-off
+times the current design through the views of commit 75ce7fd. It misses
+setup by 148.7 ps and hold by 36.0 ps at SS and 21.2 ps at FF, on paths
+that the later rounds repair. Revision B's top (run top-b-26, commit
+e3b11eb) is routed globally at -70.2 ps of setup at SS. On the machine of
+these runs a first-to-fourth routed round takes about 66 minutes, since
+each routes every signal net again, so a top takes about 10 hours from
+synthesis to GDS, more than one working session (`runs/top-current-design.rst`).
 
-Revision B's top now gets repeaters along the way round the slices at the
-end of its clock-tree stage (commit e3b11eb). Placement takes a net across a
-slice as a straight line, which no east-west wire can follow. Run top-b-26,
-on that flow, is routed globally at -70.2 ps of setup at SS after repair,
-against -202.3 ps for run top-b-25 on the earlier flow. Its detailed route
-waits for the route lock, which A's rounds hold. The later commits leave
-revision A's settings as they were, but they change the stamps of its stages
-and of the slices' clock-tree and ECO stages. A make at the current commit
-therefore lays revision A's top and both slices out again. On this machine a
-routed round takes 42 to 54 minutes, so a top takes about 10 hours from
-synthesis to GDS (`runs/top-current-design.rst`).
+The testbench has an eleventh run, `saturation`, which takes `SAT_COUNT`
+past 2^21 and kills the mutant that no run reached before, and it judges
+`STATE` bit 1 on every read (`tb/README.rst`). Both changes are in the
+testbench only, and the slices' sign-offs above were made with the bench
+before them.
 
 The last top laid out to GDS is top-a-35 (SIGNOFF FAIL on its clock
 slew and port skew, and 3.2 ps of setup open). This design differs from the
