@@ -630,9 +630,12 @@ This is the top after one of its nine rounds, not a candidate for
 sign-off. It shows that the views of commit 75ce7fd time the top's hold
 through the slices without error. The hold misses are on top input paths
 that the later rounds repair (top-a-38: hold -1.6 ps after the second
-round, +0.4 ps after the fourth). The clocks, sdc, constrained,
-exceptions, ir, routing and levels checks and the own checks had not
-ended at this writing.
+round, +0.4 ps after the fourth). The sdc, constrained, exceptions, ir,
+routing and levels checks pass, and so do the clock slew and port skew
+items: the clocks check fails only because the pending rows of top-a-35's
+clock slew and port skew find nothing under them. The verdict is SIGNOFF
+FAIL (18 passed, failed slack, clocks and electrical). The own checks
+were not run.
 
 Trial: the second round with kept wires
 ---------------------------------------
@@ -644,4 +647,7 @@ It changed 851 nets and dropped the wires of 551, and every other net kept
 its wires. Its detailed route's 0th pass took 30 minutes at 12 threads
 (4,364 violations left), longer than the full reroute's 21 minutes, so
 keeping the wires does not shorten the router's first pass on this
-design. The trial had not ended at this writing.
+design. The route was clean in 61 minutes and the round took 70. Routed:
+-115.5 ps of setup at SS (TNS -1,598.5), hold -2.7 ps, against -128.6 ps
+(TNS -1,616.8, hold -1.6) for top-a-38's second round with the full
+reroute. The kept wires give 13.1 ps of setup and no time.
